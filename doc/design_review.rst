@@ -1,0 +1,264 @@
+========================
+CAVERN-DWA design review
+========================
+
+Before any design work the plan was checked against the statement of work and the
+PDK's views by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Every fault below was shown with a failing case, and
+the plan was fixed before the RTL was started. The second table holds the cases
+found on a second reading of the fixed plan.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - After an odd number of host accesses, a core reset alone cleared the core's
+       toggle but not the fabric's. On release the core replayed the last held
+       write (a FIT or a BIST start), and from then on every read returned the data
+       of the read before it. A core reset during an open request could also race
+       its ERROR against a false acknowledge.
+     - Four-phase level handshake. Both bridge halves are reset by either reset
+       through their own synchronizers. The core half ignores a request until it
+       has seen it low, and the fabric half raises none while the acknowledge is
+       high or the core is in reset, and answers ERROR then.
+     - ``reset_core``, ``reset_fab``, ``reset_both``: odd and even access
+       histories, a reset in every cycle of an open transfer, an access in the
+       first cycle after each reset
+   * - DR-2
+     - high
+     - Previous row 5, 5, 3, 3, 1, 5 (two branched blobs). The current row sets
+       parent(5) = 3 and then parent(3) = 1. A later run that reads label 5 gets 3,
+       which is no longer a root, so its moments go into a dead record and a later
+       merge counts record 3 twice.
+     - The current row's merges are kept in a table of flip-flops and applied after
+       every parent read. At row end each absorbed label's final root is written
+       back, so every row starts with chains of depth one.
+     - ``labels``: comb, W-shaped and branching frames compared with the model
+   * - DR-3
+     - high
+     - A nozzle index from x alone puts 512 nozzles 4 pixels apart. All of them jet
+       into the same rows: 512 open blobs against 511 labels, about 490 runs a row,
+       and 512 closures that take 16 rows in the assigner. With ``rec_ready`` low
+       the assigner stops, and a label freed at closure let a new blob overwrite an
+       unread record.
+     - Nozzle = base + (x − origin) / pitch from registers, at most 128 nozzles a
+       frame. The foreground bit marks background, so all 512 labels are usable. A
+       label is freed only after read-out, and the labeler waits while closed
+       blobs await it. Only the 513th open blob overflows.
+     - ``sustained``: a full window of 128 nozzles with satellites.
+       ``backpressure``: ``cam_ready`` falls and nothing is lost.
+       ``overflow``: 513 open blobs, count and flags
+   * - DR-4
+     - high
+     - Threshold 0 or an over-exposed frame makes one blob of the whole frame. At
+       2,048 x 2,048 its sums need far more than the 192-bit record holds (about
+       240 bits at natural widths), so they wrapped silently, the centroid landed on
+       an arbitrary nozzle and corrupted its fit.
+     - The specification states the tallest frame and derives the field widths.
+       Every field saturates with a sticky flag that reaches the drop record, and
+       saturated blobs are kept out of the fit.
+     - ``labels``: threshold 0 and a fully lit frame
+   * - DR-5
+     - high
+     - A backlit 20-pixel drop with a 6-pixel bright centre gives two 7-pixel runs
+       in its middle row. Summing squared run widths gives 98 instead of 400 there,
+       and the drop's volume reads 31% low.
+     - One width per label per row, from its leftmost to its rightmost pixel. The
+       second and later runs of a label in a row add the increase of the square.
+     - ``labels``: drops with bright centres, volume compared with the model
+   * - DR-6
+     - high
+     - After a sweep the host needs velocity, angle and volume per nozzle. Velocity
+       and angle existed only on the way into the mapper, volume was never summed
+       per nozzle, and the 256-bit trajectory word was already full (about 258
+       bits at natural widths before ΣV).
+     - Bit budget: N up to 255, t counted from the sweep's first delay, x from the
+       nozzle's nominal position, ΣV added. After the fit, velocity, angle and mean
+       volume replace the sums for host read-out.
+     - ``sweep``: all four per-nozzle tables compared with the model
+   * - DR-7
+     - medium
+     - The row cost max(128, runs + merges) left out the moment loop and the
+       assigner. Sparse noise of about 128 runs a row closes about 103 blobs a row
+       (413 assigner cycles), so the lanes ran at 31%. The trajectory and
+       compensation macros could never be kept busy by frames alone.
+     - The row cost is the largest of 2,048/``LANES``, runs + merges, runs + 2 x
+       merges + closures, and 4 x closures. The power virus uses vertical noise
+       streaks and runs BIST on the trajectory and compensation group meanwhile.
+       Rows with merges keep one cycle more per merge than one per run.
+     - ``virus``: access rate of each group. ``sustained``: cycles per row
+   * - DR-8
+     - high
+     - BIST_EN rising while the labeler reads and writes breaks the macro's rule of
+       no access in the cycle before and after a BIST_EN change, which timing
+       analysis cannot see. March C- leaves every word at zero, so after a BIST of
+       the dark and gain store no pixel passed the threshold and nothing said so.
+     - A group enters BIST only when its users are idle, with every enable low in
+       the cycle before and after each BIST_EN edge. Host accesses to a group under
+       test end with ERROR. The BIST clock comes from the same gated branch as the
+       functional clock. The specification states that BIST leaves zeros.
+     - An assertion in each SRAM wrapper. ``bist``: a request while frames stream.
+       The gate-level BIST run on the final netlist
+   * - DR-9
+     - medium
+     - A core reset of 80 ns cleared the pass-through stages, so the head driver
+       lost words, and ``rec_valid`` fell between clock edges while ``rec_ready``
+       was low, so the DMA could take half a beat.
+     - The pass-through stages have no reset. ``cam_ready``, ``rec_valid`` and
+       ``rec_last`` come from flip-flops whose reset is asserted synchronously. The
+       first record after a reset has a restart flag.
+     - ``reset_core``: pass-through word sequence and record framing
+   * - DR-10
+     - high
+     - Rows R1 and R4 held four 784 µm macros and a 300 µm spine, 3,438 µm in a
+       3,450 µm core. Any halo, or a synthesis 2% under the estimate, made them
+       overlap.
+     - Two trajectory macros move to R5 facing band T and the compensation macro
+       to R4. R1's spine narrows to 160 µm, and macros keep 10 µm apart. The widest
+       row then needs a 3,378 µm core (1.71 mm² of cells). The placement script
+       stops when a row does not fit.
+     - The first floorplan and placement run, and the placement script seen to stop
+       on a too-narrow outline
+   * - DR-11
+     - medium
+     - ``row_cycles`` was counted from a frame's first to its last beat. The
+       closures of drops in a frame's last row stall the camera before the next
+       frame starts, outside both counts, so 138 true cycles a row printed as 128.
+     - Count from each frame's first accepted beat to the next frame's first
+       accepted beat. The sustained run includes late-delay frames with drops in
+       their last row.
+     - ``sustained``: the ``row_cycles`` figure
+   * - DR-12
+     - medium
+     - The SRAM hold figures used (0.85 ns slow, 0.34 ns fast) were the address
+       table's values. At realistic slews data hold is 1.07 to 1.09 ns slow and
+       0.41 ns fast. A 0.4 ns early SRAM clock used two thirds of the 0.6 ns skew
+       limit, and the read paths have only 0.45 ns of slack without it.
+     - SRAM clock at most 0.2 ns early, skew split 0.2 + 0.4 ns, one or two delay
+       cells at each SRAM input (1,600 to 3,000 cells) in the pin-side halos.
+     - The clock-tree run: skew split and hold cell count
+   * - DR-13
+     - medium
+     - ``dwa_clock_gate`` forces its clock on while ``scan_en`` is 1, so it cannot
+       also keep the SRAM clocks off in shift.
+     - A separate ``dwa_sram_clock_gate`` with its test enable tied low, off while
+       ``scan_en`` is 1, drives the CLK and BIST_CLK pins.
+     - Shift-mode timing showing no SRAM clock, and the scan shift simulation
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - 128 vertical streaks joined by one full-width row. The row merges 127
+       labels, far more than the merge table holds, so once it is full later parent
+       reads in the row return labels that are no longer roots.
+     - When the table fills in mid-row the labeler pauses runs, writes each entry's
+       final root back, clears the table, and from then on follows parent reads
+       until it reaches a label that is its own parent. Row end writes back every
+       entry as before.
+     - ``labels``: 128 streaks and a full row
+   * - R2-2
+     - high
+     - With an asynchronously asserted core reset, ``cam_ready`` can still be high
+       at an edge where the logic behind it has already been cleared, so a beat is
+       taken into a cleared pipeline, and ``rec_valid`` can fall between edges.
+     - The core reset's assertion is synchronized as well as its release, so
+       ``cam_ready`` and ``rec_valid`` fall at the same edge at which the datapath is
+       cleared.
+     - ``reset_core``, ``reset_both``: handshakes checked at the clearing edge
+   * - R2-3
+     - high
+     - A BIST of a datapath group started in mid-frame zeroes the line buffer,
+       moment or equivalence memories while blobs are open, and those blobs are
+       erased or reported wrong.
+     - A datapath group enters BIST only at a frame boundary with no open or unread
+       blob. ``cam_ready`` is held low from that boundary until BIST ends.
+     - ``bist``: a request while frames stream
+   * - R2-4
+     - high
+     - A fabric reset clears the core half of the bridge asynchronously, in the
+       middle of a core cycle. During a dark and gain read-modify-write this can
+       write the 320-bit word with a partly cleared address or data.
+     - Each half of the bridge synchronizes the other domain's reset to its own
+       clock, so it is only ever cleared at its own clock edge.
+     - ``reset_fab``: a reset in every cycle of a dark and gain write, the word
+       read back whole, old or new
+   * - R2-5
+     - high
+     - A frame ended only when a row of the next frame arrived. After the last
+       frame of a sweep no row comes, so that frame never ends: its records and its
+       commit wait, and a FIT leaves it out.
+     - The ROWS register gives the frame height, and a frame ends when its row
+       H − 1 has been taken.
+     - ``framing``: ROWS ends the last frame. ``sweep``
+
+Bench runs
+==========
+
+The testbench's runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``sustained``
+     - back-to-back frames of drop images, late-delay frames with drops in their last
+       row, a full window of 128 nozzles with satellites, and the ``row_cycles``
+       figure
+   * - ``virus``
+     - the power virus: vertical noise streaks, BIST of the trajectory and
+       compensation group, back-to-back host reads and an alternating pass-through
+       bus, with the access rate of each memory group
+   * - ``labels``
+     - comb, W-shaped and branching blobs, bright centres, 128 streaks joined by a
+       full row, threshold 0
+   * - ``overflow``
+     - 513 open blobs
+   * - ``backpressure``
+     - ``rec_ready`` held low
+   * - ``sweep``
+     - a sweep and its fit, the four per-nozzle tables, table reads during the fit
+   * - ``host``
+     - registers, memory windows and the collisions between host requests and
+       frames
+   * - ``reset_core``, ``reset_fab``, ``reset_both``
+     - each reset alone and both together, in mid-traffic and in every cycle of a
+       bridged transfer
+   * - ``bist``
+     - memory BIST of every group, including a request while frames stream
+   * - ``framing``
+     - short, long and mistagged rows, a frame tag change, ROWS ending the last
+       frame
+
+Runs that do not exist yet
+==========================
+
+The clock-tree run that covers DR-12 and the gate-level BIST run on the final
+netlist that completes DR-8 do not exist yet, because the clock tree, routing and
+the final netlist come in the next milestone. The shift-mode timing and the scan
+shift simulation of DR-13 need the stitched scan chains and wait for the same
+milestone. Until these runs exist those findings are fixed in the plan but not
+covered.
