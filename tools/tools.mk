@@ -1,0 +1,30 @@
+# Command lines of the tools, for the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# synthesis, with the environment of the script in front
+SYNTH_RUN = $(GATESYN) tools/synth.tcl
+
+# place and route, one stage script a call
+PNR_RUN = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_LOG = -log
+export PNR_OPTIONS := tools/pnr_options.tcl
+
+# pictures: the router draws none, so the open tool renders the DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# simulation and equivalence, for later targets
+SIM_RUN = $(POPPY) sim
+EQUIV_RUN = $(EQCHECK) --config
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
+
+# every tool that the flow calls must be on the path
+TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "tool $$tool is not installed"; exit 1; }; done
