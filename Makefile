@@ -1,0 +1,127 @@
+# cavern_dwa: synthesis, floorplan and placement
+#
+# Stages rerun on content, not dates. Each stage's stamp lists the hashes of its inputs, the previous
+# stamp among them, and is rewritten only when that list changes.
+
+DESIGN ?= design.json
+BUILD_DIR ?= build/cavern_dwa
+# Pinned, so that placement repeats exactly from run to run.
+THREADS := 4
+
+include tools/tools.mk
+
+export BUILD_DIR THREADS
+
+PYTHON ?= python3
+design_field = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(DESIGN)")); print(" ".join(d$(1)))')
+RTL_FILES := $(call design_field,["files"])
+SDC_FILE := $(call design_field,["flow"]["sdc"][:1])
+
+CONFIG := flow/cavern_dwa/config.tcl flow/cavern_dwa/setup.tcl flow/lib/stage.tcl
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+
+NETLIST := $(BUILD_DIR)/synth.v
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn
+PLACE_STAGES := 3_1_place_global 3_2_scan_chains 3_3_place
+
+export NETLIST
+export SDC := $(SDC_FILE)
+
+.PHONY: all synth floorplan place ci check-floorplan early signoff-front pictures clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/2_5_pdn.odb
+place: $(BUILD_DIR)/3_3_place.odb
+
+# stamp NAME, inputs: rewritten only when the hashes change
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(2) > $(STAMPS)/$(1).new
+	@echo "threads $(THREADS) design $(DESIGN)" >> $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "stage $(1): inputs changed"; fi
+endef
+
+# Synthesis
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONFIG) $(CONSTRAINTS))
+
+$(NETLIST): $(STAMPS)/synth
+	@printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
+	SYNTH_DIR=$(BUILD_DIR) RTL_LIST=$(BUILD_DIR)/rtl.f SYNTH_SDC=$(SDC_FILE) $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+# Floorplan and placement, one script and one database a stage
+
+stage_script_2_1_floorplan := flow/cavern_dwa/floorplan.tcl
+stage_script_2_2_macros := flow/cavern_dwa/macros.tcl flow/lib/rows.tcl
+stage_script_2_3_pins := flow/cavern_dwa/pins.tcl flow/lib/rows.tcl
+stage_script_2_4_scan := flow/cavern_dwa/scan.tcl flow/lib/scan.tcl
+stage_script_2_5_pdn := flow/cavern_dwa/pdn.tcl
+stage_script_3_1_place_global := flow/cavern_dwa/place.tcl
+stage_script_3_2_scan_chains := flow/cavern_dwa/scan_chains.tcl flow/lib/scan.tcl
+stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl
+
+stage_before_2_1_floorplan := $(NETLIST)
+stage_before_2_2_macros := $(STAMPS)/2_1_floorplan
+stage_before_2_3_pins := $(STAMPS)/2_2_macros
+stage_before_2_4_scan := $(STAMPS)/2_3_pins
+stage_before_2_5_pdn := $(STAMPS)/2_4_scan
+stage_before_3_1_place_global := $(STAMPS)/2_5_pdn
+stage_before_3_2_scan_chains := $(STAMPS)/3_1_place_global
+stage_before_3_3_place := $(STAMPS)/3_2_scan_chains
+
+odb_before_2_1_floorplan := $(NETLIST)
+odb_before_2_2_macros := $(BUILD_DIR)/2_1_floorplan.odb
+odb_before_2_3_pins := $(BUILD_DIR)/2_2_macros.odb
+odb_before_2_4_scan := $(BUILD_DIR)/2_3_pins.odb
+odb_before_2_5_pdn := $(BUILD_DIR)/2_4_scan.odb
+odb_before_3_1_place_global := $(BUILD_DIR)/2_5_pdn.odb
+odb_before_3_2_scan_chains := $(BUILD_DIR)/3_1_place_global.odb
+odb_before_3_3_place := $(BUILD_DIR)/3_2_scan_chains.odb
+
+define pnr_stage
+$(STAMPS)/$(1): $$(stage_before_$(1)) FORCE
+	$$(call stamp,$(1),$$(stage_before_$(1)) $$(stage_script_$(1)) $(CONFIG) $(CONSTRAINTS) tools/tools.mk $(PNR_OPTIONS))
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) | $$(odb_before_$(1))
+	$$(PNR_RUN) $$(PNR_LOG) $(LOGS)/$(1).log $$(firstword $$(stage_script_$(1))) > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/$(1).log | tail -5; exit 1; }
+	@grep -h "^$(1): " $(LOGS)/$(1).log || true
+endef
+
+$(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# Checks
+
+PLACED_DEF := $(BUILD_DIR)/3_3_place.def
+SIGNOFF_CONFIG ?= signoff/cavern_dwa.toml
+
+check-floorplan: place
+	tclsh scripts/check_floorplan.tcl $(PLACED_DEF) $(BUILD_DIR)/2_5_pdn.def
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff-front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: signoff-front place early check-floorplan
+
+# Pictures of the floorplan and the placement
+pictures: place
+	for stage in 2_5_pdn 3_3_place; do \
+	  PICTURE_STAGE=$$stage $(PICTURE_RUN) flow/cavern_dwa/picture.tcl > $(LOGS)/picture_$$stage.log 2>&1 \
+	    || { tail -5 $(LOGS)/picture_$$stage.log; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,137 @@
+# Settings of the cavern_dwa flow, by stage
+
+set design_top cavern_dwa
+
+# Kit views
+# The flow platform's views come first, as sign-off reads them; the kit's own fill in the SRAMs that
+# the platform lacks. Its technology LEF names other via rules than the kit's.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set rc_rules $platform_dir/rcx_patterns.rules
+
+proc kit_view {kind name} {
+  set platform $::platform_dir/$kind/$name
+  if {[file exists $platform]} {
+    return $platform
+  }
+  return $::kit_dir/sg13g2_sram/$kind/$name
+}
+
+# SRAM macros, by type
+set macro_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs [kit_view lef $master.lef]
+  lappend macro_lib(slow) [kit_view lib ${master}_slow_1p08V_125C.lib]
+  lappend macro_lib(fast) [kit_view lib ${master}_fast_1p32V_m55C.lib]
+  lappend macro_lib(typ) [kit_view lib ${master}_typ_1p20V_25C.lib]
+}
+
+# Synthesis
+# Only the plain reset flop may appear, so that every register swaps one for one to the scan flop.
+# Latches, tri-states, delay cells and the clock gate without a test enable stay out.
+set synth_dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp
+}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_bits 4
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin 10.0
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Macro rows, north to south
+# Each row lists the macros west of the spine and east of it, both counted outward from the spine,
+# as {master instance-pattern pins-face}. A band of logic lies below a row unless its weight is 0,
+# and the weights share out the height that the rows leave.
+set macro_spacing 10.0
+set macro_edge_margin 20.0
+set macro_keepout 10.0
+set macro_pin_halo 15.0
+set spine_width 300.0
+set macro_rows {
+  R1 {
+    spine 160.0
+    west {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
+    east {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
+    band {L 360}
+  }
+  R2 {
+    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
+    east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* north}}
+    band {K 240}
+  }
+  R3 {
+    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
+    east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_512x16_c2_bm_bist u_label.* north}}
+    band {none 0}
+  }
+  R4 {
+    west {{RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* south} {RM_IHPSG13_1P_512x32_c2_bm_bist u_map.* south}}
+    east {{RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* south}}
+    band {T 200}
+  }
+  R5 {
+    west {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* south} {RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* north}}
+    east {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* south} {RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* north}}
+    band {M 240}
+  }
+  R6 {
+    west {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north} {RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north}}
+    east {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north} {RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north}}
+    band {none 0}
+  }
+}
+set band_min_height 100.0
+
+# Pins
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pin_spacing_tracks 1
+
+# Power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set core_strap_width 1.0
+set core_strap_pitch 40.0
+set top1_strap_width 6.0
+set top1_strap_pitch 75.6
+set top2_strap_width 6.0
+set top2_strap_pitch 75.6
+set supply_pin_fractions {0.1666667 0.5 0.8333333}
+set supply_pin_length 10.0
+
+# Scan
+set scan_flop sg13g2_sdfrbpq_1
+set scan_core_chains 15
+set scan_fabric_chain 15
+# First stages of the two-flop synchronizers, which must never end a chain
+set scan_first_stages {*.meta$* *.meta *.meta\[*}
+
+# Placement
+set place_density 0.68
+set place_padding 1
+set pnr_dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1
+}

@@ -1,0 +1,31 @@
+# Design repair, legal placement and the placed timing at the slow corner
+set stage_start 3_2_scan_chains
+set timing_corners slow
+source flow/cavern_dwa/setup.tcl
+
+# Buffer trees for the resets, scan_en and other wide nets.
+# Timing repair waits for the clock tree.
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [report_file place_timing.rpt]
+set heading [open $report w]
+puts $heading "placed, slow corner, func constraints"
+close $heading
+report_wns -max >> $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_wns -max
+report_tns -max
+
+stage_save 3_3_place

@@ -1,0 +1,101 @@
+# Sign-off configuration of the block; the targets come from the locked limits
+include = "signoff/cavern_dwa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cavern_dwa/synth.v"
+def = "build/cavern_dwa/6_final.def"
+gds = "build/cavern_dwa/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Drivers and loads at every port, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In scan shift every functional port keeps at least the camera's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# Scan ports: a quarter of the shift period in shift, half a core period in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# Raw resets: each reaches only the first stage of its reset synchronizers. In shift the reset bypass
+# drives the registers directly, with the resets held high.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in each clock domain that uses them, assertion and release alike"
+
+# Host bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fab_req"]
+reason = "four-phase request from the fabric half, level held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_ack"]
+reason = "four-phase acknowledge from the core half, level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.fab_addr", "u_bridge.fab_wdata", "u_bridge.fab_write"]
+reason = "address and write data are held stable while the request is high, and read in the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata", "u_bridge.core_error"]
+reason = "read data and response are held stable while the acknowledge is high, and taken in the fabric only behind the synchronized acknowledge"
+
+# Interrupt and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_level"]
+reason = "interrupt status of the core registers, a level that the fabric's irq flop follows"
