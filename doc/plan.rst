@@ -222,22 +222,121 @@ accepted beat, so the stalls that a frame's last row causes are counted.
 Labeling
 ========
 
-The labeler's algorithm, its merge table and its exact cost per row will be
-described here.
+The labeler joins each run of the current row to the labels of the previous row.
+The previous row's labels come from the label line buffer, whose 192-bit word holds
+16 columns of 12 bits: bit 11 is foreground, bit 10 marks overflow, bit 9 is spare
+and bits 8:0 are the label. The address is {row parity, beat}. A flag per beat and
+parity records which beats were written, so unwritten beats read as background and
+the buffer never needs clearing.
+
+A fetch unit reads the written beats of the previous row in order and cuts them
+into segments, joining stretches that continue across a beat edge. A join stage
+walks the runs and segments together. Every pair of a run [x0, x1] and a segment
+that reaches x0-1 to x1+1 becomes one event, and so does a run that touches
+nothing. Each event reads its segment label's parent from the equivalence macro
+and resolves the root. The run's first root becomes its label and receives
+MOM_ADD. Every further root it touches is merged into that label with MOM_MERGE. A
+run that touches no labelled segment gets a fresh label, written as its own parent,
+and MOM_NEW. The run's label is then written into the line buffer for the next row.
+
+Merges of the current row go into a table of 16 flip-flop entries. Each entry maps
+an absorbed root to the current root, and entries that point at a root being
+absorbed are redirected, so one lookup after every parent read gives the current
+root. A merge decided in the same cycle is forwarded to the lookup. At the end of a
+row each entry's final root is written as the absorbed label's parent, so the next
+row starts with chains no deeper than one.
+
+When a merge finds the table full, runs pause. All entries are written back, the
+table is cleared and the parent reads already in flight are repeated. From then
+until the end of the next row, each parent is followed until a label is its own
+parent, and the table is applied after that. Events then go one at a time. For
+example, 128 vertical streaks at a 16-pixel pitch followed by a full-width row need
+127 merges and 7 flushes, and that row takes 743 cycles.
+
+A blob closes when a row ends without a run of it. The labeler keeps one bit per
+label for a run in the previous row and one for a run in this row, and a merge
+moves both bits to the surviving root. At row end every root with the first bit and
+not the second gets MOM_CLOSE. At frame end every open root closes, with last_row
+set for those with a run in the last row, and MOM_FRAME_END follows with the
+frame's count of unlabeled runs.
+
+A root label is freed when the drop assigner accepts its record. An absorbed label
+is freed at the end of the row after its absorption, when no line-buffer entry can
+still name it, and at frame end every absorbed label is freed. Labels are allocated
+alternately from the lowest and the highest free label. When no label is free and
+closed blobs await read-out, the labeler waits. Otherwise the run is unlabeled: the
+frame's count rises, its pixels are written with the overflow bit, and every run
+that later touches overflow pixels sends MOM_FLAG to its root, which sets ovf.
+
+The labeler's cost for a row, measured with a moment store and assigner that never
+stall, is 14 + E + P + 2M + F + 4K cycles. E counts run-segment contacts and runs
+that touch nothing, P previous-row segments that no run touches, M merges, F runs
+that touched overflow pixels and K closures (four cycles each, the assigner's
+rate). The fetch reads one beat a cycle, so a row also takes at least the previous
+row's written beats plus about 9 cycles. The fixed 14 cycles are the cost of a row
+end, so a row of 128 one-pixel streaks takes 142 cycles and the labeler then holds
+the lanes to about 90% of their rate. This overhead stands as a known weakness.
+
+The moment store keeps one 192-bit record per label over six 512x32 macros, in the
+field order of the record, so that each field spans at most two macros. Every
+command passes a seven-stage read-modify-write, and a merge takes two slots: one
+for the absorbed record and one for the root. Reads take in-flight writes from two
+forwarding points, so one command can enter every cycle with no interlock. A later
+run of a label in the same row adds the growth of its chord's square. A merge of
+two records that both reached the current row combines their chords, and when the
+two records end in different rows the chord of the later row is kept. A chord of
+512 pixels or more always saturates sum_w2.
 
 
 Run builder
 ===========
 
-How runs are assembled across lanes and beats, and the run FIFO, will be
-described here.
+The run builder cuts each sub-beat's foreground into runs and sends them to the
+labeler left to right. Each row is followed by one row-end token, which carries the
+row's index and marks the frame's last row. A sub-beat stays in the lanes' last
+stage until every run ending in it has left, one run per cycle, so a sub-beat costs
+max(1, runs ending in it) cycles and a row at most 2,048/LANES + runs. A run that
+reaches the right edge of a sub-beat is kept as a partial sum and finished in the
+sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
+sub-beat, which supplies the edge fraction of the following pixel.
+
+A run starting at column 0 gets l16 = 0. A run ending at column 2047, or on the
+last pixel of a short row, gets r16 = 16 * (x1 + 1), which is 32,768 at column
+2047.
+
+Runs pass through a queue of 64 entries in flip-flops. Space is reserved when a run
+is chosen, so when the labeler stops the lanes stop too, back-pressure reaches
+``cam_ready`` and no run is lost. An entry stores x0, x1, both edge fractions,
+sum_w and sum_wx. The area, l16, r16 and y are rebuilt at the queue output, y by
+counting row-end tokens from each frame's start. With an empty pipeline a run
+appears 13 cycles after the beat holding its last pixel is accepted.
+
+Because a frame can end early on a tag change, the last beat of a row that is not
+the frame's last waits in the camera interface until the next row's first beat
+shows whether the frame goes on.
 
 
 Host bridge
 ===========
 
-The bridge's handshake, its reset handling and the core-side register access will
-be described here.
+An AHB transfer is held in the fabric domain and crosses to the core by a
+four-phase handshake. The fabric half stores the address, the write flag and the
+write data, then raises req. The core half sees req through a two-flop
+synchronizer, copies the stored values into its own flip-flops, performs the
+access, and raises ack one cycle after the result is stored. The fabric half sees
+ack through a two-flop synchronizer, returns the held read data and error bit to
+the AHB slave, and drops req. Ack falls once the core sees req low.
+
+The fabric half raises no req while ack is high or while the core is in reset.
+Transfers that arrive while the core is in reset end with ERROR at once, and if the
+core is reset during a transfer the slave ends it with ERROR. After a reset each
+half waits two cycles before trusting the other's line, and the core half ignores
+req until it has seen it low. Each half is reset by either reset, each reset being
+synchronized to the half's own clock.
+
+A register access costs the address phase plus six fabric cycles of data phase,
+and back-to-back accesses take eight fabric cycles each. Memory windows add the
+owning unit's latency.
 
 
 Memories

@@ -102,10 +102,6 @@ module dwa_run_builder #(
   logic [INDEX_BITS-1:0] segment_high;
   logic [INDEX_BITS-1:0] top_low;
   logic at_row_start;
-  logic [SEG_W_BITS-1:0] segment_w;
-  logic [SEG_WX_BITS-1:0] segment_wx;
-  logic [SEG_W_BITS-1:0] top_w;
-  logic [SEG_WX_BITS-1:0] top_wx;
 
   // stage 1
   logic s1_entry;
@@ -117,14 +113,37 @@ module dwa_run_builder #(
   logic [X_BITS-1:0] s1_x1;
   logic [3:0] s1_left_e;
   logic [3:0] s1_right_e;
-  logic [SEG_W_BITS-1:0] s1_w;
-  logic [SEG_WX_BITS-1:0] s1_wx;
   logic s1_top;
   logic s1_top_extend;
   logic [X_BITS-1:0] s1_top_x0;
   logic [3:0] s1_top_left_e;
-  logic [SEG_W_BITS-1:0] s1_top_w;
-  logic [SEG_WX_BITS-1:0] s1_top_wx;
+  logic [LANES-1:0] s1_segment;
+  logic [LANES-1:0] s1_top_mask;
+  logic [WEIGHT_BITS-1:0] s1_lane_w [LANES];
+  logic [WX_BITS-1:0] s1_lane_wx [LANES];
+  logic [SEG_W_BITS-1:0] segment_w;
+  logic [SEG_WX_BITS-1:0] segment_wx;
+  logic [SEG_W_BITS-1:0] top_w;
+  logic [SEG_WX_BITS-1:0] top_wx;
+
+  // stage 2
+  logic s2_entry;
+  logic s2_token;
+  logic s2_then_end;
+  logic s2_frame_last;
+  logic s2_from_carry;
+  logic [X_BITS-1:0] s2_x0;
+  logic [X_BITS-1:0] s2_x1;
+  logic [3:0] s2_left_e;
+  logic [3:0] s2_right_e;
+  logic [SEG_W_BITS-1:0] s2_w;
+  logic [SEG_WX_BITS-1:0] s2_wx;
+  logic s2_top;
+  logic s2_top_extend;
+  logic [X_BITS-1:0] s2_top_x0;
+  logic [3:0] s2_top_left_e;
+  logic [SEG_W_BITS-1:0] s2_top_w;
+  logic [SEG_WX_BITS-1:0] s2_top_wx;
 
   // partial run
   logic [X_BITS-1:0] carry_x0;
@@ -214,23 +233,6 @@ module dwa_run_builder #(
   assign top_low = lowest_index(top_mask);
   assign at_row_start = (lane_x == '0);
 
-  always_comb begin
-    segment_w = '0;
-    segment_wx = '0;
-    top_w = '0;
-    top_wx = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (segment[i] && !completion) begin
-        segment_w = segment_w + SEG_W_BITS'(lane_pixels[i].w);
-        segment_wx = segment_wx + SEG_WX_BITS'(lane_pixels[i].wx);
-      end
-      if (top_mask[i]) begin
-        top_w = top_w + SEG_W_BITS'(lane_pixels[i].w);
-        top_wx = top_wx + SEG_WX_BITS'(lane_pixels[i].wx);
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= '0;
@@ -259,14 +261,12 @@ module dwa_run_builder #(
       s1_x1 <= '0;
       s1_left_e <= '0;
       s1_right_e <= '0;
-      s1_w <= '0;
-      s1_wx <= '0;
       s1_top <= 1'b0;
       s1_top_extend <= 1'b0;
       s1_top_x0 <= '0;
       s1_top_left_e <= '0;
-      s1_top_w <= '0;
-      s1_top_wx <= '0;
+      s1_segment <= '0;
+      s1_top_mask <= '0;
     end else begin
       s1_entry <= reserve;
       s1_top <= step & top;
@@ -284,28 +284,100 @@ module dwa_run_builder #(
           s1_x1 <= lane_x | X_BITS'(segment_high);
           s1_right_e <= (segment_high == INDEX_BITS'(LANES - 1)) ? 4'd8 : lane_pixels[segment_high + 1'b1].e;
         end
-        s1_w <= segment_w;
-        s1_wx <= segment_wx;
+        s1_segment <= completion ? '0 : segment;
+        s1_top_mask <= top_mask;
         s1_top_extend <= open_run & top_mask[0];
         s1_top_x0 <= lane_x | X_BITS'(top_low);
         s1_top_left_e <= (at_row_start && top_low == '0) ? 4'd8 : lane_pixels[top_low].e;
-        s1_top_w <= top_w;
-        s1_top_wx <= top_wx;
       end
     end
   end
 
-  // stage 2: add the partial run
+  // The lane values are captured as they are, and masked and summed a stage later, because
+  // the segment search and a 16-way sum did not fit in one cycle together.
+  for (genvar i = 0; i < LANES; i++) begin : g_capture
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_lane_w[i] <= '0;
+        s1_lane_wx[i] <= '0;
+      end else if (step) begin
+        s1_lane_w[i] <= lane_pixels[i].w;
+        s1_lane_wx[i] <= lane_pixels[i].wx;
+      end
+    end
+  end
+
   always_comb begin
-    new_entry.token = s1_token;
-    new_entry.then_end = s1_then_end;
-    new_entry.frame_last = s1_frame_last;
-    new_entry.x0 = s1_from_carry ? carry_x0 : s1_x0;
-    new_entry.x1 = s1_x1;
-    new_entry.left_e = s1_from_carry ? carry_left_e : s1_left_e;
-    new_entry.right_e = s1_right_e;
-    new_entry.sum_w = (s1_from_carry ? carry_w : '0) + RUN_SUM_W_BITS'(s1_w);
-    new_entry.sum_wx = (s1_from_carry ? carry_wx : '0) + RUN_SUM_WX_BITS'(s1_wx);
+    segment_w = '0;
+    segment_wx = '0;
+    top_w = '0;
+    top_wx = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (s1_segment[i]) begin
+        segment_w = segment_w + SEG_W_BITS'(s1_lane_w[i]);
+        segment_wx = segment_wx + SEG_WX_BITS'(s1_lane_wx[i]);
+      end
+      if (s1_top_mask[i]) begin
+        top_w = top_w + SEG_W_BITS'(s1_lane_w[i]);
+        top_wx = top_wx + SEG_WX_BITS'(s1_lane_wx[i]);
+      end
+    end
+  end
+
+  // stage 2: segment sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_entry <= 1'b0;
+      s2_token <= 1'b0;
+      s2_then_end <= 1'b0;
+      s2_frame_last <= 1'b0;
+      s2_from_carry <= 1'b0;
+      s2_x0 <= '0;
+      s2_x1 <= '0;
+      s2_left_e <= '0;
+      s2_right_e <= '0;
+      s2_w <= '0;
+      s2_wx <= '0;
+      s2_top <= 1'b0;
+      s2_top_extend <= 1'b0;
+      s2_top_x0 <= '0;
+      s2_top_left_e <= '0;
+      s2_top_w <= '0;
+      s2_top_wx <= '0;
+    end else begin
+      s2_entry <= s1_entry;
+      s2_top <= s1_top;
+      if (s1_entry || s1_top) begin
+        s2_token <= s1_token;
+        s2_then_end <= s1_then_end;
+        s2_frame_last <= s1_frame_last;
+        s2_from_carry <= s1_from_carry;
+        s2_x0 <= s1_x0;
+        s2_x1 <= s1_x1;
+        s2_left_e <= s1_left_e;
+        s2_right_e <= s1_right_e;
+        s2_w <= segment_w;
+        s2_wx <= segment_wx;
+        s2_top_extend <= s1_top_extend;
+        s2_top_x0 <= s1_top_x0;
+        s2_top_left_e <= s1_top_left_e;
+        s2_top_w <= top_w;
+        s2_top_wx <= top_wx;
+      end
+    end
+  end
+
+  // stage 3: add the partial run
+  always_comb begin
+    new_entry.token = s2_token;
+    new_entry.then_end = s2_then_end;
+    new_entry.frame_last = s2_frame_last;
+    new_entry.x0 = s2_from_carry ? carry_x0 : s2_x0;
+    new_entry.x1 = s2_x1;
+    new_entry.left_e = s2_from_carry ? carry_left_e : s2_left_e;
+    new_entry.right_e = s2_right_e;
+    new_entry.sum_w = (s2_from_carry ? carry_w : '0) + RUN_SUM_W_BITS'(s2_w);
+    new_entry.sum_wx = (s2_from_carry ? carry_wx : '0) + RUN_SUM_WX_BITS'(s2_wx);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,24 +386,24 @@ module dwa_run_builder #(
       carry_left_e <= '0;
       carry_w <= '0;
       carry_wx <= '0;
-    end else if (s1_top) begin
-      if (!s1_top_extend) begin
-        carry_x0 <= s1_top_x0;
-        carry_left_e <= s1_top_left_e;
+    end else if (s2_top) begin
+      if (!s2_top_extend) begin
+        carry_x0 <= s2_top_x0;
+        carry_left_e <= s2_top_left_e;
       end
-      carry_w <= (s1_top_extend ? carry_w : '0) + RUN_SUM_W_BITS'(s1_top_w);
-      carry_wx <= (s1_top_extend ? carry_wx : '0) + RUN_SUM_WX_BITS'(s1_top_wx);
+      carry_w <= (s2_top_extend ? carry_w : '0) + RUN_SUM_W_BITS'(s2_top_w);
+      carry_wx <= (s2_top_extend ? carry_wx : '0) + RUN_SUM_WX_BITS'(s2_top_wx);
     end
   end
 
-  // stage 3: write the queue, from a register because the entry fans out to every slot
+  // stage 4: write the queue, from a register because the entry fans out to every slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_entry <= '0;
     end else begin
-      write_valid <= s1_entry;
-      if (s1_entry) begin
+      write_valid <= s2_entry;
+      if (s2_entry) begin
         write_entry <= new_entry;
       end
     end
@@ -347,7 +419,7 @@ module dwa_run_builder #(
     end
   end
 
-  // Space is counted from the moment an item is chosen, so stages 1 and 2 never wait.
+  // Space is counted from the moment an item is chosen, so stages 1 to 3 never wait.
   assign take = (count != '0) & (~run_valid | (run_ready & ~token_next));
   assign reserved_next = reserved + COUNT_BITS'(reserve) - COUNT_BITS'(take);
 
@@ -416,7 +488,7 @@ module dwa_run_builder #(
     end
   end
 
-  assign idle = ~s1_entry & ~s1_top & ~write_valid & (count == '0) & ~run_valid;
+  assign idle = ~s1_entry & ~s1_top & ~s2_entry & ~s2_top & ~write_valid & (count == '0) & ~run_valid;
 
   // the precomputed cycle count and the items found in the sub-beat agree
   always_ff @(posedge clk or negedge rst_n) begin
