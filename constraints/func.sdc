@@ -13,3 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_budget 4.0
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Memory BIST compare
+# The BIST controller compares a macro's read data two edges after the read and issues no read in
+# between, so the path from the macros to the compare flops has two cycles. An assertion in the
+# collar checks in simulation that the read data stands still over the second cycle.
+set bist_macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set bist_compare [get_cells {u_bist.u_collar_*.fail*}]
+set_multicycle_path -setup 2 -from $bist_macros -to $bist_compare
+set_multicycle_path -hold 1 -from $bist_macros -to $bist_compare

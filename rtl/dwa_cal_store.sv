@@ -149,10 +149,6 @@ module dwa_cal_store (
   assign idle = (state == HOST_IDLE) & ~read & ~read_q;
   assign bist_dout = rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!read || !hold);
-    end
-  end
+  a_no_read_in_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read || !hold);
 
 endmodule

@@ -320,11 +320,7 @@ module dwa_cam_if (
   assign frame_end_event = frame_info_valid & frame_info_ready;
 
   // an early frame end always finds the previous row's last beat waiting
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!early_end || (held_valid && held_pending));
-      assert (!push || !spare_valid);
-    end
-  end
+  a_early_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !early_end || (held_valid && held_pending));
+  a_spare_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || !spare_valid);
 
 endmodule

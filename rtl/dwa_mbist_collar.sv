@@ -22,7 +22,10 @@ module dwa_mbist_collar #(
     bist_req.ren = request.ren & select;
   end
 
-  // check comes two edges after the read, so the path from the macro pins here is a two-cycle path
+  // Check comes two edges after the read, so the path from the macro pins here is a two-cycle path.
+  // The constraints rely on the read data standing still over the second cycle.
+  a_two_cycle_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (check && select) |-> $stable(dout));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;

@@ -126,6 +126,29 @@ module dwa_run_builder #(
   logic [SEG_W_BITS-1:0] top_w;
   logic [SEG_WX_BITS-1:0] top_wx;
 
+  // stage 1b: quarter sums
+  logic q_entry;
+  logic q_token;
+  logic q_then_end;
+  logic q_frame_last;
+  logic q_from_carry;
+  logic [X_BITS-1:0] q_x0;
+  logic [X_BITS-1:0] q_x1;
+  logic [3:0] q_left_e;
+  logic [3:0] q_right_e;
+  logic q_top;
+  logic q_top_extend;
+  logic [X_BITS-1:0] q_top_x0;
+  logic [3:0] q_top_left_e;
+  logic [SEG_W_BITS-1:0] quarter_w [4];
+  logic [SEG_WX_BITS-1:0] quarter_wx [4];
+  logic [SEG_W_BITS-1:0] quarter_top_w [4];
+  logic [SEG_WX_BITS-1:0] quarter_top_wx [4];
+  logic [SEG_W_BITS-1:0] q_seg_w [4];
+  logic [SEG_WX_BITS-1:0] q_seg_wx [4];
+  logic [SEG_W_BITS-1:0] q_top_w [4];
+  logic [SEG_WX_BITS-1:0] q_top_wx [4];
+
   // stage 2
   logic s2_entry;
   logic s2_token;
@@ -307,21 +330,75 @@ module dwa_run_builder #(
     end
   end
 
+  // Sums of each quarter of the lanes, then of the quarters a stage later, because a 16-way
+  // sum of 26-bit values does not fit in one cycle.
   always_comb begin
-    segment_w = '0;
-    segment_wx = '0;
-    top_w = '0;
-    top_wx = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (s1_segment[i]) begin
-        segment_w = segment_w + SEG_W_BITS'(s1_lane_w[i]);
-        segment_wx = segment_wx + SEG_WX_BITS'(s1_lane_wx[i]);
-      end
-      if (s1_top_mask[i]) begin
-        top_w = top_w + SEG_W_BITS'(s1_lane_w[i]);
-        top_wx = top_wx + SEG_WX_BITS'(s1_lane_wx[i]);
+    for (int q = 0; q < 4; q++) begin
+      quarter_w[q] = '0;
+      quarter_wx[q] = '0;
+      quarter_top_w[q] = '0;
+      quarter_top_wx[q] = '0;
+      for (int i = q * LANES / 4; i < (q + 1) * LANES / 4; i++) begin
+        quarter_w[q] = quarter_w[q] + (s1_segment[i] ? SEG_W_BITS'(s1_lane_w[i]) : '0);
+        quarter_wx[q] = quarter_wx[q] + (s1_segment[i] ? SEG_WX_BITS'(s1_lane_wx[i]) : '0);
+        quarter_top_w[q] = quarter_top_w[q] + (s1_top_mask[i] ? SEG_W_BITS'(s1_lane_w[i]) : '0);
+        quarter_top_wx[q] = quarter_top_wx[q] + (s1_top_mask[i] ? SEG_WX_BITS'(s1_lane_wx[i]) : '0);
       end
     end
+  end
+
+  // stage 1b: quarter sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_entry <= '0;
+      q_token <= '0;
+      q_then_end <= '0;
+      q_frame_last <= '0;
+      q_from_carry <= '0;
+      q_x0 <= '0;
+      q_x1 <= '0;
+      q_left_e <= '0;
+      q_right_e <= '0;
+      q_top <= '0;
+      q_top_extend <= '0;
+      q_top_x0 <= '0;
+      q_top_left_e <= '0;
+      for (int q = 0; q < 4; q++) begin
+        q_seg_w[q] <= '0;
+        q_seg_wx[q] <= '0;
+        q_top_w[q] <= '0;
+        q_top_wx[q] <= '0;
+      end
+    end else begin
+      q_entry <= s1_entry;
+      q_top <= s1_top;
+      if (s1_entry || s1_top) begin
+        q_token <= s1_token;
+        q_then_end <= s1_then_end;
+        q_frame_last <= s1_frame_last;
+        q_from_carry <= s1_from_carry;
+        q_x0 <= s1_x0;
+        q_x1 <= s1_x1;
+        q_left_e <= s1_left_e;
+        q_right_e <= s1_right_e;
+        q_top_extend <= s1_top_extend;
+        q_top_x0 <= s1_top_x0;
+        q_top_left_e <= s1_top_left_e;
+        for (int q = 0; q < 4; q++) begin
+          q_seg_w[q] <= quarter_w[q];
+          q_seg_wx[q] <= quarter_wx[q];
+          q_top_w[q] <= quarter_top_w[q];
+          q_top_wx[q] <= quarter_top_wx[q];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    segment_w = q_seg_w[0] + q_seg_w[1] + q_seg_w[2] + q_seg_w[3];
+    segment_wx = q_seg_wx[0] + q_seg_wx[1] + q_seg_wx[2] + q_seg_wx[3];
+    top_w = q_top_w[0] + q_top_w[1] + q_top_w[2] + q_top_w[3];
+    top_wx = q_top_wx[0] + q_top_wx[1] + q_top_wx[2] + q_top_wx[3];
   end
 
   // stage 2: segment sums
@@ -345,22 +422,22 @@ module dwa_run_builder #(
       s2_top_w <= '0;
       s2_top_wx <= '0;
     end else begin
-      s2_entry <= s1_entry;
-      s2_top <= s1_top;
-      if (s1_entry || s1_top) begin
-        s2_token <= s1_token;
-        s2_then_end <= s1_then_end;
-        s2_frame_last <= s1_frame_last;
-        s2_from_carry <= s1_from_carry;
-        s2_x0 <= s1_x0;
-        s2_x1 <= s1_x1;
-        s2_left_e <= s1_left_e;
-        s2_right_e <= s1_right_e;
+      s2_entry <= q_entry;
+      s2_top <= q_top;
+      if (q_entry || q_top) begin
+        s2_token <= q_token;
+        s2_then_end <= q_then_end;
+        s2_frame_last <= q_frame_last;
+        s2_from_carry <= q_from_carry;
+        s2_x0 <= q_x0;
+        s2_x1 <= q_x1;
+        s2_left_e <= q_left_e;
+        s2_right_e <= q_right_e;
         s2_w <= segment_w;
         s2_wx <= segment_wx;
-        s2_top_extend <= s1_top_extend;
-        s2_top_x0 <= s1_top_x0;
-        s2_top_left_e <= s1_top_left_e;
+        s2_top_extend <= q_top_extend;
+        s2_top_x0 <= q_top_x0;
+        s2_top_left_e <= q_top_left_e;
         s2_top_w <= top_w;
         s2_top_wx <= top_wx;
       end
@@ -419,7 +496,7 @@ module dwa_run_builder #(
     end
   end
 
-  // Space is counted from the moment an item is chosen, so stages 1 to 3 never wait.
+  // Space is counted from the moment an item is chosen, so the stages after it never wait.
   assign take = (count != '0) & (~run_valid | (run_ready & ~token_next));
   assign reserved_next = reserved + COUNT_BITS'(reserve) - COUNT_BITS'(take);
 
@@ -488,15 +565,11 @@ module dwa_run_builder #(
     end
   end
 
-  assign idle = ~s1_entry & ~s1_top & ~s2_entry & ~s2_top & ~write_valid & (count == '0) & ~run_valid;
+  assign idle = ~s1_entry & ~s1_top & ~q_entry & ~q_top & ~s2_entry & ~s2_top & ~write_valid & (count == '0) & ~run_valid;
 
   // the precomputed cycle count and the items found in the sub-beat agree
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(step && last) || (completion ? (remaining == '0) : ((remaining & ~segment) == '0)));
-      assert (!(step && !last) || emit);
-      assert (!write_valid || count != COUNT_BITS'(DEPTH));
-    end
-  end
+  a_last_empties: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && last) || (completion ? (remaining == '0) : ((remaining & ~segment) == '0)));
+  a_step_emits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && !last) || emit);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || count != COUNT_BITS'(DEPTH));
 
 endmodule
