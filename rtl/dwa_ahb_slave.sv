@@ -1,8 +1,10 @@
 // AHB-Lite slave of the fabric domain. Every 32-bit transfer is handed to the host bridge
 // and the data phase is stretched with hreadyout low until the core half has answered.
 // Other sizes, unaligned addresses and transfers while the core is in reset end with the
-// two-cycle ERROR response without reaching the core. The interrupt line is the fabric
-// copy of the core's interrupt level.
+// two-cycle ERROR response without reaching the core. hreadyout is low in reset and comes
+// up one cycle after the synchronized reset releases, so the master holds its address
+// phase until the slave can take it. The interrupt line is the fabric copy of the core's
+// interrupt level.
 module dwa_ahb_slave (
   input  logic clk,
   input  logic rst_n,
@@ -49,7 +51,7 @@ module dwa_ahb_slave (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
       cmd_addr <= '0;

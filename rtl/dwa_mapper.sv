@@ -83,16 +83,15 @@ module dwa_mapper
     end
   end
 
-  // stage 1: inputs
+  // stage 1: inputs and the velocity error
   logic s1_valid;
   logic [8:0] s1_nozzle;
   logic signed [16:0] s1_error;
   logic signed [15:0] s1_vel;
-  logic [1:0] s1_wsel;
+  logic signed [15:0] s1_ang;
+  logic [23:0] s1_vol;
   logic s1_fit_valid;
-  logic [16:0] ang_abs;
-
-  assign ang_abs = res_ang[15] ? 17'(-$signed({res_ang[15], res_ang})) : {1'b0, res_ang};
+  logic s1_angle_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,38 +99,71 @@ module dwa_mapper
       s1_nozzle <= '0;
       s1_error <= '0;
       s1_vel <= '0;
-      s1_wsel <= '0;
+      s1_ang <= '0;
+      s1_vol <= '0;
       s1_fit_valid <= 1'b0;
+      s1_angle_valid <= 1'b0;
     end else begin
       s1_valid <= res_valid;
       if (res_valid) begin
         s1_nozzle <= res_nozzle;
         s1_error <= 17'(fit_v_target) - 17'(res_vel);
         s1_vel <= res_vel;
+        s1_ang <= res_ang;
+        s1_vol <= res_vol;
         s1_fit_valid <= res_fit_valid;
-        if (!res_fit_valid || !res_angle_valid || ang_abs > {1'b0, fit_angle_max}) begin
-          s1_wsel <= 2'd3;
-        end else if (res_vol < fit_vol_low) begin
-          s1_wsel <= 2'd1;
-        end else if (res_vol > fit_vol_high) begin
-          s1_wsel <= 2'd2;
+        s1_angle_valid <= res_angle_valid;
+      end
+    end
+  end
+
+  // stage 2: gain and waveform select
+  logic s2_valid;
+  logic [8:0] s2_nozzle;
+  logic signed [29:0] s2_product;
+  logic signed [15:0] s2_vel;
+  logic [1:0] s2_wsel;
+  logic s2_fit_valid;
+  logic [16:0] ang_abs;
+
+  assign ang_abs = s1_ang[15] ? 17'(-$signed({s1_ang[15], s1_ang})) : {1'b0, s1_ang};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_nozzle <= '0;
+      s2_product <= '0;
+      s2_vel <= '0;
+      s2_wsel <= '0;
+      s2_fit_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_nozzle <= s1_nozzle;
+        s2_product <= s1_error * $signed({1'b0, fit_delay_gain});
+        s2_vel <= s1_vel;
+        s2_fit_valid <= s1_fit_valid;
+        if (!s1_fit_valid || !s1_angle_valid || ang_abs > {1'b0, fit_angle_max}) begin
+          s2_wsel <= 2'd3;
+        end else if (s1_vol < fit_vol_low) begin
+          s2_wsel <= 2'd1;
+        end else if (s1_vol > fit_vol_high) begin
+          s2_wsel <= 2'd2;
         end else begin
-          s1_wsel <= 2'd0;
+          s2_wsel <= 2'd0;
         end
       end
     end
   end
 
-  // stage 2: gain, shift and clamp
-  logic signed [29:0] product;
+  // stage 3: shift and clamp
   logic signed [21:0] scaled;
   logic signed [11:0] drive_delay;
-  logic s2_valid;
-  logic [8:0] s2_nozzle;
-  logic [31:0] s2_entry;
+  logic s3_valid;
+  logic [8:0] s3_nozzle;
+  logic [31:0] s3_entry;
 
-  assign product = s1_error * $signed({1'b0, fit_delay_gain});
-  assign scaled = 22'(product >>> 8);
+  assign scaled = 22'(s2_product >>> 8);
 
   always_comb begin
     if (scaled > 22'sd2047) begin
@@ -145,14 +177,14 @@ module dwa_mapper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_nozzle <= '0;
-      s2_entry <= '0;
+      s3_valid <= 1'b0;
+      s3_nozzle <= '0;
+      s3_entry <= '0;
     end else begin
-      s2_valid <= s1_valid;
-      if (s1_valid) begin
-        s2_nozzle <= s1_nozzle;
-        s2_entry <= {s1_vel, 1'b0, s1_fit_valid, s1_wsel, drive_delay};
+      s3_valid <= s2_valid;
+      if (s2_valid) begin
+        s3_nozzle <= s2_nozzle;
+        s3_entry <= {s2_vel, 1'b0, s2_fit_valid, s2_wsel, drive_delay};
       end
     end
   end
@@ -164,7 +196,7 @@ module dwa_mapper
   logic host_reading;
   logic host_capture;
 
-  assign idle = !s1_valid && !s2_valid && !mem_en && !host_reading && !host_capture;
+  assign idle = !s1_valid && !s2_valid && !s3_valid && !mem_en && !host_reading && !host_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,11 +232,11 @@ module dwa_mapper
         host_ack <= 1'b1;
       end
 
-      if (s2_valid) begin
+      if (s3_valid) begin
         mem_en <= 1'b1;
         mem_we <= 1'b1;
-        mem_addr <= s2_nozzle;
-        mem_wdata <= s2_entry;
+        mem_addr <= s3_nozzle;
+        mem_wdata <= s3_entry;
       end else if (host_pending && (fit_busy || clear_busy || bist_hold)) begin
         host_pending <= 1'b0;
         host_ack <= 1'b1;
@@ -213,7 +245,7 @@ module dwa_mapper
         // the window is read-only, so a write is answered at once and changes nothing
         host_pending <= 1'b0;
         host_ack <= 1'b1;
-      end else if (host_pending && !s1_valid && !res_valid) begin
+      end else if (host_pending && !res_valid && !s1_valid && !s2_valid) begin
         host_pending <= 1'b0;
         mem_en <= 1'b1;
         mem_we <= 1'b0;

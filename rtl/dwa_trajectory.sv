@@ -2,11 +2,11 @@
 //
 // Every access to the 256-bit nozzle word is a 4-cycle slot on the four single-port macros:
 // read, capture, compute, write. Candidate updates, frame commits, host reads, the sweep
-// clear and the fit all use this slot, so one write port and one forwarding path cover them.
-// A commit command is accepted only when its last nozzle is written, so that a frame whose
-// end record has left the block is in the sums. The fit holds its slot in the compute phase
-// while the multiply-accumulate and the shared divider work, then writes the result word
-// back in place and hands it to the mapper.
+// clear and the fit all use this slot. A slot's write lands one cycle before the next
+// slot's read, so no forwarding is needed. A commit command is accepted only when its last
+// nozzle is written, so that a frame whose end record has left the block is in the sums.
+// The fit holds its slot in the compute phase while the multiply-accumulate and the shared
+// divider work, then writes the result word back in place and hands it to the mapper.
 module dwa_trajectory
   import dwa_pkg::*;
 (
@@ -79,13 +79,15 @@ module dwa_trajectory
     OP_FIT
   } op_e;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     F_IDLE,
     F_MUL_N,
     F_MUL_T,
+    F_CARRY,
     F_DIV_VEL,
     F_DIV_ANG,
     F_DIV_VOL,
+    F_RESULT,
     F_DONE
   } fit_e;
 
@@ -148,9 +150,6 @@ module dwa_trajectory
   logic [8:0] slot_addr;
   logic slot_last;
   logic [255:0] rd_word;
-  logic fwd_valid;
-  logic [8:0] fwd_addr;
-  logic fwd_sel;
   sums_t src;
 
   logic decide;
@@ -173,7 +172,9 @@ module dwa_trajectory
   logic [19:0] commit_t2;
   logic commit_tv;
   logic [8:0] clear_addr;
+  logic clear_issue;
   logic [8:0] fit_addr;
+  logic fit_issue;
   logic [15:0] upd_area;
   logic [17:0] upd_volume;
   logic signed [11:0] upd_xoff;
@@ -182,7 +183,7 @@ module dwa_trajectory
   logic [8:0] host_addr_q;
   logic host_wr;
 
-  assign src = fwd_sel ? wr_word : rd_word;
+  assign src = rd_word;
 
   // the fit keeps its slot in the compute phase until the result is ready
   assign decide = (!active || (phase == 2'd3)) && !bist_hold;
@@ -201,7 +202,7 @@ module dwa_trajectory
   sums_t updated;
   sums_t committed;
   logic better;
-  logic products_ready;
+  logic commit_step;
   logic signed [22:0] tx;
   logic signed [22:0] ty;
 
@@ -261,10 +262,7 @@ module dwa_trajectory
       mem_addr <= '0;
       rd_word <= '0;
       wr_word <= '0;
-      fwd_valid <= 1'b0;
-      fwd_addr <= '0;
-      fwd_sel <= 1'b0;
-      products_ready <= 1'b0;
+      commit_step <= 1'b0;
       tx <= '0;
       ty <= '0;
       committing <= 1'b0;
@@ -276,7 +274,9 @@ module dwa_trajectory
       commit_t2 <= '0;
       commit_tv <= 1'b0;
       clear_addr <= '0;
+      clear_issue <= 1'b0;
       fit_addr <= '0;
+      fit_issue <= 1'b0;
       upd_area <= '0;
       upd_volume <= '0;
       upd_xoff <= '0;
@@ -317,11 +317,13 @@ module dwa_trajectory
       // commands
       if (sweep_start && !fit_busy && !clear_busy) begin
         clear_busy <= 1'b1;
+        clear_issue <= 1'b1;
         clear_addr <= '0;
         sweep_active <= 1'b1;
       end
       if (fit_start && !fit_busy && !clear_busy) begin
         fit_busy <= 1'b1;
+        fit_issue <= 1'b1;
         fit_addr <= '0;
         sweep_active <= 1'b0;
       end
@@ -346,15 +348,14 @@ module dwa_trajectory
           2'd1: begin
             phase <= 2'd2;
             rd_word <= mem_rdata;
-            fwd_sel <= fwd_valid && fwd_addr == slot_addr;
-            products_ready <= 1'b0;
+            commit_step <= 1'b0;
           end
           2'd2: begin
             // a commit takes a second compute cycle for its products
-            products_ready <= 1'b1;
+            commit_step <= 1'b1;
             tx <= $signed({1'b0, commit_t}) * src.cand_x;
             ty <= $signed({1'b0, commit_t}) * src.cand_y;
-            if ((op != OP_FIT || fit_ready) && (op != OP_COMMIT || products_ready)) begin
+            if ((op != OP_FIT || fit_ready) && (op != OP_COMMIT || commit_step)) begin
               phase <= 2'd3;
               mem_we <= 1'b1;
               mem_addr <= slot_addr;
@@ -397,10 +398,6 @@ module dwa_trajectory
             active <= 1'b0;
             mem_en <= 1'b0;
             mem_we <= 1'b0;
-            if (mem_en) begin
-              fwd_valid <= 1'b1;
-              fwd_addr <= slot_addr;
-            end
             if (slot_last && op == OP_COMMIT) begin
               commit_complete <= 1'b1;
             end
@@ -418,14 +415,13 @@ module dwa_trajectory
       // t squared is first needed three cycles after the commit is taken
       commit_t2 <= commit_t * commit_t;
 
-      // a BIST of the group ends the sweep, and rewrites the macros behind the forwarding
-      // register; commands are then taken and dropped so that blobs are not held up
+      // a BIST of the group ends the sweep; commands are then taken and dropped so that
+      // blobs are not held up
       if (commit_complete && cmd_valid) begin
         commit_complete <= 1'b0;
         commit_open <= 1'b0;
       end
       if (bist_hold) begin
-        fwd_valid <= 1'b0;
         sweep_active <= 1'b0;
         committing <= 1'b0;
         commit_complete <= 1'b0;
@@ -458,24 +454,31 @@ module dwa_trajectory
             committing <= 1'b0;
           end
         end else if (clear_busy) begin
-          active <= 1'b1;
-          phase <= 2'd0;
-          op <= OP_CLEAR;
-          slot_addr <= clear_addr;
-          slot_last <= clear_addr == 9'd511;
-          mem_en <= 1'b0;
-          mem_we <= 1'b0;
-          clear_addr <= clear_addr + 1'b1;
+          // busy lasts until the last write, but no slot may follow the last one
+          if (clear_issue) begin
+            active <= 1'b1;
+            phase <= 2'd0;
+            op <= OP_CLEAR;
+            slot_addr <= clear_addr;
+            slot_last <= clear_addr == 9'd511;
+            mem_en <= 1'b0;
+            mem_we <= 1'b0;
+            clear_addr <= clear_addr + 1'b1;
+            clear_issue <= clear_addr != 9'd511;
+          end
         end else if (fit_busy) begin
-          active <= 1'b1;
-          phase <= 2'd0;
-          op <= OP_FIT;
-          slot_addr <= fit_addr;
-          slot_last <= fit_addr == 9'd511;
-          mem_en <= 1'b1;
-          mem_we <= 1'b0;
-          mem_addr <= fit_addr;
-          fit_addr <= fit_addr + 1'b1;
+          if (fit_issue) begin
+            active <= 1'b1;
+            phase <= 2'd0;
+            op <= OP_FIT;
+            slot_addr <= fit_addr;
+            slot_last <= fit_addr == 9'd511;
+            mem_en <= 1'b1;
+            mem_we <= 1'b0;
+            mem_addr <= fit_addr;
+            fit_addr <= fit_addr + 1'b1;
+            fit_issue <= fit_addr != 9'd511;
+          end
         end else if (commit_begin) begin
           committing <= 1'b1;
           commit_open <= 1'b1;
@@ -506,8 +509,9 @@ module dwa_trajectory
   fit_e fit_state;
   logic [7:0] f_n;
   logic [17:0] f_st;
-  logic signed [19:0] f_sx;
-  logic signed [19:0] f_sy;
+  logic signed [18:0] f_st_neg;
+  logic signed [20:0] f_sx_neg;
+  logic signed [20:0] f_sy_neg;
   logic [29:0] f_sv;
   logic [9:0] f_ssat;
   logic signed [39:0] acc_d;
@@ -516,6 +520,12 @@ module dwa_trajectory
   logic signed [39:0] mc_d;
   logic signed [39:0] mc_a;
   logic signed [39:0] mc_b;
+  logic [39:0] add_d;
+  logic [39:0] add_a;
+  logic [39:0] add_b;
+  logic carry_d;
+  logic carry_a;
+  logic carry_b;
   logic [17:0] multiplier;
   logic [4:0] mul_count;
   logic div_start;
@@ -527,6 +537,7 @@ module dwa_trajectory
   logic signed [25:0] q_vel;
   logic signed [25:0] q_ang;
   logic signed [25:0] q_vol;
+  logic [75:0] result;
 
   dwa_divider #(
     .NUM_W(48),
@@ -560,15 +571,46 @@ module dwa_trajectory
     endcase
   end
 
+  // Each accumulator adds in two 20-bit halves: the carry out of the low half goes into the
+  // high half one cycle later, and F_CARRY adds the last one.
+  assign add_d = multiplier[0] ? mc_d : 40'd0;
+  assign add_a = multiplier[0] ? mc_a : 40'd0;
+  assign add_b = multiplier[0] ? mc_b : 40'd0;
+
   assign fit_ready = fit_state == F_DONE;
+  assign fit_word = {180'd0, result};
+
+  // result word
+  function automatic logic signed [15:0] sat16(input logic signed [25:0] value);
+    if (value > 26'sd32767) begin
+      sat16 = 16'sd32767;
+    end else if (value < -26'sd32768) begin
+      sat16 = -16'sd32768;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  logic fit_valid;
+  logic angle_valid;
+  logic signed [15:0] vel;
+  logic signed [15:0] ang;
+  logic [23:0] vol;
+
+  assign fit_valid = f_n >= 8'd2 && acc_d != 40'sd0;
+  assign angle_valid = fit_valid && acc_a != 40'sd0;
+  assign vel = fit_valid ? sat16(q_vel) : 16'sd0;
+  assign ang = angle_valid ? sat16(q_ang) : 16'sd0;
+  assign vol = (f_n == 8'd0) ? 24'd0 : (q_vol > 26'sd16777215) ? 24'hFFFFFF : q_vol[23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_state <= F_IDLE;
       f_n <= '0;
       f_st <= '0;
-      f_sx <= '0;
-      f_sy <= '0;
+      f_st_neg <= '0;
+      f_sx_neg <= '0;
+      f_sy_neg <= '0;
       f_sv <= '0;
       f_ssat <= '0;
       acc_d <= '0;
@@ -577,12 +619,16 @@ module dwa_trajectory
       mc_d <= '0;
       mc_a <= '0;
       mc_b <= '0;
+      carry_d <= 1'b0;
+      carry_a <= 1'b0;
+      carry_b <= 1'b0;
       multiplier <= '0;
       mul_count <= '0;
       div_start <= 1'b0;
       q_vel <= '0;
       q_ang <= '0;
       q_vol <= '0;
+      result <= '0;
     end else begin
       div_start <= 1'b0;
       case (fit_state)
@@ -590,13 +636,17 @@ module dwa_trajectory
           if (active && phase == 2'd2 && op == OP_FIT) begin
             f_n <= src.n;
             f_st <= src.st;
-            f_sx <= src.sx;
-            f_sy <= src.sy;
+            f_st_neg <= -$signed({1'b0, src.st});
+            f_sx_neg <= -21'(src.sx);
+            f_sy_neg <= -21'(src.sy);
             f_sv <= src.sv;
             f_ssat <= src.ssat;
             acc_d <= '0;
             acc_a <= '0;
             acc_b <= '0;
+            carry_d <= 1'b0;
+            carry_a <= 1'b0;
+            carry_b <= 1'b0;
             mc_d <= 40'(src.st2);
             mc_a <= 40'(src.sty);
             mc_b <= 40'(src.stx);
@@ -605,43 +655,40 @@ module dwa_trajectory
             fit_state <= F_MUL_N;
           end
         end
-        // N*St2, N*Sty and N*Stx, LSB first
-        F_MUL_N: begin
-          if (multiplier[0]) begin
-            acc_d <= acc_d + mc_d;
-            acc_a <= acc_a + mc_a;
-            acc_b <= acc_b + mc_b;
-          end
+        // N*St2, N*Sty and N*Stx, then St*(-St), St*(-Sy) and St*(-Sx), LSB first. The second
+        // operands were negated at capture, so that both loops only add.
+        F_MUL_N, F_MUL_T: begin
+          {carry_d, acc_d[19:0]} <= {1'b0, acc_d[19:0]} + {1'b0, add_d[19:0]};
+          {carry_a, acc_a[19:0]} <= {1'b0, acc_a[19:0]} + {1'b0, add_a[19:0]};
+          {carry_b, acc_b[19:0]} <= {1'b0, acc_b[19:0]} + {1'b0, add_b[19:0]};
+          acc_d[39:20] <= acc_d[39:20] + add_d[39:20] + 20'(carry_d);
+          acc_a[39:20] <= acc_a[39:20] + add_a[39:20] + 20'(carry_a);
+          acc_b[39:20] <= acc_b[39:20] + add_b[39:20] + 20'(carry_b);
           mc_d <= mc_d <<< 1;
           mc_a <= mc_a <<< 1;
           mc_b <= mc_b <<< 1;
           multiplier <= multiplier >> 1;
           mul_count <= mul_count - 1'b1;
-          if (mul_count == 5'd1) begin
-            mc_d <= 40'(f_st);
-            mc_a <= 40'(f_sy);
-            mc_b <= 40'(f_sx);
+          if (mul_count == 5'd1 && fit_state == F_MUL_N) begin
+            mc_d <= 40'(f_st_neg);
+            mc_a <= 40'(f_sy_neg);
+            mc_b <= 40'(f_sx_neg);
             multiplier <= f_st;
             mul_count <= 5'd18;
             fit_state <= F_MUL_T;
+          end else if (mul_count == 5'd1) begin
+            fit_state <= F_CARRY;
           end
         end
-        // minus St*St, St*Sy and St*Sx
-        F_MUL_T: begin
-          if (multiplier[0]) begin
-            acc_d <= acc_d - mc_d;
-            acc_a <= acc_a - mc_a;
-            acc_b <= acc_b - mc_b;
-          end
-          mc_d <= mc_d <<< 1;
-          mc_a <= mc_a <<< 1;
-          mc_b <= mc_b <<< 1;
-          multiplier <= multiplier >> 1;
-          mul_count <= mul_count - 1'b1;
-          if (mul_count == 5'd1) begin
-            fit_state <= F_DIV_VEL;
-            div_start <= 1'b1;
-          end
+        F_CARRY: begin
+          acc_d[39:20] <= acc_d[39:20] + 20'(carry_d);
+          acc_a[39:20] <= acc_a[39:20] + 20'(carry_a);
+          acc_b[39:20] <= acc_b[39:20] + 20'(carry_b);
+          carry_d <= 1'b0;
+          carry_a <= 1'b0;
+          carry_b <= 1'b0;
+          fit_state <= F_DIV_VEL;
+          div_start <= 1'b1;
         end
         F_DIV_VEL: begin
           if (div_done) begin
@@ -660,8 +707,12 @@ module dwa_trajectory
         F_DIV_VOL: begin
           if (div_done) begin
             q_vol <= div_quotient;
-            fit_state <= F_DONE;
+            fit_state <= F_RESULT;
           end
+        end
+        F_RESULT: begin
+          result <= {angle_valid, fit_valid, f_ssat, f_n, vol, ang, vel};
+          fit_state <= F_DONE;
         end
         default: begin
           if (phase == 2'd2) begin
@@ -672,31 +723,13 @@ module dwa_trajectory
     end
   end
 
-  // result word
-  logic fit_valid;
-  logic angle_valid;
-  logic signed [15:0] vel;
-  logic signed [15:0] ang;
-  logic [23:0] vol;
-
-  function automatic logic signed [15:0] sat16(input logic signed [25:0] value);
-    if (value > 26'sd32767) begin
-      sat16 = 16'sd32767;
-    end else if (value < -26'sd32768) begin
-      sat16 = -16'sd32768;
-    end else begin
-      sat16 = value[15:0];
-    end
-  endfunction
-
-  assign fit_valid = f_n >= 8'd2 && acc_d != 40'sd0;
-  assign angle_valid = fit_valid && acc_a != 40'sd0;
-  assign vel = fit_valid ? sat16(q_vel) : 16'sd0;
-  assign ang = angle_valid ? sat16(q_ang) : 16'sd0;
-  assign vol = (f_n == 8'd0) ? 24'd0 : (q_vol > 26'sd16777215) ? 24'hFFFFFF : q_vol[23:0];
-  assign fit_word = {180'd0, angle_valid, fit_valid, f_ssat, f_n, vol, ang, vel};
-
   // the slot engine only starts the divider when it is free
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) div_start |-> !div_busy);
+
+  // no fit or clear slot runs after its command has ended
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   active && op == OP_FIT |-> fit_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   active && op == OP_CLEAR |-> clear_busy);
 
 endmodule
