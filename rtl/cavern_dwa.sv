@@ -215,11 +215,13 @@ module cavern_dwa #(
   logic [LANES*10-1:0] feed_pixel;
   logic [LANES*10-1:0] feed_dark;
   logic [LANES*10-1:0] feed_gain;
-  logic [9:0] stage2_threshold;
-  logic stage2_pol;
+  localparam int LANE_GROUPS = (LANES + 3) / 4;
+
+  logic stage2_valid;
+  logic [LANE_GROUPS*10-1:0] stage2_threshold;
+  logic [LANE_GROUPS-1:0] stage2_pol;
   logic stage3_valid;
-  logic [9:0] stage3_threshold;
-  logic [10:0] stage3_x;
+  logic [LANE_GROUPS*11-1:0] stage3_x;
   logic stage4_row_last;
   logic stage5_valid;
   logic [10:0] stage5_x;
@@ -228,7 +230,8 @@ module cavern_dwa #(
   logic feed_idle;
 
   dwa_lane_feed #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .GROUPS(LANE_GROUPS)
   ) u_feed (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
@@ -246,10 +249,10 @@ module cavern_dwa #(
     .lane_pixel(feed_pixel),
     .lane_dark(feed_dark),
     .lane_gain(feed_gain),
+    .stage2_valid(stage2_valid),
     .stage2_threshold(stage2_threshold),
     .stage2_pol(stage2_pol),
     .stage3_valid(stage3_valid),
-    .stage3_threshold(stage3_threshold),
     .stage3_x(stage3_x),
     .stage4_row_last(stage4_row_last),
     .stage5_valid(stage5_valid),
@@ -276,11 +279,11 @@ module cavern_dwa #(
       .in_pixel(feed_pixel[k*10 +: 10]),
       .in_dark(feed_dark[k*10 +: 10]),
       .in_gain(feed_gain[k*10 +: 10]),
-      .stage2_threshold(stage2_threshold),
-      .stage2_pol(stage2_pol),
+      .stage2_threshold(stage2_threshold[(k / 4) * 10 +: 10]),
+      .stage2_pol(stage2_pol[k / 4]),
+      .stage2_valid(stage2_valid),
       .stage3_valid(stage3_valid),
-      .stage3_threshold(stage3_threshold),
-      .stage3_x(stage3_x | 11'(k)),
+      .stage3_x(stage3_x[(k / 4) * 11 +: 11] | 11'(k)),
       .left_value(mid_value[(k + LANES - 1) % LANES]),
       .left_fg(mid_fg[(k + LANES - 1) % LANES]),
       .mid_value(mid_value[k]),

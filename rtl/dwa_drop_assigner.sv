@@ -1,9 +1,10 @@
 // Drop assigner: turns closed blobs into drop records and trajectory candidates
 //
-// Blobs move through a lock-step pipeline of 4-cycle slots. The first two slots divide
-// 16*sum_wx and 16*sum_wy by sum_w, two quotient bits a cycle each, the third divides the
-// offset from ORIGIN16 by the pitch to find the nozzle, and the last one sends the 3-beat
-// record and the candidate. Frame-end tokens take the same path, so a frame's end record
+// Blobs move through a lock-step pipeline of 4-cycle slots. The first slot only holds the
+// blob as it arrives from the moment store, the next four divide 16*sum_wx and 16*sum_wy by
+// sum_w, one quotient bit a cycle each, the sixth takes the offset from ORIGIN16 and the row,
+// the seventh divides the offset by the pitch to find the nozzle, and the last one sends the
+// 3-beat record and the candidate. Frame-end tokens take the same path, so a frame's end record
 // always follows its drop records. The window registers are sampled on frame_start into a
 // small queue, because blobs of one frame are still in flight when the next frame starts.
 module dwa_drop_assigner
@@ -97,13 +98,11 @@ module dwa_drop_assigner
     centroid_step = {take ? 26'(trial - {1'b0, divisor}) : trial[25:0], bits[14:0], take};
   endfunction
 
-  function automatic centroid_t centroid_two(input centroid_t c, input logic [25:0] divisor);
-    logic [41:0] x1, x2, y1, y2;
-    x1 = centroid_step(c.rem_x, c.bits_x, divisor);
-    x2 = centroid_step(x1[41:16], x1[15:0], divisor);
-    y1 = centroid_step(c.rem_y, c.bits_y, divisor);
-    y2 = centroid_step(y1[41:16], y1[15:0], divisor);
-    centroid_two = {x2, y2};
+  function automatic centroid_t centroid_one(input centroid_t c, input logic [25:0] divisor);
+    logic [41:0] x, y;
+    x = centroid_step(c.rem_x, c.bits_x, divisor);
+    y = centroid_step(c.rem_y, c.bits_y, divisor);
+    centroid_one = {x, y};
   endfunction
 
   // nozzle division: 12-bit remainder, dividend bits out and quotient bits in
@@ -183,31 +182,42 @@ module dwa_drop_assigner
   // ------------------------------------------------------------------
   // slot pipeline
 
+  localparam int DIV_STAGES = 4;
+
   logic slot_active;
   logic [1:0] phase;
   logic slot_start;
 
-  logic s1_valid;
-  item_t s1_item;
-  centroid_t s1_div;
-  logic s2_valid;
-  item_t s2_item;
-  centroid_t s2_div;
-  logic s3_valid;
-  item_t s3_item;
-  logic [15:0] s3_cx16;
-  logic [15:0] s3_cy16;
-  logic [19:0] s3_div;
-  logic [11:0] s3_pitch;
-  logic s3_below;
-  logic signed [11:0] s3_y;
+  logic in_valid;
+  item_t in_item;
+  centroid_t in_div;
+  logic [DIV_STAGES:1] div_valid;
+  item_t div_item [1:DIV_STAGES];
+  centroid_t div_state [1:DIV_STAGES];
+  logic off_valid;
+  item_t off_item;
+  logic [15:0] off_cx16;
+  logic [15:0] off_cy16;
+  logic [16:0] off_offset;
+  logic [11:0] off_pitch;
+  logic [8:0] off_base;
+  logic signed [11:0] off_y;
+  logic nozzle_valid;
+  item_t nozzle_item;
+  logic [15:0] nozzle_cx16;
+  logic [15:0] nozzle_cy16;
+  logic [19:0] nozzle_div;
+  logic [11:0] nozzle_pitch;
+  logic [8:0] nozzle_window_base;
+  logic nozzle_below;
+  logic signed [11:0] nozzle_y;
 
-  logic p4_valid;
-  logic p4_done;
+  logic out_valid;
+  logic out_done;
 
   // a slot starts only when the last stage can hand over to an empty output register
-  assign blob_ready = !slot_active && (!s3_valid || !p4_valid);
-  assign slot_start = blob_ready && (blob_valid || s1_valid || s2_valid || s3_valid);
+  assign blob_ready = !slot_active && (!nozzle_valid || !out_valid);
+  assign slot_start = blob_ready && (blob_valid || in_valid || (|div_valid) || off_valid || nozzle_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,26 +234,28 @@ module dwa_drop_assigner
     end
   end
 
-  // stage 1: quotient bits 15..8 of both centroids
-  item_t in_item;
-  centroid_t in_div;
+  // input slot
+  // The blob crosses from the moment store straight into these registers, so that long wire
+  // has the whole cycle to itself.
+  item_t blob_item;
+  centroid_t blob_div;
 
   always_comb begin
-    in_item.frame_end = blob.frame_end;
-    in_item.last_row = blob.last_row;
-    in_item.tag = cfg_in_ptr;
-    in_item.unlabeled = blob.unlabeled;
-    in_item.area = blob.record.area;
-    in_item.sum_w = blob.record.sum_w;
-    in_item.sum_w2 = blob.record.sum_w2;
-    in_item.ymin = blob.record.ymin;
-    in_item.ymax = blob.record.ymax;
-    in_item.sat = blob.record.sat;
-    in_item.ovf = blob.record.ovf;
-    in_div.rem_x = {5'd0, blob.record.sum_wx[32:12]};
-    in_div.bits_x = {blob.record.sum_wx[11:0], 4'd0};
-    in_div.rem_y = {5'd0, blob.record.sum_wy[32:12]};
-    in_div.bits_y = {blob.record.sum_wy[11:0], 4'd0};
+    blob_item.frame_end = blob.frame_end;
+    blob_item.last_row = blob.last_row;
+    blob_item.tag = cfg_in_ptr;
+    blob_item.unlabeled = blob.unlabeled;
+    blob_item.area = blob.record.area;
+    blob_item.sum_w = blob.record.sum_w;
+    blob_item.sum_w2 = blob.record.sum_w2;
+    blob_item.ymin = blob.record.ymin;
+    blob_item.ymax = blob.record.ymax;
+    blob_item.sat = blob.record.sat;
+    blob_item.ovf = blob.record.ovf;
+    blob_div.rem_x = {5'd0, blob.record.sum_wx[32:12]};
+    blob_div.bits_x = {blob.record.sum_wx[11:0], 4'd0};
+    blob_div.rem_y = {5'd0, blob.record.sum_wy[32:12]};
+    blob_div.bits_y = {blob.record.sum_wy[11:0], 4'd0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,42 +276,78 @@ module dwa_drop_assigner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s1_item <= '0;
-      s1_div <= '0;
+      in_valid <= 1'b0;
+      in_item <= '0;
+      in_div <= '0;
     end else if (slot_start) begin
-      s1_valid <= blob_valid;
-      s1_item <= in_item;
-      s1_div <= centroid_two(in_div, in_item.sum_w);
-    end else if (slot_active) begin
-      s1_div <= centroid_two(s1_div, s1_item.sum_w);
+      in_valid <= blob_valid;
+      in_item <= blob_item;
+      in_div <= blob_div;
     end
   end
 
-  // stage 2: quotient bits 7..0
+  // centroid slots: four quotient bits each, most significant first
+  logic [DIV_STAGES:1] div_valid_in;
+  item_t div_item_in [1:DIV_STAGES];
+  centroid_t div_state_in [1:DIV_STAGES];
+
+  assign div_valid_in[1] = in_valid;
+  assign div_item_in[1] = in_item;
+  assign div_state_in[1] = in_div;
+
+  for (genvar k = 1; k <= DIV_STAGES; k++) begin : g_div
+    if (k > 1) begin : g_chain
+      assign div_valid_in[k] = div_valid[k-1];
+      assign div_item_in[k] = div_item[k-1];
+      assign div_state_in[k] = div_state[k-1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        div_valid[k] <= 1'b0;
+        div_item[k] <= '0;
+        div_state[k] <= '0;
+      end else if (slot_start) begin
+        div_valid[k] <= div_valid_in[k];
+        div_item[k] <= div_item_in[k];
+        div_state[k] <= centroid_one(div_state_in[k], div_item_in[k].sum_w);
+      end else if (slot_active) begin
+        div_state[k] <= centroid_one(div_state[k], div_item[k].sum_w);
+      end
+    end
+  end
+
+  // window of the frame, read while the blob is in the last centroid slot
+  logic [15:0] div_origin;
+  logic [10:0] div_y_origin;
+  logic [11:0] div_pitch;
+  logic [8:0] div_base;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_item <= '0;
-      s2_div <= '0;
+      div_origin <= '0;
+      div_y_origin <= '0;
+      div_pitch <= '0;
+      div_base <= '0;
     end else if (slot_start) begin
-      s2_valid <= s1_valid;
-      s2_item <= s1_item;
-      s2_div <= centroid_two(s1_div, s1_item.sum_w);
-    end else if (slot_active) begin
-      s2_div <= centroid_two(s2_div, s2_item.sum_w);
+      div_origin <= cfg_mem[div_item_in[DIV_STAGES].tag].origin;
+      div_y_origin <= cfg_mem[div_item_in[DIV_STAGES].tag].y_origin;
+      div_pitch <= cfg_mem[div_item_in[DIV_STAGES].tag].pitch;
+      div_base <= cfg_mem[div_item_in[DIV_STAGES].tag].base;
     end
   end
 
-  // stage 3: nozzle quotient and offset remainder, y from the row centroid
-  logic [11:0] s2_pitch;
-  logic [16:0] offset;
+  // offset slot: offset from the window origin, y from the row centroid
+  item_t div_last_item;
+  logic [15:0] div_last_x;
+  logic [15:0] div_last_y;
   logic [12:0] y_full;
   logic signed [11:0] y_value;
 
-  assign s2_pitch = cfg_mem[s2_item.tag].pitch;
-  assign offset = {1'b0, s2_div.bits_x} - {1'b0, cfg_mem[s2_item.tag].origin};
-  assign y_full = {1'b0, s2_div.bits_y[15:4]} - {2'b0, cfg_mem[s2_item.tag].y_origin};
+  assign div_last_item = div_item[DIV_STAGES];
+  assign div_last_x = div_state[DIV_STAGES].bits_x;
+  assign div_last_y = div_state[DIV_STAGES].bits_y;
+  assign y_full = {1'b0, div_last_y[15:4]} - {2'b0, div_y_origin};
 
   always_comb begin
     if ($signed(y_full) > 13'sd2047) begin
@@ -311,106 +359,136 @@ module dwa_drop_assigner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_item <= '0;
-      s3_cx16 <= '0;
-      s3_cy16 <= '0;
-      s3_div <= '0;
-      s3_pitch <= '0;
-      s3_below <= 1'b0;
-      s3_y <= '0;
+      off_valid <= 1'b0;
+      off_item <= '0;
+      off_cx16 <= '0;
+      off_cy16 <= '0;
+      off_offset <= '0;
+      off_pitch <= '0;
+      off_base <= '0;
+      off_y <= '0;
     end else if (slot_start) begin
-      s3_valid <= s2_valid;
-      s3_item <= s2_item;
-      s3_cx16 <= s2_div.bits_x;
-      s3_cy16 <= s2_div.bits_y;
-      s3_div <= nozzle_step(nozzle_step({4'd0, offset[15:0]}, s2_pitch), s2_pitch);
-      s3_pitch <= s2_pitch;
-      s3_below <= offset[16];
-      s3_y <= y_value;
-    end else if (slot_active) begin
-      s3_div <= nozzle_step(nozzle_step(s3_div, s3_pitch), s3_pitch);
+      off_valid <= div_valid[DIV_STAGES];
+      off_item <= div_last_item;
+      off_cx16 <= div_last_x;
+      off_cy16 <= div_last_y;
+      off_offset <= {1'b0, div_last_x} - {1'b0, div_origin};
+      off_pitch <= div_pitch;
+      off_base <= div_base;
+      off_y <= y_value;
     end
   end
 
-  // stage 4: window check, record fields and candidate
+  // nozzle slot: nozzle quotient and offset remainder, two bits a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nozzle_valid <= 1'b0;
+      nozzle_item <= '0;
+      nozzle_cx16 <= '0;
+      nozzle_cy16 <= '0;
+      nozzle_div <= '0;
+      nozzle_pitch <= '0;
+      nozzle_window_base <= '0;
+      nozzle_below <= 1'b0;
+      nozzle_y <= '0;
+    end else if (slot_start) begin
+      nozzle_valid <= off_valid;
+      nozzle_item <= off_item;
+      nozzle_cx16 <= off_cx16;
+      nozzle_cy16 <= off_cy16;
+      nozzle_div <= nozzle_step(nozzle_step({4'd0, off_offset[15:0]}, off_pitch), off_pitch);
+      nozzle_pitch <= off_pitch;
+      nozzle_window_base <= off_base;
+      nozzle_below <= off_offset[16];
+      nozzle_y <= off_y;
+    end else if (slot_active) begin
+      nozzle_div <= nozzle_step(nozzle_step(nozzle_div, nozzle_pitch), nozzle_pitch);
+    end
+  end
+
+  // output slot: window check, record fields and candidate
   logic [9:0] nozzle_sum;
   logic outside;
   logic [11:0] xoff;
 
-  assign nozzle_sum = {1'b0, cfg_mem[s3_item.tag].base} + {2'b0, s3_div[7:0]};
-  assign outside = s3_below || s3_div[7] || nozzle_sum[9];
-  assign xoff = s3_div[19:8] - {1'b0, s3_pitch[11:1]};
+  assign nozzle_sum = {1'b0, nozzle_window_base} + {2'b0, nozzle_div[7:0]};
+  assign outside = nozzle_below || nozzle_div[7] || nozzle_sum[9];
+  assign xoff = nozzle_div[19:8] - {1'b0, nozzle_pitch[11:1]};
 
-  logic p4_frame_end;
-  logic [2:0] p4_tag;
-  logic [15:0] p4_unlabeled;
-  logic p4_sat;
-  logic p4_ovf;
-  logic p4_last_row;
-  logic p4_outside;
-  logic [8:0] p4_nozzle;
-  logic [15:0] p4_cx16;
-  logic [15:0] p4_cy16;
-  logic [17:0] p4_area;
-  logic [25:0] p4_sum_w;
-  logic [25:0] p4_sum_w2;
-  logic [10:0] p4_ymin;
-  logic [10:0] p4_ymax;
-  logic signed [11:0] p4_xoff;
-  logic signed [11:0] p4_y;
-  logic [1:0] p4_beat;
-  logic p4_beats_sent;
-  logic p4_cmd_pending;
+  logic out_frame_end;
+  logic [15:0] out_frame;
+  logic [15:0] out_delay;
+  logic [8:0] out_base;
+  logic [15:0] out_first_delay;
+  logic [15:0] out_unlabeled;
+  logic out_sat;
+  logic out_ovf;
+  logic out_last_row;
+  logic out_outside;
+  logic [8:0] out_nozzle;
+  logic [15:0] out_cx16;
+  logic [15:0] out_cy16;
+  logic [17:0] out_area;
+  logic [25:0] out_sum_w;
+  logic [25:0] out_sum_w2;
+  logic [10:0] out_ymin;
+  logic [10:0] out_ymax;
+  logic signed [11:0] out_xoff;
+  logic signed [11:0] out_y;
+  logic [1:0] out_beat;
+  logic out_beats_sent;
+  logic out_cmd_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p4_frame_end <= 1'b0;
-      p4_tag <= '0;
-      p4_unlabeled <= '0;
-      p4_sat <= 1'b0;
-      p4_ovf <= 1'b0;
-      p4_last_row <= 1'b0;
-      p4_outside <= 1'b0;
-      p4_nozzle <= '0;
-      p4_cx16 <= '0;
-      p4_cy16 <= '0;
-      p4_area <= '0;
-      p4_sum_w <= '0;
-      p4_sum_w2 <= '0;
-      p4_ymin <= '0;
-      p4_ymax <= '0;
-      p4_xoff <= '0;
-      p4_y <= '0;
-    end else if (slot_start && s3_valid) begin
-      p4_frame_end <= s3_item.frame_end;
-      p4_tag <= s3_item.tag;
-      p4_unlabeled <= s3_item.unlabeled;
-      p4_sat <= s3_item.sat;
-      p4_ovf <= s3_item.ovf;
-      p4_last_row <= s3_item.last_row;
-      p4_outside <= outside && !s3_item.sat;
-      p4_nozzle <= (outside || s3_item.sat) ? NO_NOZZLE : nozzle_sum[8:0];
-      p4_cx16 <= s3_cx16;
-      p4_cy16 <= s3_cy16;
-      p4_area <= s3_item.area;
-      p4_sum_w <= s3_item.sum_w;
-      p4_sum_w2 <= s3_item.sum_w2;
-      p4_ymin <= s3_item.ymin;
-      p4_ymax <= s3_item.ymax;
-      p4_xoff <= xoff;
-      p4_y <= s3_y;
+      out_frame_end <= 1'b0;
+      out_frame <= '0;
+      out_delay <= '0;
+      out_base <= '0;
+      out_first_delay <= '0;
+      out_unlabeled <= '0;
+      out_sat <= 1'b0;
+      out_ovf <= 1'b0;
+      out_last_row <= 1'b0;
+      out_outside <= 1'b0;
+      out_nozzle <= '0;
+      out_cx16 <= '0;
+      out_cy16 <= '0;
+      out_area <= '0;
+      out_sum_w <= '0;
+      out_sum_w2 <= '0;
+      out_ymin <= '0;
+      out_ymax <= '0;
+      out_xoff <= '0;
+      out_y <= '0;
+    end else if (slot_start && nozzle_valid) begin
+      out_frame_end <= nozzle_item.frame_end;
+      out_frame <= cfg_mem[nozzle_item.tag].frame;
+      out_delay <= cfg_mem[nozzle_item.tag].delay;
+      out_base <= cfg_mem[nozzle_item.tag].base;
+      out_first_delay <= cfg_mem[nozzle_item.tag].first_delay;
+      out_unlabeled <= nozzle_item.unlabeled;
+      out_sat <= nozzle_item.sat;
+      out_ovf <= nozzle_item.ovf;
+      out_last_row <= nozzle_item.last_row;
+      out_outside <= outside && !nozzle_item.sat;
+      out_nozzle <= (outside || nozzle_item.sat) ? NO_NOZZLE : nozzle_sum[8:0];
+      out_cx16 <= nozzle_cx16;
+      out_cy16 <= nozzle_cy16;
+      out_area <= nozzle_item.area;
+      out_sum_w <= nozzle_item.sum_w;
+      out_sum_w2 <= nozzle_item.sum_w2;
+      out_ymin <= nozzle_item.ymin;
+      out_ymax <= nozzle_item.ymax;
+      out_xoff <= xoff;
+      out_y <= nozzle_y;
     end
   end
 
   // ------------------------------------------------------------------
   // record and command output
 
-  logic [15:0] p4_frame;
-  logic [15:0] p4_delay;
-  logic [8:0] p4_base;
-  logic [15:0] p4_first_delay;
-  logic p4_go;
+  logic out_go;
   logic restart_pending;
   logic [19:0] frame_drops;
   logic [15:0] frame_sat_blobs;
@@ -418,111 +496,123 @@ module dwa_drop_assigner
   logic [7:0] drop_flags;
   logic [7:0] end_flags;
   logic beat_take;
-  logic traj_take;
+  logic cmd_load;
 
-  assign p4_frame = cfg_mem[p4_tag].frame;
-  assign p4_delay = cfg_mem[p4_tag].delay;
-  assign p4_base = cfg_mem[p4_tag].base;
-  assign p4_first_delay = cfg_mem[p4_tag].first_delay;
-  assign p4_go = p4_valid && (!p4_frame_end || info_have);
-  assign t_full = info_head.delay - p4_first_delay;
-  assign drop_flags = {3'd0, p4_last_row, p4_outside, restart_pending, p4_ovf, p4_sat};
+  assign out_go = out_valid && (!out_frame_end || info_have);
+  assign t_full = info_head.delay - out_first_delay;
+  assign drop_flags = {3'd0, out_last_row, out_outside, restart_pending, out_ovf, out_sat};
   assign end_flags = {2'd0, t_full > 16'd1023, 2'd0, restart_pending, 1'b0, info_head.short_frame};
 
-  // a frame-end record waits for its commit, so the frame is in the sums once it has left
-  assign beat_valid = p4_go && !p4_beats_sent && !(p4_frame_end && p4_cmd_pending);
-  assign beat_last = p4_beat == 2'd2;
+  // a frame-end record waits until the trajectory unit has taken its commit, so the frame is
+  // in the sums once it has left
+  assign beat_valid = out_go && !out_beats_sent && !(out_frame_end && (out_cmd_pending || traj_valid));
+  assign beat_last = out_beat == 2'd2;
   assign beat_take = beat_valid && beat_ready;
 
   always_comb begin
     beat_data = '0;
-    if (p4_frame_end) begin
-      case (p4_beat)
+    if (out_frame_end) begin
+      case (out_beat)
         2'd0: beat_data = {4'd2, end_flags, info_head.frame, info_head.delay, frame_drops};
-        2'd1: beat_data = {p4_unlabeled, info_head.short_rows, info_head.long_rows,
+        2'd1: beat_data = {out_unlabeled, info_head.short_rows, info_head.long_rows,
                            info_head.mistag_rows, frame_sat_blobs, 8'd0};
         default: beat_data = {4'd0, info_head.rows, 48'd0};
       endcase
     end else begin
-      case (p4_beat)
-        2'd0: beat_data = {4'd1, drop_flags, p4_frame, p4_delay, p4_nozzle, p4_ymin};
-        2'd1: beat_data = p4_sat ? {53'd0, p4_ymax} : {p4_cx16, p4_cy16, p4_area, 3'd0, p4_ymax};
-        default: beat_data = p4_sat ? 64'd0 : {p4_sum_w, p4_sum_w2, 12'd0};
+      case (out_beat)
+        2'd0: beat_data = {4'd1, drop_flags, out_frame, out_delay, out_nozzle, out_ymin};
+        2'd1: beat_data = out_sat ? {53'd0, out_ymax} : {out_cx16, out_cy16, out_area, 3'd0, out_ymax};
+        default: beat_data = out_sat ? 64'd0 : {out_sum_w, out_sum_w2, 12'd0};
       endcase
     end
   end
 
   // the candidate, or the commit of the frame
-  assign traj_valid = p4_go && p4_cmd_pending;
-  assign traj_take = traj_valid && traj_ready;
+  // The command leaves from its own register, so neither the trajectory unit's ready nor its
+  // decoding shares a cycle with the logic here.
+  traj_cmd_t cmd_next;
+
+  assign cmd_load = out_go && out_cmd_pending && !traj_valid;
 
   always_comb begin
-    traj_cmd = '0;
-    if (p4_frame_end) begin
-      traj_cmd.commit = 1'b1;
-      traj_cmd.nozzle = p4_base;
-      traj_cmd.t = t_full[9:0];
-      traj_cmd.t_valid = t_full <= 16'd1023;
+    cmd_next = '0;
+    if (out_frame_end) begin
+      cmd_next.commit = 1'b1;
+      cmd_next.nozzle = out_base;
+      cmd_next.t = t_full[9:0];
+      cmd_next.t_valid = t_full <= 16'd1023;
     end else begin
-      traj_cmd.nozzle = p4_nozzle;
-      traj_cmd.area = (p4_area > 18'd65535) ? 16'hFFFF : p4_area[15:0];
-      traj_cmd.xoff = p4_xoff;
-      traj_cmd.y = p4_y;
-      traj_cmd.volume = p4_sum_w2[25:8];
+      cmd_next.nozzle = out_nozzle;
+      cmd_next.area = (out_area > 18'd65535) ? 16'hFFFF : out_area[15:0];
+      cmd_next.xoff = out_xoff;
+      cmd_next.y = out_y;
+      cmd_next.volume = out_sum_w2[25:8];
     end
   end
 
-  assign p4_done = p4_go && (p4_beats_sent || (beat_take && beat_last))
-                   && (!p4_cmd_pending || traj_take);
-  assign info_pop = p4_done && p4_frame_end;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      traj_valid <= 1'b0;
+      traj_cmd <= '0;
+    end else if (cmd_load) begin
+      traj_valid <= 1'b1;
+      traj_cmd <= cmd_next;
+    end else if (traj_ready) begin
+      traj_valid <= 1'b0;
+    end
+  end
+
+  assign out_done = out_go && (out_beats_sent || (beat_take && beat_last))
+                   && (!out_cmd_pending || cmd_load);
+  assign info_pop = out_done && out_frame_end;
   assign cfg_release = info_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p4_valid <= 1'b0;
-      p4_beat <= '0;
-      p4_beats_sent <= 1'b0;
-      p4_cmd_pending <= 1'b0;
+      out_valid <= 1'b0;
+      out_beat <= '0;
+      out_beats_sent <= 1'b0;
+      out_cmd_pending <= 1'b0;
       restart_pending <= 1'b1;
       frame_drops <= '0;
       frame_sat_blobs <= '0;
       drop_done <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      drop_done <= p4_done && !p4_frame_end;
-      frame_done <= p4_done && p4_frame_end;
-      if (slot_start && s3_valid) begin
-        p4_valid <= 1'b1;
-        p4_beat <= '0;
-        p4_beats_sent <= 1'b0;
+      drop_done <= out_done && !out_frame_end;
+      frame_done <= out_done && out_frame_end;
+      if (slot_start && nozzle_valid) begin
+        out_valid <= 1'b1;
+        out_beat <= '0;
+        out_beats_sent <= 1'b0;
         // only windowed, unsaturated blobs and frame ends reach the trajectory unit
-        p4_cmd_pending <= s3_item.frame_end || !(outside || s3_item.sat);
+        out_cmd_pending <= nozzle_item.frame_end || !(outside || nozzle_item.sat);
       end else begin
-        if (p4_done) begin
-          p4_valid <= 1'b0;
+        if (out_done) begin
+          out_valid <= 1'b0;
         end
         if (beat_take) begin
-          p4_beat <= p4_beat + 1'b1;
+          out_beat <= out_beat + 1'b1;
           if (beat_last) begin
-            p4_beats_sent <= 1'b1;
+            out_beats_sent <= 1'b1;
           end
         end
-        if (traj_take) begin
-          p4_cmd_pending <= 1'b0;
+        if (cmd_load) begin
+          out_cmd_pending <= 1'b0;
         end
       end
-      if (beat_take && p4_beat == 2'd0) begin
+      if (beat_take && out_beat == 2'd0) begin
         restart_pending <= 1'b0;
       end
-      if (p4_done) begin
-        if (p4_frame_end) begin
+      if (out_done) begin
+        if (out_frame_end) begin
           frame_drops <= '0;
           frame_sat_blobs <= '0;
         end else begin
           if (frame_drops != 20'hFFFFF) begin
             frame_drops <= frame_drops + 1'b1;
           end
-          if (p4_sat && frame_sat_blobs != 16'hFFFF) begin
+          if (out_sat && frame_sat_blobs != 16'hFFFF) begin
             frame_sat_blobs <= frame_sat_blobs + 1'b1;
           end
         end

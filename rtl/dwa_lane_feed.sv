@@ -3,9 +3,12 @@
 // beat overlaps the lanes' work on the other. The macro read data is captured straight into
 // the slot that asked for it, which is why a slot is claimed when its read is issued. Valid,
 // column, threshold, polarity and the row and frame ends of each sub-beat follow it through
-// the lanes in one shared pipeline here, whose stages match the lanes' five.
+// the lanes in one shared pipeline here, whose stages match the lanes' five. The threshold,
+// polarity and column that every lane reads come from one register copy per group of four
+// lanes, so each copy drives only its own stretch of the lane row.
 module dwa_lane_feed #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int GROUPS = (LANES + 3) / 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -29,11 +32,11 @@ module dwa_lane_feed #(
   output logic [LANES*10-1:0] lane_pixel,
   output logic [LANES*10-1:0] lane_dark,
   output logic [LANES*10-1:0] lane_gain,
-  output logic [9:0] stage2_threshold,
-  output logic stage2_pol,
+  output logic stage2_valid,
+  output logic [GROUPS*10-1:0] stage2_threshold,
+  output logic [GROUPS-1:0] stage2_pol,
   output logic stage3_valid,
-  output logic [9:0] stage3_threshold,
-  output logic [10:0] stage3_x,
+  output logic [GROUPS*11-1:0] stage3_x,
   output logic stage4_row_last,
   output logic stage5_valid,
   output logic [10:0] stage5_x,
@@ -81,8 +84,11 @@ module dwa_lane_feed #(
   logic [10:0] stage_x [1:5];
   logic [5:1] stage_row_last;
   logic [5:1] stage_frame_last;
-  logic [9:0] stage_threshold [1:3];
-  logic [2:1] stage_pol;
+  logic [9:0] stage_threshold;
+  logic stage_pol;
+  logic [9:0] group_threshold [GROUPS];
+  logic [GROUPS-1:0] group_pol;
+  logic [10:0] group_x [GROUPS];
 
   assign incoming = '{pixels: beat.pixels, beat: beat.beat, row_last: beat.row_last, frame_last: beat.frame_last,
                       threshold: beat_threshold, pol: beat_pol};
@@ -172,34 +178,45 @@ module dwa_lane_feed #(
       stage_valid <= '0;
       stage_row_last <= '0;
       stage_frame_last <= '0;
-      stage_pol <= '0;
+      stage_threshold <= '0;
+      stage_pol <= 1'b0;
       for (int k = 1; k <= 5; k++) begin
         stage_x[k] <= '0;
-      end
-      for (int k = 1; k <= 3; k++) begin
-        stage_threshold[k] <= '0;
       end
     end else if (advance) begin
       stage_valid <= {stage_valid[4:1], lane_valid};
       stage_row_last <= {stage_row_last[4:1], current.row_last & last_sub};
       stage_frame_last <= {stage_frame_last[4:1], current.frame_last & last_sub};
-      stage_pol <= {stage_pol[1], current.pol};
+      stage_threshold <= current.threshold;
+      stage_pol <= current.pol;
       stage_x[1] <= lane_x;
       for (int k = 2; k <= 5; k++) begin
         stage_x[k] <= stage_x[k-1];
       end
-      stage_threshold[1] <= current.threshold;
-      for (int k = 2; k <= 3; k++) begin
-        stage_threshold[k] <= stage_threshold[k-1];
-      end
     end
   end
 
-  assign stage2_threshold = stage_threshold[2];
-  assign stage2_pol = stage_pol[2];
+  // lane copies
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_threshold[g] <= '0;
+        group_pol[g] <= 1'b0;
+        group_x[g] <= '0;
+      end else if (advance) begin
+        group_threshold[g] <= stage_threshold;
+        group_pol[g] <= stage_pol;
+        group_x[g] <= stage_x[2];
+      end
+    end
+
+    assign stage2_threshold[g*10 +: 10] = group_threshold[g];
+    assign stage2_pol[g] = group_pol[g];
+    assign stage3_x[g*11 +: 11] = group_x[g];
+  end
+
+  assign stage2_valid = stage_valid[2];
   assign stage3_valid = stage_valid[3];
-  assign stage3_threshold = stage_threshold[3];
-  assign stage3_x = stage_x[3];
   assign stage4_row_last = stage_row_last[4];
   assign stage5_valid = stage_valid[5];
   assign stage5_x = stage_x[5];
@@ -207,10 +224,6 @@ module dwa_lane_feed #(
   assign stage5_frame_last = stage_frame_last[5];
   assign idle = ~(|slot_full) & ~(|stage_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!capture || slot_full[capture_select]);
-    end
-  end
+  a_capture_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !capture || slot_full[capture_select]);
 
 endmodule

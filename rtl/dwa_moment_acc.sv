@@ -2,8 +2,8 @@
 // Every command takes one slot of a seven-stage read-modify-write (a merge takes two: the
 // absorbed record, then the root). The plain fields and the chord are final after stage 2,
 // sum_w2 only after stage 5 because it needs the squared chords, so a read picks up every
-// write still in flight from two forwarding points: stage 2 for the plain fields, stage 5
-// for sum_w2 and sat.
+// write still in flight at stage 2 for the plain fields and at stages 4 and 5 for sum_w2 and
+// sat (stage 5 takes only the write one slot ahead).
 module dwa_moment_acc
   import dwa_pkg::*;
 (
@@ -104,8 +104,12 @@ module dwa_moment_acc
   assign bist_dout = rd_data;
 
   // command skid buffer
+  // The two entries stay in place and a pointer picks the head, so a pop moves no data and
+  // the issue decision drives only the pointer.
   mom_cmd_t in_q [2];
   logic [1:0] in_count;
+  logic in_wr;
+  logic in_rd;
   logic in_pop;
   logic in_push;
 
@@ -113,16 +117,19 @@ module dwa_moment_acc
   assign in_push = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) in_count <= '0;
-    else in_count <= in_count + {1'b0, in_push} - {1'b0, in_pop};
+    if (!rst_n) begin
+      in_count <= '0;
+      in_wr <= 1'b0;
+      in_rd <= 1'b0;
+    end else begin
+      in_count <= in_count + {1'b0, in_push} - {1'b0, in_pop};
+      if (in_push) in_wr <= !in_wr;
+      if (in_pop) in_rd <= !in_rd;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (in_pop) in_q[0] <= in_q[1];
-    if (in_push) begin
-      if (in_count == 2'd0 || (in_count == 2'd1 && in_pop)) in_q[0] <= cmd;
-      else in_q[1] <= cmd;
-    end
+    if (in_push) in_q[in_wr] <= cmd;
   end
 
   // stage 0: issue
@@ -132,7 +139,7 @@ module dwa_moment_acc
   logic issue;
   slot_t s0;
 
-  assign head = in_q[0];
+  assign head = in_q[in_rd];
 
   always_comb begin
     issue = 1'b0;
@@ -184,31 +191,30 @@ module dwa_moment_acc
   moment_t rec5;
   moment_t rec6;
   logic [6*32-1:0] rdq;
-  logic rd_pending;
 
   // write history: h[1] wrote last cycle
-  logic [4:1] hv;
-  logic [LABEL_BITS-1:0] ha [4:1];
+  logic [3:1] hv;
+  logic [LABEL_BITS-1:0] ha [3:1];
   moment_t hrec1;
   moment_t hrec2;
-  logic [SUM_W2_BITS-1:0] hw2 [5:3];
-  logic [5:3] hsat;
+  logic [SUM_W2_BITS-1:0] hw2 [4:3];
+  logic [4:3] hsat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v <= '0;
       hv <= '0;
-      rd_pending <= 1'b0;
     end else begin
       v <= {v[5:1], issue};
-      hv <= {hv[3:1], v[6] && sl[6].writes};
-      rd_pending <= rd_en;
+      hv <= {hv[2:1], v[6] && sl[6].writes};
     end
   end
 
-  // read data lands straight in a register
+  // Read data lands straight in a register with no enable, because the macros' access takes
+  // most of the cycle. The macros hold their outputs between reads, so the register keeps
+  // the last read as before.
   always_ff @(posedge clk) begin
-    if (rd_pending) rdq <= rd_data;
+    rdq <= rd_data;
   end
 
   always_ff @(posedge clk) begin
@@ -217,20 +223,15 @@ module dwa_moment_acc
     ha[1] <= sl[6].addr;
     hrec1 <= rec6;
     hrec2 <= hrec1;
-    for (int i = 2; i <= 4; i++) ha[i] <= ha[i-1];
+    for (int i = 2; i <= 3; i++) ha[i] <= ha[i-1];
     hw2[3] <= hrec2.sum_w2;
     hsat[3] <= hrec2.sat;
     hw2[4] <= hw2[3];
     hsat[4] <= hsat[3];
-    hw2[5] <= hw2[4];
-    hsat[5] <= hsat[4];
   end
 
   // stage 1: weighted row sum and the forwarding choice for stage 2
-  logic [21:0] wy_hi1;
-  logic [21:0] wy_lo1;
   logic [SUM_WY_BITS-1:0] wy2;
-  logic [6:0] fwd2;
   logic [6:0] fwd2_next;
 
   always_comb begin
@@ -251,11 +252,24 @@ module dwa_moment_acc
     else fwd2_next[6] = 1'b1;
   end
 
+  // The kind of the slot entering stage 2 is decoded here, because its selects fan out to
+  // every field of the record.
+  logic is_new2;
+  logic is_add2;
+  logic merge2;
+  logic is_flag2;
+
+  // The forwarding choice is kept once per group of fields, so each copy drives a quarter
+  // of the record's multiplexer.
+  logic [6:0] fwd2 [4];
+
   always_ff @(posedge clk) begin
-    wy_hi1 <= head.sum_w[RUN_SUM_W_BITS-1:11] * head.y;
-    wy_lo1 <= head.sum_w[10:0] * head.y;
-    wy2 <= {wy_hi1, 11'd0} + SUM_WY_BITS'(wy_lo1);
-    fwd2 <= fwd2_next;
+    wy2 <= SUM_WY_BITS'(sl[1].sum_w) * SUM_WY_BITS'(sl[1].y);
+    for (int i = 0; i < 4; i++) fwd2[i] <= fwd2_next;
+    is_new2 <= sl[1].kind == K_NEW;
+    is_add2 <= sl[1].kind == K_ADD;
+    merge2 <= sl[1].kind == K_MDST;
+    is_flag2 <= sl[1].kind == K_FLAG;
   end
 
   // stage 2: plain fields and the chord
@@ -267,20 +281,39 @@ module dwa_moment_acc
   logic sub_o2;
   logic sub_b2;
 
+  function automatic moment_t pick(input logic [6:0] select, input moment_t r3, input moment_t r4,
+                                    input moment_t r5, input moment_t r6, input moment_t h1,
+                                    input moment_t h2, input moment_t rd);
+    return (r3 & {$bits(moment_t){select[0]}}) |
+           (r4 & {$bits(moment_t){select[1]}}) |
+           (r5 & {$bits(moment_t){select[2]}}) |
+           (r6 & {$bits(moment_t){select[3]}}) |
+           (h1 & {$bits(moment_t){select[4]}}) |
+           (h2 & {$bits(moment_t){select[5]}}) |
+           (rd & {$bits(moment_t){select[6]}});
+  endfunction
+
   always_comb begin
     moment_t rd_rec;
+    /* verilator lint_off UNUSEDSIGNAL */
+    moment_t old_a;
+    moment_t old_b;
+    moment_t old_c;
+    /* verilator lint_on UNUSEDSIGNAL */
+    moment_t old_d;
     rd_rec = moment_t'(rdq);
-    old2 = (rec3 & {$bits(moment_t){fwd2[0]}}) |
-           (rec4 & {$bits(moment_t){fwd2[1]}}) |
-           (rec5 & {$bits(moment_t){fwd2[2]}}) |
-           (rec6 & {$bits(moment_t){fwd2[3]}}) |
-           (hrec1 & {$bits(moment_t){fwd2[4]}}) |
-           (hrec2 & {$bits(moment_t){fwd2[5]}}) |
-           (rd_rec & {$bits(moment_t){fwd2[6]}});
+    old_a = pick(fwd2[0], rec3, rec4, rec5, rec6, hrec1, hrec2, rd_rec);
+    old_b = pick(fwd2[1], rec3, rec4, rec5, rec6, hrec1, hrec2, rd_rec);
+    old_c = pick(fwd2[2], rec3, rec4, rec5, rec6, hrec1, hrec2, rd_rec);
+    old_d = pick(fwd2[3], rec3, rec4, rec5, rec6, hrec1, hrec2, rd_rec);
+    old2 = old_d;
+    old2.area = old_a.area;
+    old2.sum_w = old_a.sum_w;
+    old2.sum_wx = old_b.sum_wx;
+    old2.sum_wy = old_c.sum_wy;
   end
 
   // second operand: the run, or the absorbed record one slot ahead
-  logic merge2;
   logic [AREA_BITS-1:0] b_area;
   logic [SUM_W_BITS-1:0] b_w;
   logic [SUM_WX_BITS-1:0] b_wx;
@@ -290,7 +323,6 @@ module dwa_moment_acc
   logic [Y_BITS-1:0] b_ymin;
   logic [Y_BITS-1:0] b_ymax;
 
-  assign merge2 = sl[2].kind == K_MDST;
   assign b_area = merge2 ? rec3.area : AREA_BITS'(sl[2].area);
   assign b_w = merge2 ? rec3.sum_w : SUM_W_BITS'(sl[2].sum_w);
   assign b_wx = merge2 ? rec3.sum_wx : sl[2].sum_wx;
@@ -339,47 +371,44 @@ module dwa_moment_acc
     wb2 = '0;
     sub_o2 = 1'b0;
     sub_b2 = 1'b0;
-    case (sl[2].kind)
-      K_NEW: begin
-        new2.area = b_area;
-        new2.sum_w = b_w;
-        new2.sum_wx = b_wx;
-        new2.sum_wy = b_wy;
-        new2.sum_w2 = '0;
+    if (is_new2) begin
+      new2.area = b_area;
+      new2.sum_w = b_w;
+      new2.sum_wx = b_wx;
+      new2.sum_wy = b_wy;
+      new2.sum_w2 = '0;
+      new2.chord_l16 = b_l;
+      new2.chord_r16 = b_r;
+      new2.ymin = sl[2].y;
+      new2.ymax = sl[2].y;
+      new2.sat = 1'b0;
+      new2.ovf = 1'b0;
+      wn2 = wb;
+    end else if (is_add2 || merge2) begin
+      new2.area = area_s[AREA_BITS-1:0];
+      new2.sum_w = w_s[SUM_W_BITS-1:0];
+      new2.sum_wx = wx_s[SUM_WX_BITS-1:0];
+      new2.sum_wy = wy_s[SUM_WY_BITS-1:0];
+      new2.ymin = (b_ymin < old2.ymin) ? b_ymin : old2.ymin;
+      new2.ymax = newer_b ? b_ymax : old2.ymax;
+      new2.sat = old2.sat | (merge2 & rec3.sat) | area_s[AREA_BITS] | w_s[SUM_W_BITS] | wx_s[SUM_WX_BITS] | wy_s[SUM_WY_BITS];
+      new2.ovf = old2.ovf | (merge2 & rec3.ovf);
+      if (same_row) begin
+        new2.chord_l16 = comb_l;
+        new2.chord_r16 = comb_r;
+        wn2 = wc;
+        wo2 = wa[SQ_BITS-1:0];
+        wb2 = wb[SQ_BITS-1:0];
+        sub_o2 = 1'b1;
+        sub_b2 = merge2;
+      end else if (!merge2 || newer_b) begin
         new2.chord_l16 = b_l;
         new2.chord_r16 = b_r;
-        new2.ymin = sl[2].y;
-        new2.ymax = sl[2].y;
-        new2.sat = 1'b0;
-        new2.ovf = 1'b0;
         wn2 = wb;
       end
-      K_ADD, K_MDST: begin
-        new2.area = area_s[AREA_BITS-1:0];
-        new2.sum_w = w_s[SUM_W_BITS-1:0];
-        new2.sum_wx = wx_s[SUM_WX_BITS-1:0];
-        new2.sum_wy = wy_s[SUM_WY_BITS-1:0];
-        new2.ymin = (b_ymin < old2.ymin) ? b_ymin : old2.ymin;
-        new2.ymax = newer_b ? b_ymax : old2.ymax;
-        new2.sat = old2.sat | (merge2 & rec3.sat) | area_s[AREA_BITS] | w_s[SUM_W_BITS] | wx_s[SUM_WX_BITS] | wy_s[SUM_WY_BITS];
-        new2.ovf = old2.ovf | (merge2 & rec3.ovf);
-        if (same_row) begin
-          new2.chord_l16 = comb_l;
-          new2.chord_r16 = comb_r;
-          wn2 = wc;
-          wo2 = wa[SQ_BITS-1:0];
-          wb2 = wb[SQ_BITS-1:0];
-          sub_o2 = 1'b1;
-          sub_b2 = merge2;
-        end else if (!merge2 || newer_b) begin
-          new2.chord_l16 = b_l;
-          new2.chord_r16 = b_r;
-          wn2 = wb;
-        end
-      end
-      K_FLAG: new2.ovf = 1'b1;
-      default: ;
-    endcase
+    end else if (is_flag2) begin
+      new2.ovf = 1'b1;
+    end
   end
 
   logic [EDGE_BITS-1:0] wn3;
@@ -396,16 +425,39 @@ module dwa_moment_acc
     wb3 <= wb2;
     sub_o3 <= sub_o2;
     sub_b3 <= sub_b2;
-    add_n3 <= sl[2].kind == K_NEW || sl[2].kind == K_ADD || sub_b2;
+    add_n3 <= is_new2 || is_add2 || sub_b2;
   end
 
-  // stage 3: squared chords
+  // stage 3: squared chords, and the forwarding choice for stage 5
   // A chord of 8192 or more (512 px) squares past the top of sum_w2, and the new chord is never
   // narrower than the ones it replaces, so only its overflow is kept and the squares use 13 bits.
   logic [2*SQ_BITS-1:0] sqn4;
   logic [2*SQ_BITS-1:0] sqo4;
   logic [2*SQ_BITS-1:0] sqb4;
   logic wide4;
+  logic [5:0] fwd4;
+  logic [5:0] fwd4_next;
+  logic new4;
+  logic merge4;
+
+  // The writes compared here are those that stand one stage further on when this slot
+  // reaches stage 4, so the choice is ready as a register there.
+  always_comb begin
+    logic [5:0] hit;
+    hit[0] = v[4] && sl[4].writes && sl[4].addr == sl[3].addr;
+    hit[1] = v[5] && sl[5].writes && sl[5].addr == sl[3].addr;
+    hit[2] = v[6] && sl[6].writes && sl[6].addr == sl[3].addr;
+    hit[3] = hv[1] && ha[1] == sl[3].addr;
+    hit[4] = hv[2] && ha[2] == sl[3].addr;
+    hit[5] = hv[3] && ha[3] == sl[3].addr;
+    fwd4_next = '0;
+    if (hit[0]) fwd4_next[0] = 1'b1;
+    else if (hit[1]) fwd4_next[1] = 1'b1;
+    else if (hit[2]) fwd4_next[2] = 1'b1;
+    else if (hit[3]) fwd4_next[3] = 1'b1;
+    else if (hit[4]) fwd4_next[4] = 1'b1;
+    else if (hit[5]) fwd4_next[5] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     rec4 <= rec3;
@@ -413,83 +465,78 @@ module dwa_moment_acc
     sqo4 <= sub_o3 ? wo3 * wo3 : '0;
     sqb4 <= sub_b3 ? wb3 * wb3 : '0;
     wide4 <= add_n3 && wn3[EDGE_BITS-1:SQ_BITS] != '0;
+    fwd4 <= fwd4_next;
+    new4 <= sl[3].kind == K_NEW;
+    merge4 <= sl[3].kind == K_MDST;
   end
 
-  // stage 4: change of sum_w2, and the forwarding choice for stage 5
+  // stage 4: change of sum_w2
+  // Only the write one slot ahead is left to stage 5, because its sum_w2 is final just in time.
+  // Every older source is already known here, so its sum_w2 is added to the change now.
+  logic [SUM_W2_BITS-1:0] far_base;
+  logic far_sat;
+  logic signed [W2_WIDE:0] delta4;
   logic signed [W2_WIDE:0] delta5;
-  logic [5:0] fwd5;
-  logic [5:0] fwd5_next;
-
-  always_comb begin
-    logic [5:0] hit;
-    hit[0] = v[5] && sl[5].writes && sl[5].addr == sl[4].addr;
-    hit[1] = v[6] && sl[6].writes && sl[6].addr == sl[4].addr;
-    hit[2] = hv[1] && ha[1] == sl[4].addr;
-    hit[3] = hv[2] && ha[2] == sl[4].addr;
-    hit[4] = hv[3] && ha[3] == sl[4].addr;
-    hit[5] = hv[4] && ha[4] == sl[4].addr;
-    fwd5_next = '0;
-    if (hit[0]) fwd5_next[0] = 1'b1;
-    else if (hit[1]) fwd5_next[1] = 1'b1;
-    else if (hit[2]) fwd5_next[2] = 1'b1;
-    else if (hit[3]) fwd5_next[3] = 1'b1;
-    else if (hit[4]) fwd5_next[4] = 1'b1;
-    else if (hit[5]) fwd5_next[5] = 1'b1;
-  end
-
+  logic near5;
+  logic merge5;
+  logic signed [W2_WIDE+1:0] far5;
+  logic far_sat5;
   logic wide5;
+
+  // older sources, as they will stand in stage 5
+  always_comb begin
+    far_base = rec4.sum_w2;
+    far_sat = 1'b0;
+    if (fwd4[1]) begin
+      far_base = rec6.sum_w2;
+      far_sat = rec6.sat;
+    end
+    if (fwd4[2]) begin
+      far_base = hrec1.sum_w2;
+      far_sat = hrec1.sat;
+    end
+    if (fwd4[3]) begin
+      far_base = hrec2.sum_w2;
+      far_sat = hrec2.sat;
+    end
+    if (fwd4[4]) begin
+      far_base = hw2[3];
+      far_sat = hsat[3];
+    end
+    if (fwd4[5]) begin
+      far_base = hw2[4];
+      far_sat = hsat[4];
+    end
+    if (new4) begin
+      far_base = '0;
+      far_sat = 1'b0;
+    end
+    delta4 = $signed({3'b000, sqn4}) - $signed({3'b000, sqo4}) - $signed({3'b000, sqb4});
+  end
 
   always_ff @(posedge clk) begin
     rec5 <= rec4;
-    delta5 <= $signed({3'b000, sqn4}) - $signed({3'b000, sqo4}) - $signed({3'b000, sqb4});
+    delta5 <= delta4;
+    near5 <= fwd4[0] && !new4;
+    merge5 <= merge4;
+    far5 <= $signed({{(W2_WIDE+2-SUM_W2_BITS){1'b0}}, far_base}) + delta4;
+    far_sat5 <= far_sat;
     wide5 <= wide4;
-    fwd5 <= fwd5_next;
   end
 
   // stage 5: sum_w2 and sat
+  // The absorbed record one slot ahead of a merge never writes, so a merge never forwards
+  // from rec6 and near5 and merge5 are never both set.
   moment_t fin5;
 
   always_comb begin
-    logic [SUM_W2_BITS-1:0] base;
-    logic base_sat;
+    logic [SUM_W2_BITS-1:0] ahead;
     logic signed [W2_WIDE+1:0] total;
-    base = rec5.sum_w2;
-    base_sat = 1'b0;
-    if (fwd5[0]) begin
-      base = rec6.sum_w2;
-      base_sat = rec6.sat;
-    end
-    if (fwd5[1]) begin
-      base = hrec1.sum_w2;
-      base_sat = hrec1.sat;
-    end
-    if (fwd5[2]) begin
-      base = hrec2.sum_w2;
-      base_sat = hrec2.sat;
-    end
-    if (fwd5[3]) begin
-      base = hw2[3];
-      base_sat = hsat[3];
-    end
-    if (fwd5[4]) begin
-      base = hw2[4];
-      base_sat = hsat[4];
-    end
-    if (fwd5[5]) begin
-      base = hw2[5];
-      base_sat = hsat[5];
-    end
-    if (sl[5].kind == K_NEW) begin
-      base = '0;
-      base_sat = 1'b0;
-    end
+    ahead = (near5 || merge5) ? rec6.sum_w2 : '0;
+    total = $signed({{(W2_WIDE+2-SUM_W2_BITS){1'b0}}, ahead}) +
+            (near5 ? (W2_WIDE+2)'(delta5) : far5);
     fin5 = rec5;
-    total = $signed({{(W2_WIDE+2-SUM_W2_BITS){1'b0}}, base}) + delta5;
-    if (sl[5].kind == K_MDST) begin
-      total = total + $signed({{(W2_WIDE+2-SUM_W2_BITS){1'b0}}, rec6.sum_w2});
-      base_sat = base_sat | rec6.sat;
-    end
-    fin5.sat = rec5.sat | base_sat;
+    fin5.sat = rec5.sat | (near5 ? rec6.sat : far_sat5) | (merge5 & rec6.sat);
     if (total < 0) begin
       fin5.sum_w2 = '0;
       fin5.sat = 1'b1;

@@ -3,8 +3,8 @@
 // Valid, column and configuration travel once for all lanes in the lane feed, which hands each
 // stage its own copy. The edge fraction compares this lane's value with the pixel to its left,
 // which is the neighbouring lane in the same cycle, or for the first lane (CARRY = 1) the last
-// lane of the previous sub-beat, kept in a register. Its quotient is a restoring division, two
-// bits in each of the last two stages.
+// lane of the previous sub-beat, kept in a register. Its numerator and divisor are taken in
+// stage 3, and the quotient is a restoring division, two bits in stage 4 and two in stage 5.
 module dwa_pixel_lane #(
   parameter bit CARRY = 1'b0
 ) (
@@ -18,11 +18,11 @@ module dwa_pixel_lane #(
 
   input  logic [9:0] stage2_threshold,
   input  logic stage2_pol,
-  // only the first lane keeps a carry, and only it needs the valid bit
+  // only the first lane keeps a carry, and only it needs the valid bits
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic stage2_valid,
   input  logic stage3_valid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [9:0] stage3_threshold,
   input  logic [10:0] stage3_x,
 
   input  logic [9:0] left_value,
@@ -42,13 +42,15 @@ module dwa_pixel_lane #(
 
   logic [9:0] value2;
 
-  logic [9:0] value3;
   logic fg3;
   logic [10:0] weight3;
+  logic [9:0] numerator3;
+  logic [9:0] divisor3;
 
   logic fg4;
   logic [10:0] weight4;
-  logic [21:0] wx4;
+  logic [16:0] wx_low4;
+  logic [15:0] wx_high4;
   logic cross4;
   logic [9:0] divisor4;
   logic [9:0] remainder4;
@@ -60,8 +62,6 @@ module dwa_pixel_lane #(
   logic [9:0] value;
   logic [9:0] left;
   logic left_is_fg;
-  logic [9:0] numerator;
-  logic [9:0] divisor;
   logic [9:0] remainder_a;
   logic [9:0] remainder_b;
   logic [9:0] remainder_c;
@@ -98,7 +98,7 @@ module dwa_pixel_lane #(
   // stage 2: gain and clamp
   assign product = diff1 * gain1;
   assign scaled = 12'(product >> 8);
-  assign value = (|scaled[11:10]) ? 10'd1023 : scaled[9:0];
+  assign value = scaled[9:0] | {10{|scaled[11:10]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,23 +108,7 @@ module dwa_pixel_lane #(
     end
   end
 
-  // stage 3: threshold and weight
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      value3 <= '0;
-      fg3 <= 1'b0;
-      weight3 <= '0;
-    end else if (advance) begin
-      value3 <= value2;
-      fg3 <= stage2_pol ? (value2 <= stage2_threshold) : (value2 >= stage2_threshold);
-      weight3 <= stage2_pol ? 11'd1024 - {1'b0, value2} : {1'b0, value2} + 11'd1;
-    end
-  end
-
-  assign mid_value = value3;
-  assign mid_fg = fg3;
-
-  // left neighbour
+  // left neighbour, one stage early for the edge fraction
   if (CARRY) begin : g_carry
     logic [9:0] carry_value;
     logic carry_fg;
@@ -132,9 +116,15 @@ module dwa_pixel_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         carry_value <= '0;
+      end else if (advance && stage2_valid) begin
+        carry_value <= left_value;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         carry_fg <= 1'b0;
       end else if (advance && stage3_valid) begin
-        carry_value <= left_value;
         carry_fg <= left_fg;
       end
     end
@@ -145,17 +135,34 @@ module dwa_pixel_lane #(
     assign left_is_fg = left_fg;
   end
 
-  // stage 4: edge numerator and divisor, quotient bits 3 and 2, intensity product
-  assign numerator = (stage3_threshold >= left) ? stage3_threshold - left : left - stage3_threshold;
-  assign divisor = (value3 >= left) ? value3 - left : left - value3;
-  assign {quotient_3, remainder_a} = divide_step(numerator, divisor);
-  assign {quotient_2, remainder_b} = divide_step(remainder_a, divisor);
+  // stage 3: threshold, weight, and the edge numerator and divisor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fg3 <= 1'b0;
+      weight3 <= '0;
+      numerator3 <= '0;
+      divisor3 <= '0;
+    end else if (advance) begin
+      fg3 <= stage2_pol ? (value2 <= stage2_threshold) : (value2 >= stage2_threshold);
+      weight3 <= stage2_pol ? 11'd1024 - {1'b0, value2} : {1'b0, value2} + 11'd1;
+      numerator3 <= (stage2_threshold >= left) ? stage2_threshold - left : left - stage2_threshold;
+      divisor3 <= (value2 >= left) ? value2 - left : left - value2;
+    end
+  end
+
+  assign mid_value = value2;
+  assign mid_fg = fg3;
+
+  // stage 4: quotient bits 3 and 2, and the intensity product in two halves of the column
+  assign {quotient_3, remainder_a} = divide_step(numerator3, divisor3);
+  assign {quotient_2, remainder_b} = divide_step(remainder_a, divisor3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fg4 <= 1'b0;
       weight4 <= '0;
-      wx4 <= '0;
+      wx_low4 <= '0;
+      wx_high4 <= '0;
       cross4 <= 1'b0;
       divisor4 <= '0;
       remainder4 <= '0;
@@ -163,9 +170,10 @@ module dwa_pixel_lane #(
     end else if (advance) begin
       fg4 <= fg3;
       weight4 <= weight3;
-      wx4 <= weight3 * stage3_x;
+      wx_low4 <= weight3 * stage3_x[5:0];
+      wx_high4 <= weight3 * stage3_x[10:6];
       cross4 <= fg3 ^ left_is_fg;
-      divisor4 <= divisor;
+      divisor4 <= divisor3;
       remainder4 <= remainder_b;
       quotient4 <= {quotient_3, quotient_2};
     end
@@ -173,7 +181,7 @@ module dwa_pixel_lane #(
 
   assign early_fg = fg4;
 
-  // stage 5: quotient bits 1 and 0
+  // stage 5: quotient bits 1 and 0, and the sum of the two halves
   assign {quotient_1, remainder_c} = divide_step(remainder4, divisor4);
   assign quotient_0 = ({remainder_c, 1'b0} >= {1'b0, divisor4});
 
@@ -183,7 +191,7 @@ module dwa_pixel_lane #(
     end else if (advance) begin
       out_pixel.fg <= fg4;
       out_pixel.w <= weight4;
-      out_pixel.wx <= wx4;
+      out_pixel.wx <= {wx_high4, 6'd0} + {5'd0, wx_low4};
       out_pixel.e <= cross4 ? {quotient4, quotient_1, quotient_0} : 4'd0;
     end
   end
