@@ -38,6 +38,9 @@ link_design $design_top
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Aim at 90% of the period: the synthesizer otherwise spends every spare picosecond on area, and
+# the placed wires then take the margin back.
+set_layout_estimate -figures {aim 0.9}
 synthesize -effort medium
 
 report_results > $synth_dir/synth_results.txt
