@@ -21,7 +21,8 @@ proc on_grid {value} {
   return [expr {round($value * 100.0) / 100.0}]
 }
 set top1_pitch [on_grid [expr {$sixth / max(1, round($sixth / $top1_strap_pitch))}]]
-set top1_spacing [on_grid [expr {$top1_pitch / 2.0 - $top1_strap_width}]]
+# Spacing rounds down, so that a pair of straps never needs more than the pitch.
+set top1_spacing [expr {floor(($top1_pitch / 2.0 - $top1_strap_width) * 100.0) / 100.0}]
 # The grid step puts the first strap's centre half a pitch past the offset.
 set vdd_centre [expr {$sixth - ($top1_strap_width + $top1_spacing) / 2.0 - [um [$core xMin]]}]
 set top1_offset [on_grid [expr {fmod($vdd_centre - $top1_pitch / 2.0 + 10 * $top1_pitch, $top1_pitch)}]]
