@@ -33,6 +33,7 @@
     "rtl/dwa_regs.sv",
     "rtl/dwa_mbist_collar.sv",
     "rtl/dwa_mbist_ctrl.sv",
+    "rtl/dwa_run_slice.sv",
     "rtl/cavern_dwa.sv"
   ],
   "inc": [],

@@ -294,9 +294,9 @@ module cavern_dwa #(
   end
 
   // run builder
-  logic run_valid;
-  logic run_ready;
-  run_t run;
+  logic runs_valid;
+  logic runs_ready;
+  run_t runs;
   logic run_idle;
 
   dwa_run_builder #(
@@ -312,10 +312,28 @@ module cavern_dwa #(
     .early_fg(early_fg),
     .early_row_last(stage4_row_last),
     .advance(advance),
-    .run_valid(run_valid),
-    .run_ready(run_ready),
-    .run(run),
+    .run_valid(runs_valid),
+    .run_ready(runs_ready),
+    .run(runs),
     .idle(run_idle)
+  );
+
+  // run slice
+  logic run_valid;
+  logic run_ready;
+  run_t run;
+  logic slice_idle;
+
+  dwa_run_slice u_run_slice (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .in_valid(runs_valid),
+    .in_ready(runs_ready),
+    .in_run(runs),
+    .out_valid(run_valid),
+    .out_ready(run_ready),
+    .out_run(run),
+    .idle(slice_idle)
   );
 
   // labeler
@@ -657,7 +675,7 @@ module cavern_dwa #(
   );
 
   // memory BIST
-  assign pipe_idle = frame_boundary_idle & cal_idle & feed_idle & run_idle & label_idle & moment_idle;
+  assign pipe_idle = frame_boundary_idle & cal_idle & feed_idle & run_idle & slice_idle & label_idle & moment_idle;
   assign traj_idle = traj_unit_idle & mapper_idle;
 
   dwa_mbist_ctrl u_bist (

@@ -188,6 +188,9 @@ module dwa_run_builder #(
   logic reserve;
   logic take;
   logic out_fire;
+  run_t out_run;
+  logic [3:0] out_left_e;
+  logic [3:0] out_right_e;
   logic token_next;
   logic token_frame_last;
   logic [Y_BITS-1:0] y_count;
@@ -528,40 +531,52 @@ module dwa_run_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_valid <= 1'b0;
-      run <= '0;
+      out_run <= '0;
+      out_left_e <= '0;
+      out_right_e <= '0;
       token_next <= 1'b0;
       token_frame_last <= 1'b0;
       y_count <= '0;
     end else begin
       y_count <= y_after;
       if (out_fire && token_next) begin
-        run <= '0;
-        run.row_end <= 1'b1;
-        run.frame_last <= token_frame_last;
-        run.y <= y_count;
+        out_run <= '0;
+        out_run.row_end <= 1'b1;
+        out_run.frame_last <= token_frame_last;
+        out_run.y <= y_count;
         token_next <= 1'b0;
       end else if (take) begin
         run_valid <= 1'b1;
-        run <= '0;
-        run.y <= y_after;
+        out_run <= '0;
+        out_run.y <= y_after;
+        out_left_e <= head.left_e;
+        out_right_e <= head.right_e;
         if (head.token) begin
-          run.row_end <= 1'b1;
-          run.frame_last <= head.frame_last;
+          out_run.row_end <= 1'b1;
+          out_run.frame_last <= head.frame_last;
           token_next <= 1'b0;
         end else begin
-          run.x0 <= head.x0;
-          run.x1 <= head.x1;
-          run.l16 <= {head.x0, 4'd0} + EDGE_BITS'(head.left_e) - EDGE_BITS'(8);
-          run.r16 <= {12'(head.x1) + 12'd1, 4'd0} + EDGE_BITS'(head.right_e) - EDGE_BITS'(8);
-          run.area <= RUN_AREA_BITS'(head.x1 - head.x0) + 1'b1;
-          run.sum_w <= head.sum_w;
-          run.sum_wx <= head.sum_wx;
+          out_run.x0 <= head.x0;
+          out_run.x1 <= head.x1;
+          out_run.sum_w <= head.sum_w;
+          out_run.sum_wx <= head.sum_wx;
           token_next <= head.then_end;
           token_frame_last <= head.frame_last;
         end
       end else if (out_fire) begin
         run_valid <= 1'b0;
       end
+    end
+  end
+
+  // The edges and the area are formed after the output register, in the run slice's cycle,
+  // because the 64-way queue read and these adders did not fit in one cycle together.
+  always_comb begin
+    run = out_run;
+    if (!out_run.row_end) begin
+      run.l16 = {out_run.x0, 4'd0} + EDGE_BITS'(out_left_e) - EDGE_BITS'(8);
+      run.r16 = {12'(out_run.x1) + 12'd1, 4'd0} + EDGE_BITS'(out_right_e) - EDGE_BITS'(8);
+      run.area = RUN_AREA_BITS'(out_run.x1 - out_run.x0) + 1'b1;
     end
   end
 
