@@ -183,7 +183,21 @@ module dwa_trajectory
   logic [8:0] host_addr_q;
   logic host_wr;
 
+  // The read data is captured every cycle with no enable, so the macro output reaches the flop with
+  // no multiplexer in between. The macros hold their output while idle, and phases 1 and 2 of a slot
+  // leave the macros idle, so rd_word keeps the slot's word until it is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_word <= '0;
+    end else begin
+      rd_word <= mem_rdata;
+    end
+  end
+
   assign src = rd_word;
+
+  a_word_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (active && phase == 2'd2 && $past(active && phase == 2'd2)) |-> $stable(rd_word));
 
   // the fit keeps its slot in the compute phase until the result is ready
   assign decide = (!active || (phase == 2'd3)) && !bist_hold;
@@ -260,7 +274,6 @@ module dwa_trajectory
       mem_en <= 1'b0;
       mem_we <= 1'b0;
       mem_addr <= '0;
-      rd_word <= '0;
       wr_word <= '0;
       commit_step <= 1'b0;
       tx <= '0;
@@ -347,7 +360,6 @@ module dwa_trajectory
           end
           2'd1: begin
             phase <= 2'd2;
-            rd_word <= mem_rdata;
             commit_step <= 1'b0;
           end
           2'd2: begin
