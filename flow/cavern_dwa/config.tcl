@@ -131,6 +131,7 @@ set scan_first_stages {*.meta$* *.meta *.meta\[*}
 # Placement
 set place_density 0.68
 set place_padding 1
+set place_setup_margin 0.1
 set pnr_dont_use {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1

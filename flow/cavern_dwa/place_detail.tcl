@@ -3,12 +3,19 @@ set stage_start 3_2_scan_chains
 set timing_corners slow
 source flow/cavern_dwa/setup.tcl
 
-# Buffer trees for the resets, scan_en and other wide nets.
-# Timing repair waits for the clock tree.
+# Buffer trees for the resets, scan_en and other wide nets
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Setup repair on ideal clocks. It mainly splits the macros' read-data nets, whose far loads (the
+# BIST compare) otherwise slow the capture flops next to the macro. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+
+# Timing repair can leave weak buffers on long nets, so slews are repaired once more.
+repair_design {*}$repair_design_options
 
 detailed_placement
 check_placement -verbose
