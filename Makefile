@@ -109,8 +109,10 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# The bench, its coverage and its mutants need only the sources.
+SIGNOFF_CORES := 4
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 ci: signoff-front place early check-floorplan
 
