@@ -51,7 +51,9 @@ module dwa_label_fetch
     .index(found_beat)
   );
 
-  assign rd_en = active && more && (credit_used - {2'b0, beat_pop}) < 3'(DEPTH);
+  // The read enable counts no credit returned in the same cycle, so the macro's enable does not
+  // wait for the segment cutting. Four credits still cover the loop, one beat a cycle.
+  assign rd_en = active && more && credit_used < 3'(DEPTH);
   assign rd_beat = found_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,9 +81,9 @@ module dwa_label_fetch
     end
   end
 
-  // read data goes straight into a register
+  // read data goes straight into a register, with no enable in front of it
   always_ff @(posedge clk) begin
-    if (land) rdq <= rd_data;
+    rdq <= rd_data;
     land_beat <= rd_beat;
     queue_beat <= land_beat;
   end

@@ -9,32 +9,39 @@ module dwa_label_first #(
 
   localparam int GB = $clog2(GROUPS);
 
+  // Every group finds its own lowest bit while the groups are ranked, so the group choice
+  // selects four bits of result instead of a 16-bit word that still has to be searched.
   logic [GROUPS-1:0] group_any;
-  logic [GB-1:0] group;
-  logic [15:0] word;
-  logic [3:0] low;
+  logic [GROUPS-1:0] group_first;
+  logic [3:0] low [GROUPS];
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) group_any[g] = |bits[16*g +: 16];
-  end
-
-  always_comb begin
-    group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) group = GB'(g);
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [15:0] word;
+      logic [15:0] below;
+      word = bits[16*g +: 16];
+      group_any[g] = |word;
+      for (int i = 0; i < 16; i++) below[i] = |(word & ((16'd1 << i) - 16'd1));
+      low[g] = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (word[i] && !below[i]) low[g] = low[g] | 4'(i);
+      end
     end
   end
 
-  assign word = bits[16*group +: 16];
+  always_comb begin
+    logic [GROUPS-1:0] lower;
+    for (int g = 0; g < GROUPS; g++) lower[g] = |(group_any & ((GROUPS'(1) << g) - GROUPS'(1)));
+    group_first = group_any & ~lower;
+  end
 
   always_comb begin
-    low = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (word[i]) low = 4'(i);
+    index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_first[g]) index = index | {GB'(g), low[g]};
     end
   end
 
   assign found = |group_any;
-  assign index = {group, low};
 
 endmodule

@@ -52,6 +52,7 @@ module dwa_labeler
 
   // line buffer
   logic cur_par;
+  logic lb_par;
   logic [ROW_BEATS-1:0] written [2];
   logic lb_rd_en;
   logic [BEAT_BITS-1:0] lb_rd_beat;
@@ -65,10 +66,10 @@ module dwa_labeler
       .clk(clk),
       .scan_en(scan_en),
       .rd_en(lb_rd_en && !bist_hold),
-      .rd_addr({!cur_par, lb_rd_beat}),
+      .rd_addr({!lb_par, lb_rd_beat}),
       .rd_data(lb_rd_data[32*m +: 32]),
       .wr_en(lb_wr_en && !bist_hold),
-      .wr_addr({cur_par, lb_wr_beat}),
+      .wr_addr({lb_par, lb_wr_beat}),
       .wr_data(lb_wr_data[32*m +: 32]),
       .bist_req(bist_req_lb)
     );
@@ -299,17 +300,30 @@ module dwa_labeler
   end
 
   // read data goes straight into a register
+  // The macro's access time leaves little for the wire to the capture register, so eq_raw
+  // samples every cycle with no enable and eq_keep holds the value until the next read lands.
   logic eq_rd_pending;
+  logic eq_fresh;
+  logic [LABEL_BITS-1:0] eq_raw;
+  logic [LABEL_BITS-1:0] eq_keep;
   logic [LABEL_BITS-1:0] eq_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) eq_rd_pending <= 1'b0;
-    else eq_rd_pending <= eq_rd_en && !bist_hold;
+    if (!rst_n) begin
+      eq_rd_pending <= 1'b0;
+      eq_fresh <= 1'b0;
+    end else begin
+      eq_rd_pending <= eq_rd_en && !bist_hold;
+      eq_fresh <= eq_rd_pending;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (eq_rd_pending) eq_q <= eq_rd_data[LABEL_BITS-1:0];
+    eq_raw <= eq_rd_data[LABEL_BITS-1:0];
+    if (eq_fresh) eq_keep <= eq_raw;
   end
+
+  assign eq_q = eq_fresh ? eq_raw : eq_keep;
 
   // merge table
   logic [TABLE_DEPTH-1:0] t_valid;
@@ -356,6 +370,7 @@ module dwa_labeler
   logic c_reread;
   logic d_merge;
   logic [LABEL_BITS-1:0] d_root;
+  logic [LABEL_BITS-1:0] d_pick;
   logic [LABEL_BITS-1:0] run_x;
 
   assign c_parent = (c_state == C_LAND) ? eq_q : c_p;
@@ -492,7 +507,9 @@ module dwa_labeler
     D_FLUSH,
     D_GAP,
     R_WAIT,
-    R_CLOSE
+    R_LOAD,
+    R_SEND,
+    R_DONE
   } d_state_e;
 
   d_state_e d_state;
@@ -518,8 +535,6 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] set_label;
   logic count_unlabeled;
   logic close_send;
-  logic [LABEL_BITS-1:0] close_label;
-  logic close_found;
   logic [3:0] entry;
   logic entry_found;
   logic table_clear_entry;
@@ -531,11 +546,59 @@ module dwa_labeler
 
   assign mom_free = !mom_valid || mom_ready;
 
-  dwa_label_first #(.GROUPS(LABELS / 16)) u_close (
-    .bits(alive_prev),
-    .found(close_found),
-    .index(close_label)
+  // closure scan: one group of 32 labels is copied out and worked through at a time
+  localparam int SCAN_GROUPS = LABELS / 32;
+  localparam int SCAN_BITS = $clog2(SCAN_GROUPS);
+
+  logic [SCAN_GROUPS-1:0] scan_ahead;
+  logic [SCAN_GROUPS-1:0] scan_groups;
+  logic [SCAN_BITS-1:0] scan_next;
+  logic [SCAN_BITS-1:0] scan_group;
+  logic [31:0] scan_word;
+  logic [31:0] scan_cur;
+  logic [31:0] scan_rest;
+  logic [4:0] scan_low;
+  logic scan_load;
+  logic scan_any;
+
+  always_comb begin
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      if (d_ev.frame_last) scan_ahead[g] = |(alive_prev[32*g +: 32] | alive_cur[32*g +: 32]);
+      else scan_ahead[g] = |(alive_prev[32*g +: 32] & ~alive_cur[32*g +: 32]);
+    end
+  end
+
+  always_comb begin
+    scan_next = '0;
+    for (int g = SCAN_GROUPS - 1; g >= 0; g--) begin
+      if (scan_groups[g]) scan_next = SCAN_BITS'(g);
+    end
+  end
+
+  dwa_label_first #(.GROUPS(2)) u_close (
+    .bits(scan_word),
+    .found(scan_any),
+    .index(scan_low)
   );
+
+  always_comb begin
+    scan_rest = scan_word;
+    scan_rest[scan_low] = 1'b0;
+  end
+
+  // The groups are sampled on every cycle of R_WAIT, so they hold the candidates of the
+  // cycle that writes the row, and alive_prev stays as it is until the row is done.
+  always_ff @(posedge clk) begin
+    if (d_state == R_WAIT) scan_groups <= scan_ahead;
+    else if (scan_load) scan_groups[scan_next] <= 1'b0;
+    if (scan_load) begin
+      scan_group <= scan_next;
+      scan_word <= alive_prev[32*scan_next +: 32];
+      scan_cur <= alive_cur[32*scan_next +: 32];
+    end else if (close_send) begin
+      scan_word <= scan_rest;
+    end
+  end
 
   always_comb begin
     entry = '0;
@@ -581,6 +644,7 @@ module dwa_labeler
     wb_close = 1'b0;
     close_send = 1'b0;
     table_clear_entry = 1'b0;
+    scan_load = 1'b0;
     bulk_free = 1'b0;
     row_done = 1'b0;
     row_written = 1'b0;
@@ -678,29 +742,38 @@ module dwa_labeler
             table_clear_entry = 1'b1;
           end else if (wb_idle && !eq_wr_en && !e_set && !e_merge) begin
             row_written = 1'b1;
-            d_next = R_CLOSE;
+            d_next = R_LOAD;
           end
         end
-        R_CLOSE: begin
-          if (close_found) begin
-            cmd.op = MOM_CLOSE;
-            cmd.dst = close_label;
-            cmd.last_row = d_ev.frame_last && alive_cur[close_label];
-            if (mom_free) begin
-              cmd_send = 1'b1;
-              close_send = 1'b1;
-            end
+        R_LOAD: begin
+          if (scan_groups != '0) begin
+            scan_load = 1'b1;
+            d_next = R_SEND;
           end else begin
             cmd.op = MOM_FRAME_END;
             cmd.unlabeled = unlabeled;
             if (!d_ev.frame_last || mom_free) begin
               cmd_send = d_ev.frame_last;
-              bulk_free = 1'b1;
-              row_done = 1'b1;
-              d_done = 1'b1;
-              d_next = D_MAIN;
+              d_next = R_DONE;
             end
           end
+        end
+        R_SEND: begin
+          cmd.op = MOM_CLOSE;
+          cmd.dst = {scan_group, scan_low};
+          cmd.last_row = d_ev.frame_last && scan_cur[scan_low];
+          if (mom_free) begin
+            cmd_send = 1'b1;
+            close_send = 1'b1;
+            if (scan_rest == '0) d_next = R_LOAD;
+          end
+        end
+        R_DONE: begin
+          // the row's vectors turn over from a registered state, away from the scan
+          bulk_free = 1'b1;
+          row_done = 1'b1;
+          d_done = 1'b1;
+          d_next = D_MAIN;
         end
         default: d_next = D_MAIN;
       endcase
@@ -734,6 +807,7 @@ module dwa_labeler
     if (c_go) begin
       d_ev <= c_ev;
       d_root <= c_root;
+      d_pick <= c_root;
     end
     if (d_commit) run_x <= next_x;
   end
@@ -781,6 +855,28 @@ module dwa_labeler
   // blob bookkeeping, a cycle after the decision
   logic [LABEL_BITS-1:0] e_x;
   logic [LABEL_BITS-1:0] e_y;
+  logic cur_y;
+  logic prev_y;
+  logic pick_cur;
+  logic pick_prev;
+
+  // The absorbed root's two bits are read in stage D from a copy of d_root, with the update
+  // of stage E forwarded, so stage E only decodes and writes.
+  always_comb begin
+    pick_cur = alive_cur[d_pick];
+    pick_prev = alive_prev[d_pick];
+    if (e_merge) begin
+      if (d_pick == e_y) begin
+        pick_cur = 1'b0;
+        pick_prev = 1'b0;
+      end else if (d_pick == e_x) begin
+        pick_cur = pick_cur | cur_y;
+        pick_prev = pick_prev | prev_y;
+      end
+    end else if (e_set && d_pick == e_x) begin
+      pick_cur = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -795,12 +891,12 @@ module dwa_labeler
   always_ff @(posedge clk) begin
     e_x <= d_merge ? run_x : set_label;
     e_y <= d_root;
+    cur_y <= pick_cur;
+    prev_y <= pick_prev;
   end
 
   logic [LABELS-1:0] onehot_x;
   logic [LABELS-1:0] onehot_y;
-  logic cur_y;
-  logic prev_y;
 
   always_comb begin
     onehot_x = '0;
@@ -808,9 +904,6 @@ module dwa_labeler
     onehot_x[e_x] = 1'b1;
     onehot_y[e_y] = 1'b1;
   end
-
-  assign cur_y = alive_cur[e_y];
-  assign prev_y = alive_prev[e_y];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -828,7 +921,6 @@ module dwa_labeler
       if (row_written) begin
         alive_prev <= d_ev.frame_last ? (alive_prev | alive_cur) : (alive_prev & ~alive_cur);
       end
-      if (close_send) alive_prev[close_label] <= 1'b0;
       if (row_done) begin
         alive_prev <= d_ev.frame_last ? '0 : alive_cur;
         alive_cur <= '0;
@@ -873,6 +965,7 @@ module dwa_labeler
       started <= 1'b0;
       fetch_start <= 1'b0;
       cur_par <= 1'b0;
+      lb_par <= 1'b0;
       written[0] <= '0;
       written[1] <= '0;
       deep_row <= 1'b0;
@@ -884,6 +977,7 @@ module dwa_labeler
       if (d_flush_start) flushed_row <= 1'b1;
       if (row_written) begin
         cur_par <= !cur_par;
+        lb_par <= !cur_par;
         written[!cur_par] <= '0;
         if (d_ev.frame_last) written[cur_par] <= '0;
       end
