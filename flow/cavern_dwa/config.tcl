@@ -68,6 +68,8 @@ set macro_edge_margin 20.0
 set macro_keepout 10.0
 set macro_pin_halo 15.0
 set spine_width 300.0
+# The equivalence macro stands next to the spine, because its read data has about 0.5 ns left for
+# the wire to the labeler's capture flops.
 set macro_rows {
   R1 {
     spine 160.0
@@ -82,7 +84,7 @@ set macro_rows {
   }
   R3 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
-    east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_512x16_c2_bm_bist u_label.* north}}
+    east {{RM_IHPSG13_2P_512x16_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
     band {none 0}
   }
   R4 {
@@ -132,6 +134,7 @@ set scan_first_stages {*.meta$* *.meta *.meta\[*}
 set place_density 0.68
 set place_padding 1
 set place_setup_margin 0.1
+set capture_gap_um 2.0
 set pnr_dont_use {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1
