@@ -11,8 +11,9 @@ waveform-select entry for each of the 512 nozzles.
 
 The block is one flat level in IHP SG13G2. It runs at 125 MHz on ``core_clk``,
 talks to the host over AHB-Lite on the 50 MHz ``fab_clk``, and carries the head
-drive-waveform bus across the die on two pipeline stages of its own. We expect
-about 105,000 standard cells at 16 lanes and it holds 23 SRAM macros. The top
+drive-waveform bus across the die on two pipeline stages of its own. The plan
+expected about 105,000 standard cells at 16 lanes; the first synthesis gave about
+160,000 (the runs record the figures), and it holds 23 SRAM macros. The top
 module is ``cavern_dwa``, every other module is prefixed ``dwa_``, and the number
 of pixel lanes is the parameter ``LANES`` (4, 8 or 16, default 16).
 
@@ -281,7 +282,7 @@ The moment store keeps one 192-bit record per label over six 512x32 macros, in t
 field order of the record, so that each field spans at most two macros. Every
 command passes a seven-stage read-modify-write, and a merge takes two slots: one
 for the absorbed record and one for the root. Reads take in-flight writes from two
-forwarding points, so one command can enter every cycle with no interlock. A later
+forwarding points (stages 2, 4 and 5), so one command can enter every cycle with no interlock. A later
 run of a label in the same row adds the growth of its chord's square. A merge of
 two records that both reached the current row combines their chords, and when the
 two records end in different rows the chord of the later row is kept. A chord of
@@ -309,7 +310,8 @@ is chosen, so when the labeler stops the lanes stop too, back-pressure reaches
 ``cam_ready`` and no run is lost. An entry stores x0, x1, both edge fractions,
 sum_w and sum_wx. The area, l16, r16 and y are rebuilt at the queue output, y by
 counting row-end tokens from each frame's start. With an empty pipeline a run
-appears 13 cycles after the beat holding its last pixel is accepted.
+appears 14 cycles after the beat (one of them in the register slice in
+front of the labeler) holding its last pixel is accepted.
 
 Because a frame can end early on a tag change, the last beat of a row that is not
 the frame's last waits in the camera interface until the next row's first beat
@@ -570,7 +572,9 @@ core area, and starts at 62%.
 
 With an estimated 1.9 mm² of standard cells the core is (2.716 + 1.9) / 0.62 =
 7.445 mm², which at 1.6:1 is 3,451 µm x 2,157 µm. The first synthesis replaces the
-cell estimate, and the outline follows from it by the same formula. Standard cells
+cell estimate, and the outline follows from it by the same formula. At commit 17c463e
+synthesis gives 2.95 mm² of standard cells with their scan flip-flops, so the core is
+3,826 µm x 2,389 µm (9.14 mm²) and the die 3,846 µm x 2,412 µm. Standard cells
 then fill about 40% of the area that the macros leave free, and the rest is taken
 by halos, the spine's wiring and the pass-through bus.
 
@@ -613,7 +617,7 @@ such cells along 16.2 mm of pin edge at 50% density).
      - K, 240 µm
    * - R3
      - 2 line buffer
-     - 1 line buffer, equivalence
+     - equivalence next to the spine, 1 line buffer
      - north
      - 219.77
      - 2,891.1
