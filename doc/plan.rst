@@ -778,3 +778,32 @@ functional users are idle, and every enable of the group's macros is low in the
 cycle before and the cycle after each BIST_EN edge, because the macros define no
 behaviour for an access next to that edge and timing analysis cannot see the rule.
 Each SRAM wrapper asserts it. BIST leaves the memories at zero.
+
+Known weaknesses
+================
+
+These were found by the unit tests, the bench and the placed runs, and stand as they are
+at present.
+
+* The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
+  142 cycles and the power-virus rows run the lanes at about 90% of their rate.
+* The labeler issues closures at the assigner's rate of one every four cycles, and the
+  run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
+  camera, so the sustained run gives 133.3 cycles a row against the goal of 128.
+* After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
+  until the end of the next row.
+* The last beat of a row that is not the frame's last waits in the camera interface for
+  the next row's first beat. If the camera pauses in mid-frame, that row's runs wait too,
+  and a BIST request cannot close the frame meanwhile. With the BIST frame gate raised,
+  up to two beats of the next frame can wait in the input buffer until BIST ends.
+* During a sweep a frame-end record waits until its commit is done, which stalls the
+  assigner for up to 640 cycles a frame.
+* STATUS fit busy and the fit-done interrupt change about five cycles before the mapper
+  writes the last compensation entry. The host cannot read the table in that window,
+  because the mapper orders reads after its writes.
+* The virus run prints the access rate of each memory group from its stimulus, not from
+  counts inside the design.
+* Four mutants change only BIST or clock-gate pins of macros in cycles where nothing is
+  visible at the ports, and survive every run.
+* The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
+  sign-off is known to fit this machine's memory.
