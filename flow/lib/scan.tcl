@@ -105,6 +105,8 @@ proc serpentine {flops strip} {
 
 # Stitch one chain: scan_in -> SCD ... Q -> SCD ... Q -> scan_out
 proc stitch_chain {index flops} {
+  global scan_chain_list
+  lappend scan_chain_list [list $index [lmap inst $flops {$inst getName}]]
   set block [ord::get_db_block]
   set input [scan_net "scan_in\[$index\]"]
   set previous $input
@@ -157,6 +159,7 @@ proc scan_stitch {scan_master core_clock fabric_clock core_chains fabric_chain f
     stitch_chain $chain [chain_end [lrange $core $first $last] $first_stage_patterns]
   }
   stitch_chain $fabric_chain [chain_end [serpentine [dict get $domains $fabric_clock] $strip] $first_stage_patterns]
+  write_chain_list
   puts "scan: $count core flops in $core_chains chains, [llength [dict get $domains $fabric_clock]] fabric flops in chain $fabric_chain"
 }
 
@@ -180,4 +183,18 @@ proc chain_end {flops patterns} {
   }
   set last [lindex $flops $index]
   return [concat [lreplace $flops $index $index] [list $last]]
+}
+
+# Chain list for the shift simulation: a header line a chain, then its flops from scan_in to scan_out
+proc write_chain_list {} {
+  global scan_chain_list
+  set file [open [report_file scan_chains.txt] w]
+  foreach chain $scan_chain_list {
+    lassign $chain index names
+    puts $file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $names]"
+    foreach name $names {
+      puts $file "  $name"
+    }
+  }
+  close $file
 }
