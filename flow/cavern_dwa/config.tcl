@@ -14,12 +14,18 @@ set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set rc_rules $platform_dir/rcx_patterns.rules
 
+# Liberty of the SRAMs comes from the kit: the platform's copies of the two 64-bit single-port macros
+# give max_capacitance as the string "6.4e-14" in pF, which no load can meet, where the kit's give 0.064.
 proc kit_view {kind name} {
   set platform $::platform_dir/$kind/$name
+  set kit $::kit_dir/sg13g2_sram/$kind/$name
+  if {$kind eq "lib" && [file exists $kit]} {
+    return $kit
+  }
   if {[file exists $platform]} {
     return $platform
   }
-  return $::kit_dir/sg13g2_sram/$kind/$name
+  return $kit
 }
 
 # SRAM macros, by type
