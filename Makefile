@@ -25,18 +25,24 @@ LOGS := $(BUILD_DIR)/logs
 NETLIST := $(BUILD_DIR)/synth.v
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn
 PLACE_STAGES := 3_1_place_global 3_2_scan_chains 3_3_place
+CTS_STAGES := 4_1_cts 4_2_cts_repair
+ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fill
+FINAL_STAGES := 6_final
 
 export NETLIST
 export SDC := $(SDC_FILE)
 
-.PHONY: all synth floorplan place ci check-floorplan early signoff-front pictures clean FORCE
+.PHONY: all synth floorplan place cts route final ci check-floorplan early signoff-front pictures clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_5_pdn.odb
 place: $(BUILD_DIR)/3_3_place.odb
+cts: $(BUILD_DIR)/4_2_cts_repair.odb
+route: $(BUILD_DIR)/5_3_fill.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
 # stamp NAME, inputs: rewritten only when the hashes change
 define stamp
@@ -66,7 +72,13 @@ stage_script_2_4_scan := flow/cavern_dwa/scan.tcl flow/lib/scan.tcl
 stage_script_2_5_pdn := flow/cavern_dwa/pdn.tcl
 stage_script_3_1_place_global := flow/cavern_dwa/place.tcl
 stage_script_3_2_scan_chains := flow/cavern_dwa/scan_chains.tcl flow/lib/scan.tcl
-stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl
+stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl flow/lib/macro_pins.tcl
+stage_script_4_1_cts := flow/cavern_dwa/cts.tcl constraints/flow.sdc
+stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc
+stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
+stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
+stage_script_5_3_fill := flow/cavern_dwa/fill.tcl
+stage_script_6_final := flow/cavern_dwa/final.tcl constraints/flow.sdc
 
 stage_before_2_1_floorplan := $(NETLIST)
 stage_before_2_2_macros := $(STAMPS)/2_1_floorplan
@@ -76,6 +88,12 @@ stage_before_2_5_pdn := $(STAMPS)/2_4_scan
 stage_before_3_1_place_global := $(STAMPS)/2_5_pdn
 stage_before_3_2_scan_chains := $(STAMPS)/3_1_place_global
 stage_before_3_3_place := $(STAMPS)/3_2_scan_chains
+stage_before_4_1_cts := $(STAMPS)/3_3_place
+stage_before_4_2_cts_repair := $(STAMPS)/4_1_cts
+stage_before_5_1_grt := $(STAMPS)/4_2_cts_repair
+stage_before_5_2_route := $(STAMPS)/5_1_grt
+stage_before_5_3_fill := $(STAMPS)/5_2_route
+stage_before_6_final := $(STAMPS)/5_3_fill
 
 odb_before_2_1_floorplan := $(NETLIST)
 odb_before_2_2_macros := $(BUILD_DIR)/2_1_floorplan.odb
@@ -85,6 +103,12 @@ odb_before_2_5_pdn := $(BUILD_DIR)/2_4_scan.odb
 odb_before_3_1_place_global := $(BUILD_DIR)/2_5_pdn.odb
 odb_before_3_2_scan_chains := $(BUILD_DIR)/3_1_place_global.odb
 odb_before_3_3_place := $(BUILD_DIR)/3_2_scan_chains.odb
+odb_before_4_1_cts := $(BUILD_DIR)/3_3_place.odb
+odb_before_4_2_cts_repair := $(BUILD_DIR)/4_1_cts.odb
+odb_before_5_1_grt := $(BUILD_DIR)/4_2_cts_repair.odb
+odb_before_5_2_route := $(BUILD_DIR)/5_1_grt.odb
+odb_before_5_3_fill := $(BUILD_DIR)/5_2_route.odb
+odb_before_6_final := $(BUILD_DIR)/5_3_fill.odb
 
 define pnr_stage
 $(STAMPS)/$(1): $$(stage_before_$(1)) FORCE
@@ -96,7 +120,23 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) | $$(odb_before_$(1))
 	@grep -h "^$(1): " $(LOGS)/$(1).log || true
 endef
 
-$(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES),$(eval $(call pnr_stage,$(stage))))
+$(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(FINAL_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# GDS: the routed DEF with the cells' and SRAMs' own layouts merged in
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := $(call design_field,["macros"])
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1)) $(SRAM_DIR)/$(1)/$(2).$(1))
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(call sram_view,lef,$(macro)))
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call sram_view,gds,$(macro)))
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(BUILD_DIR)/6_final.def $@.tmp cavern_dwa $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(GDS_LEFS) -- $(GDS_LAYOUTS) > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $(LOGS)/6_gds.log
 
 # Checks
 

@@ -1,0 +1,18 @@
+# Final database, netlist and parasitics of the routed block
+set stage_start 5_3_fill
+set ::env(SDC) constraints/flow.sdc
+set ::clock_tree_built 1
+source flow/cavern_dwa/setup.tcl
+
+report_design_area
+
+# The database and DEF are written before extraction, which drops the router's patches.
+stage_save 6_final
+
+# Netlist without the fill cells, which carry no logic
+write_verilog -remove_cells {sg13g2_fill_*} [stage_file 6_final v]
+
+# Parasitics for the project's own timing, skew and power reports; sign-off extracts its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef [stage_file 6_final spef]
