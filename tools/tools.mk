@@ -30,3 +30,9 @@ TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff
 .PHONY: tools-check
 tools-check:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "tool $$tool is not installed"; exit 1; }; done
+
+# power: the simulator counts each run's activity over its window, the router reports the power
+POWER_SIM = $(POPPY) sim -f tools/power_sim.f
+POWER_ACTIVITY = --activity $$file --activity-scope $$scope --activity-from $$from_ps -timeout $$to_ps
+POWER_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
+export POWER_SIM POWER_ACTIVITY POWER_RUN

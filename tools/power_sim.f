@@ -1,0 +1,5 @@
++define+FUNCTIONAL
+-nospecify
+--timescale 1ns/1ps
+--threads 1
+--top dwa_tb
