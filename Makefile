@@ -133,9 +133,9 @@ GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
-	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(BUILD_DIR)/6_final.def $@.tmp cavern_dwa $(PLATFORM_DIR)/sg13g2.lyt \
+	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final_merging.gds cavern_dwa $(PLATFORM_DIR)/sg13g2.lyt \
 	  $(GDS_LEFS) -- $(GDS_LAYOUTS) > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(BUILD_DIR)/6_final_merging.gds $@
 	@tail -1 $(LOGS)/6_gds.log
 
 # Checks
@@ -155,6 +155,21 @@ signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 ci: signoff-front place early check-floorplan
+
+# Power of the sustained and power-virus runs on one netlist
+POWER_DB ?= $(BUILD_DIR)/6_final.odb
+POWER_NETLIST ?= $(BUILD_DIR)/6_final.v
+POWER_SPEF ?= $(BUILD_DIR)/6_final.spef
+POWER_DIR ?= build/power
+POWER_ARGS = --db $(POWER_DB) --out $(POWER_DIR) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+.PHONY: power power-selftest
+power: $(POWER_DB)
+	$(PYTHON) scripts/power_runs.py $(POWER_ARGS)
+
+# Passes only when the check refuses each bad input of the last power run
+power-selftest:
+	$(PYTHON) scripts/power_runs.py --selftest $(POWER_ARGS)
 
 # Pictures of the floorplan and the placement
 pictures: place

@@ -7,6 +7,10 @@ source flow/lib/macro_pins.tcl
 
 puts "capture flops moved to their macro pins: [move_to_macro_pins $scan_flop D]"
 
+# A buffer at every port, so that no port drives or is driven by the core's own cells. Ports held by
+# case analysis (test_mode, scan_en) get theirs from the buffer trees below.
+buffer_ports -inputs -outputs
+
 # Buffer trees for the resets, scan_en and other wide nets. Every net is planned anew, because
 # buffering only where a limit breaks left the synchronized core reset as a chain of some 40
 # buffers that took the whole cycle.
