@@ -7,6 +7,10 @@ synth = "build/cavern_dwa/synth.v"
 def = "build/cavern_dwa/6_final.def"
 gds = "build/cavern_dwa/6_final.gds"
 
+# Over 10,000 cells the release runs the main rules alone, and so does every run here.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -18,8 +22,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The flow times this macro with the kit's Liberty: the platform's copy gives its outputs a load
+# limit of "6.4e-14" pF, which no net meets.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -27,8 +35,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The flow times this macro with the kit's Liberty: the platform's copy gives its outputs a load
+# limit of "6.4e-14" pF, which no net meets.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -99,3 +111,9 @@ reason = "read data and response are held stable while the acknowledge is high, 
 scheme = "synchroniser"
 from = ["u_regs.irq_level"]
 reason = "interrupt status of the core registers, a level that the fabric's irq flop follows"
+
+# The virus run first loads the calibration store over the host bus, about 400 us of its 572 us, so
+# power and drop are taken over the virus window that the run prints.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
