@@ -36,3 +36,6 @@ POWER_SIM = $(POPPY) sim -f tools/power_sim.f
 POWER_ACTIVITY = --activity $$file --activity-scope $$scope --activity-from $$from_ps -timeout $$to_ps
 POWER_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
 export POWER_SIM POWER_ACTIVITY POWER_RUN
+
+# layout checks: a session of the router's timer, two threads
+CHECK_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
