@@ -1,7 +1,8 @@
-# cavern_dwa: synthesis, floorplan and placement
+# cavern_dwa: synthesis, layout, GDS and the project's checks
 #
 # Stages rerun on content, not dates. Each stage's stamp lists the hashes of its inputs, the previous
-# stamp among them, and is rewritten only when that list changes.
+# stamp among them, and is rewritten only when that list changes. The tools' command lines are not
+# inputs; their scripts and option files are.
 
 DESIGN ?= design.json
 BUILD_DIR ?= build/cavern_dwa
@@ -56,7 +57,7 @@ endef
 # Synthesis
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONFIG) $(CONSTRAINTS))
+	$(call stamp,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(CONFIG) $(CONSTRAINTS))
 
 $(NETLIST): $(STAMPS)/synth
 	@printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
@@ -76,9 +77,9 @@ stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl flow/lib/macro_pins.t
 stage_script_4_1_cts := flow/cavern_dwa/cts.tcl constraints/flow.sdc
 stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
-stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
+stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl flow/lib/extraction.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
 stage_script_5_3_fill := flow/cavern_dwa/fill.tcl
-stage_script_6_final := flow/cavern_dwa/final.tcl constraints/flow.sdc
+stage_script_6_final := flow/cavern_dwa/final.tcl flow/lib/extraction.tcl constraints/flow.sdc
 
 stage_before_2_1_floorplan := $(NETLIST)
 stage_before_2_2_macros := $(STAMPS)/2_1_floorplan
@@ -112,7 +113,7 @@ odb_before_6_final := $(BUILD_DIR)/5_3_fill.odb
 
 define pnr_stage
 $(STAMPS)/$(1): $$(stage_before_$(1)) FORCE
-	$$(call stamp,$(1),$$(stage_before_$(1)) $$(stage_script_$(1)) $(CONFIG) $(CONSTRAINTS) tools/tools.mk $(PNR_OPTIONS))
+	$$(call stamp,$(1),$$(stage_before_$(1)) $$(stage_script_$(1)) $(CONFIG) $(CONSTRAINTS) $(PNR_OPTIONS))
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) | $$(odb_before_$(1))
 	$$(PNR_RUN) $$(PNR_LOG) $(LOGS)/$(1).log $$(firstword $$(stage_script_$(1))) > /dev/null 2>&1 \
@@ -145,6 +146,29 @@ SIGNOFF_CONFIG ?= signoff/cavern_dwa.toml
 
 check-floorplan: place
 	tclsh scripts/check_floorplan.tcl $(PLACED_DEF) $(BUILD_DIR)/2_5_pdn.def
+
+# Gate after routing, and the clock skew report
+ROUTED_DB ?= $(BUILD_DIR)/6_final.odb
+ROUTED_SPEF ?= $(BUILD_DIR)/6_final.spef
+ROUTE_DRC ?= $(BUILD_DIR)/reports/route_drc.rpt
+CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
+SKEW_DB ?= $(BUILD_DIR)/6_final.odb
+
+.PHONY: check-route check-route-selftest skew
+check-route: $(ROUTED_DB)
+	DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) MODES="$(CHECK_MODES)" SPEF_SLOW=$(ROUTED_SPEF) SPEF_FAST=$(ROUTED_SPEF) \
+	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|NOTE|ROUTE CHECK)|^        ' $(LOGS)/check_route.log; exit $$status
+
+# Passes only when each planted fault turns its check from pass to fail
+check-route-selftest: $(ROUTED_DB)
+	SELF_TEST=$(BUILD_DIR)/check_route_selftest DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) \
+	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route_selftest.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
+
+skew: $(SKEW_DB)
+	DB=$(SKEW_DB) SPEF_SLOW=$(ROUTED_SPEF) SPEF_FAST=$(ROUTED_SPEF) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE|CLOCK SKEW)|^(clock|core_clk|fab_clk) ' $(LOGS)/clock_skew.log; exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

@@ -3,6 +3,9 @@ set stage_start 5_1_grt
 set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
 source flow/cavern_dwa/setup.tcl
+source flow/lib/extraction.tcl
+
+puts "cut layers with the LEF's resistance: [use_lef_via_resistance $tech_lef]"
 
 # Cell pins sit on Metal1, so the router may reach them there; the supply grid above Metal5 stays its own.
 detailed_route \

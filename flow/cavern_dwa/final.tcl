@@ -3,6 +3,9 @@ set stage_start 5_3_fill
 set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
 source flow/cavern_dwa/setup.tcl
+source flow/lib/extraction.tcl
+
+puts "cut layers with the LEF's resistance: [use_lef_via_resistance $tech_lef]"
 
 report_design_area
 
