@@ -39,3 +39,6 @@ export POWER_SIM POWER_ACTIVITY POWER_RUN
 
 # layout checks: a session of the router's timer, two threads
 CHECK_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
+
+# gate-level simulation: four states from X, no timing, the kit's SRAM models
+GATESIM_RUN = $(POPPY) sim -f tools/gatesim_options.f
