@@ -180,6 +180,30 @@ signoff-front:
 
 ci: signoff-front place early check-floorplan
 
+# Gate-level simulation of a netlist from the layout: scan shift, and reset from X
+# NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
+# only and check the final one otherwise. None of them builds its netlist.
+GATE_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD_DIR)/6_final.v)
+CHAIN_LIST ?= $(BUILD_DIR)/reports/scan_chains.txt
+GATESIM_DIR ?= build/gatesim
+GATESIM = $(PYTHON) scripts/gatesim.py --simulator '$(GATESIM_RUN)'
+
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest gatesim
+
+scan-sim:
+	$(GATESIM) scan --netlist $(GATE_NETLIST) --chains $(CHAIN_LIST) --work $(GATESIM_DIR)/scan
+
+scan-sim-selftest:
+	$(GATESIM) scan-selftest --netlist $(GATE_NETLIST) --chains $(CHAIN_LIST) --work $(GATESIM_DIR)/scan_selftest
+
+reset-sim:
+	$(GATESIM) reset --netlist $(GATE_NETLIST) --work $(GATESIM_DIR)/reset
+
+reset-sim-selftest:
+	$(GATESIM) reset-selftest --netlist $(GATE_NETLIST) --work $(GATESIM_DIR)/reset_selftest
+
+gatesim: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
 # Power of the sustained and power-virus runs on one netlist
 POWER_DB ?= $(BUILD_DIR)/6_final.odb
 POWER_NETLIST ?= $(BUILD_DIR)/6_final.v
