@@ -21,6 +21,9 @@ if {[info exists ::env(PNR_ROUTED_REPAIR)]} {
   source $::env(PNR_ROUTED_REPAIR)
 }
 
+# The repair's own routing rounds write no report, so the violations left are counted once more.
+detailed_route -check_only -output_drc [report_file route_drc.rpt]
+
 check_antennas -report_file [report_file antenna.rpt]
 
 # The database is written before extraction, which drops the router's patches.
