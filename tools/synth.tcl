@@ -41,10 +41,19 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Aim at 90% of the period: the synthesizer otherwise spends every spare picosecond on area, and
 # the placed wires then take the margin back.
 set_layout_estimate -figures {aim 0.9}
-synthesize -effort medium
+# Stages for the equivalence check, when SYNTH_HINTS names a folder for them
+set synthesize_options {}
+if {[info exists ::env(SYNTH_HINTS)]} {
+  lappend synthesize_options -stages $::env(SYNTH_HINTS)
+}
+synthesize -effort medium {*}$synthesize_options
 
 report_results > $synth_dir/synth_results.txt
 report_cell_usage > $synth_dir/synth_cells.txt
 report_design_area > $synth_dir/synth_area.txt
 report_checks -path_count 20 > $synth_dir/synth_paths.txt
 write_netlist $synth_dir/synth.v
+
+if {[info exists ::env(SYNTH_HINTS)]} {
+  write_hints $::env(SYNTH_HINTS)
+}

@@ -21,7 +21,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -t
 
 # simulation and equivalence, for later targets
 SIM_RUN = $(POPPY) sim
-EQUIV_RUN = $(EQCHECK) --config
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
 
@@ -42,3 +41,6 @@ CHECK_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
 
 # gate-level simulation: four states from X, no timing, the kit's SRAM models
 GATESIM_RUN = $(POPPY) sim -f tools/gatesim_options.f
+
+# equivalence: the synthesizer's reference and hints, the checker's job, for a netlist or a database
+EQUIV = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py
