@@ -73,7 +73,7 @@ stage_script_2_4_scan := flow/cavern_dwa/scan.tcl flow/lib/scan.tcl
 stage_script_2_5_pdn := flow/cavern_dwa/pdn.tcl
 stage_script_3_1_place_global := flow/cavern_dwa/place.tcl
 stage_script_3_2_scan_chains := flow/cavern_dwa/scan_chains.tcl flow/lib/scan.tcl
-stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl flow/lib/macro_pins.tcl
+stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl flow/lib/macro_pins.tcl flow/lib/reset_tree.tcl
 stage_script_4_1_cts := flow/cavern_dwa/cts.tcl constraints/flow.sdc
 stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
@@ -122,6 +122,9 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) | $$(odb_before_$(1))
 endef
 
 $(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(FINAL_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# The final stage also writes the netlist and the parasitics.
+$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb ;
 
 # GDS: the routed DEF with the cells' and SRAMs' own layouts merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -178,7 +181,9 @@ SIGNOFF_CORES := 4
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
-ci: signoff-front place early check-floorplan
+# CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
+# placed DEF, the floorplan and routed gates, and the gate-level checks of the routed netlist
+ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -187,22 +192,43 @@ GATE_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD
 CHAIN_LIST ?= $(BUILD_DIR)/reports/scan_chains.txt
 GATESIM_DIR ?= build/gatesim
 GATESIM = $(PYTHON) scripts/gatesim.py --simulator '$(GATESIM_RUN)'
+GATE_BUILT := $(if $(filter command line,$(origin NETLIST)),,$(BUILD_DIR)/6_final.v)
 
 .PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest gatesim
 
-scan-sim:
+scan-sim: $(GATE_BUILT)
 	$(GATESIM) scan --netlist $(GATE_NETLIST) --chains $(CHAIN_LIST) --work $(GATESIM_DIR)/scan
 
-scan-sim-selftest:
+scan-sim-selftest: $(GATE_BUILT)
 	$(GATESIM) scan-selftest --netlist $(GATE_NETLIST) --chains $(CHAIN_LIST) --work $(GATESIM_DIR)/scan_selftest
 
-reset-sim:
+reset-sim: $(GATE_BUILT)
 	$(GATESIM) reset --netlist $(GATE_NETLIST) --work $(GATESIM_DIR)/reset
 
-reset-sim-selftest:
+reset-sim-selftest: $(GATE_BUILT)
 	$(GATESIM) reset-selftest --netlist $(GATE_NETLIST) --work $(GATESIM_DIR)/reset_selftest
 
 gatesim: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
+# Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
+# from which the netlist is written first.
+EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
+EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 2
+EQUIV_ARGS = --work $(EQUIV_DIR) --synth-netlist $(NETLIST) --rtl-list $(BUILD_DIR)/rtl.f --sdc $(SDC_FILE) \
+  --threads $(EQUIV_THREADS)
+
+.PHONY: equiv equiv-hints equiv-selftest
+equiv-hints: $(NETLIST)
+	$(EQUIV) prepare $(EQUIV_ARGS)
+
+equiv: equiv-hints $(EQUIV_NETLIST)
+	$(EQUIV) prove $(EQUIV_ARGS) --netlist $(EQUIV_NETLIST)
+
+# Passes only when the check rejects a copy with one AND of the labeler made an OR. It takes about
+# 17 minutes, so it runs outside CI.
+equiv-selftest: equiv-hints $(EQUIV_NETLIST)
+	$(EQUIV) prove --selftest $(EQUIV_ARGS) --netlist $(EQUIV_NETLIST)
 
 # Power of the sustained and power-virus runs on one netlist
 POWER_DB ?= $(BUILD_DIR)/6_final.odb

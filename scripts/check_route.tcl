@@ -43,7 +43,9 @@ proc pending_row {check item} {
     if {$key eq "" || [string match #* $key]} continue
     set parts [split $key :]
     if {[llength $parts] < 2 || ![string match [lindex $parts 0] $design_top] || [lindex $parts 1] ne $check} continue
-    if {[llength $parts] == 2 || [string match [join [lrange $parts 2 end] :] $item]} {
+    # Sign-off names a corner by its library (slow_1p08V_125C), this check by its role (slow).
+    set listed [join [lrange $parts 2 end] :]
+    if {[llength $parts] == 2 || [string match $listed $item] || [string match ${item}_* $listed]} {
       return $key
     }
   }
