@@ -160,17 +160,19 @@ foreach clock {core_clk fab_clk} {
 puts ""
 
 # Limits on core_clk; fab_clk is reported for information
+# The sinks are the registers' and the SRAMs' clock pins. A clock gate's clock pin is a node inside
+# the tree, which its own branch follows, so the gates are shown but not judged.
 foreach corner $timing_corners {
-  lassign $stats(core_clk,$corner,all) - - - skew
-  check [expr {$skew <= $skew_limit}] skew/$corner [format "%.3f ns over all core_clk sinks (limit %.3f)" $skew $skew_limit]
+  lassign $stats(core_clk,$corner,leaves) - - - skew
+  check [expr {$skew <= $skew_limit}] skew/$corner [format "%.3f ns over every core_clk register and SRAM clock pin (limit %.3f)" $skew $skew_limit]
   lassign $stats(core_clk,$corner,flops) - - flop_mean flop_skew
   lassign $stats(core_clk,$corner,srams) - - sram_mean
   set offset [expr {$sram_mean - $flop_mean}]
   check [expr {abs($offset) <= $offset_limit}] sram_offset/$corner \
     [format "%+.3f ns, mean SRAM clock pin against mean flop (limit %.3f either way)" $offset $offset_limit]
   puts [format "NOTE  flop_skew/%-10s %.3f ns among the flops alone (plan 0.4)" $corner $flop_skew]
-  lassign $stats(core_clk,$corner,leaves) - - - leaf_skew
-  puts [format "NOTE  leaf_skew/%-10s %.3f ns over flops and SRAM clock pins, without the clock gates" $corner $leaf_skew]
+  lassign $stats(core_clk,$corner,all) - - - all_skew
+  puts [format "NOTE  gate_skew/%-10s %.3f ns with the clock gates' clock pins as well" $corner $all_skew]
 }
 
 # Cells of the clock trees and of hold repair

@@ -5,12 +5,16 @@ source flow/cavern_dwa/setup.tcl
 
 # The tree of core_clk starts at its pin on the south edge and climbs the spine to the centre of its
 # sinks, from where it branches into the bands. Clusters of eight keep the fanout limit of the cells,
-# and the skew bound leaves room for routing within the specification's 0.6 ns.
+# and the skew bound leaves room for routing within the specification's 0.6 ns. Leaf clusters stay
+# within 100 um, because the capture flops lined up along a macro's pin edge otherwise share leaves
+# whose nets reach 0.3 pF. A buffer every 200 um on the upper levels was tried: it doubled the
+# latency, and the detailed router still had over 60,000 violations after its second iteration.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
   -max_skew 0.35 \
   -max_slew 0.25
 
@@ -71,53 +75,6 @@ foreach gate $sram_gates {
 }
 puts "SRAM clock delay buffers: $delay_buffers"
 
-# Early clock for the core reset synchronizer
-# The synchronized core reset reaches 27,000 registers through about 2 ns of buffer tree and missed
-# recovery by 0.3 ns at the slow corner. The synchronizer's second stage therefore takes its clock
-# from a tree buffer about half a nanosecond ahead of the registers' mean, and the release leaves
-# that much earlier. Removal keeps the reset tree's own delay, and the first stage stays on the
-# ordinary tree, whose path to the second stage has the whole period.
-proc early_clock_net {inst earliest latest} {
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach buffer [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$buffer getName]]} {
-      continue
-    }
-    set output [$buffer findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
-    if {$arrival eq "" || $arrival < $earliest || $arrival > $latest} {
-      continue
-    }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no clock buffer between $earliest and $latest ns for [$inst getName]"
-  }
-  return $best
-}
-
-set reset_release [$block findInst {u_rst_core.stable$_DFF_P_}]
-if {$reset_release eq "NULL"} {
-  error "core reset synchronizer not found"
-}
-set clock_pin [$reset_release findITerm CLK]
-set early_net [early_clock_net $reset_release [expr {$register_mean - 0.7}] [expr {$register_mean - 0.4}]]
-$clock_pin disconnect
-$clock_pin connect $early_net
-estimate_parasitics -placement
-puts [format "core reset synchronizer clocked from %s at %.3f ns" [$early_net getName] \
-  [get_property [get_pins {u_rst_core.stable$_DFF_P_/CLK}] arrival_max_rise]]
 detailed_placement
 check_placement
 

@@ -11,6 +11,38 @@ puts "capture flops moved to their macro pins: [move_to_macro_pins $scan_flop D]
 # case analysis (test_mode, scan_en) get theirs from the buffer trees below.
 buffer_ports -inputs -outputs
 
+# Reset trees
+# The synchronized core reset reaches every register of the core, and the bridge's resets a few
+# hundred each. Their trees are built here and kept out of later repairs, which would otherwise
+# buffer each as a chain across the die.
+source flow/lib/reset_tree.tcl
+set reset_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    }
+    # Tie cells of the registers without a reset are split later.
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set resets 0
+      break
+    }
+  }
+  if {$resets > 64} {
+    lappend reset_nets $net
+  }
+}
+set tree 0
+foreach net $reset_nets {
+  set name [$net getName]
+  lassign [build_fanout_tree $net 8 sg13g2_buf_4 sg13g2_buf_16 reset_tree_$tree] buffers levels
+  puts "reset tree $tree on $name: $buffers buffers in $levels levels"
+  incr tree
+}
+set_dont_touch [get_nets reset_tree_*]
+set_dont_touch [get_cells reset_tree_*]
+
 # Buffer trees for the resets, scan_en and other wide nets. Every net is planned anew, because
 # buffering only where a limit breaks left the synchronized core reset as a chain of some 40
 # buffers that took the whole cycle.
