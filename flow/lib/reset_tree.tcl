@@ -1,7 +1,8 @@
 # Balanced buffer tree for a net of very many loads
 # Slew repair strings a net of 20,000 reset pins across the die through some 25 buffers. This builds
 # the tree by halving the loads along the longer side of their box until eight are left in a group,
-# puts a buffer at the middle of each group, and repeats on the buffers up to the root.
+# puts a buffer at the middle of each group, and repeats on the buffers up to the root. A net takes
+# its driver's name with _out, since a netlist cannot give a wire and an instance one name.
 
 proc split_groups {points size} {
   if {[llength $points] <= $size} {
@@ -37,7 +38,7 @@ proc build_fanout_tree {root_net size leaf_master upper_master prefix} {
     set index 0
     foreach group [split_groups $points $size] {
       set name ${prefix}_${level}_$index
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       set buffer [odb::dbInst_create $block $master $name]
       set sum_x 0
       set sum_y 0
@@ -63,7 +64,7 @@ proc build_fanout_tree {root_net size leaf_master upper_master prefix} {
 
   # One root buffer in the middle of the top level, so that the net's driver sees a single load
   set name ${prefix}_root
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $upper_master] $name]
   set sum_x 0
   set sum_y 0
