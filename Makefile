@@ -245,9 +245,9 @@ power: $(POWER_DB)
 power-selftest:
 	$(PYTHON) scripts/power_runs.py --selftest $(POWER_ARGS)
 
-# Pictures of the floorplan and the placement
-pictures: place
-	for stage in 2_5_pdn 3_3_place; do \
+# Pictures of the floorplan, the placement and the routed block
+pictures: place $(BUILD_DIR)/6_final.odb
+	for stage in 2_5_pdn 3_3_place 6_final; do \
 	  PICTURE_STAGE=$$stage $(PICTURE_RUN) flow/cavern_dwa/picture.tcl > $(LOGS)/picture_$$stage.log 2>&1 \
 	    || { tail -5 $(LOGS)/picture_$$stage.log; exit 1; }; \
 	done
