@@ -1,6 +1,8 @@
 # Sign-off configuration of the block; the targets come from the locked limits
 include = "signoff/cavern_dwa.limits.toml"
 design = "design.json"
+# About 200,000 cells after routing: every tool of the run gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/cavern_dwa/synth.v"
@@ -117,3 +119,11 @@ reason = "interrupt status of the core registers, a level that the fabric's irq 
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# AHB-Lite inputs that the slave does not need: it answers every transfer as a single word,
+# ignores the protection bits, takes htrans[1] alone to tell an active transfer, and no
+# register has bits above 25.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite signals that a single-word slave without protection checks does not use"
