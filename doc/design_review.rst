@@ -109,7 +109,8 @@ Findings
        test end with ERROR. The BIST clock comes from the same gated branch as the
        functional clock. The specification states that BIST leaves zeros.
      - An assertion in each SRAM wrapper. ``bist``: a request while frames stream.
-       The gate-level BIST run on the final netlist
+       The sign-off's gate-level runs of the bench, ``bist`` among them, on the
+       synthesized and the routed netlist
    * - DR-9
      - medium
      - A core reset of 80 ns cleared the pass-through stages, so the head driver
@@ -147,14 +148,18 @@ Findings
        limit, and the read paths have only 0.45 ns of slack without it.
      - SRAM clock at most 0.2 ns early, skew split 0.2 + 0.4 ns, one or two delay
        cells at each SRAM input (1,600 to 3,000 cells) in the pin-side halos.
-     - The clock-tree run: skew split and hold cell count
+     - ``make skew`` on the routed block: 0.61 ns at the slow corner (0.57 ns among
+       the registers, SRAMs 0.07 ns early), 0.39 ns fast, 1,534 hold cells; see
+       the run records of the first routing and the clock skew
    * - DR-13
      - medium
      - ``dwa_clock_gate`` forces its clock on while ``scan_en`` is 1, so it cannot
        also keep the SRAM clocks off in shift.
      - A separate ``dwa_sram_clock_gate`` with its test enable tied low, off while
        ``scan_en`` is 1, drives the CLK and BIST_CLK pins.
-     - Shift-mode timing showing no SRAM clock, and the scan shift simulation
+     - Shift-mode timing in the routed gate and in sign-off, where 2,787 SRAM
+       inputs sit behind stopped clocks, and ``make scan-sim``: no SRAM clock pulse
+       in 23,283 shifts of all sixteen chains
 
 Second reading
 ==============
@@ -253,12 +258,11 @@ The testbench's runs are selected with ``+test=NAME``.
      - short, long and mistagged rows, a frame tag change, ROWS ending the last
        frame
 
-Runs that do not exist yet
-==========================
+Runs behind the findings
+========================
 
-The clock-tree run that covers DR-12 and the gate-level BIST run on the final
-netlist that completes DR-8 do not exist yet, because the clock tree, routing and
-the final netlist come in the next milestone. The shift-mode timing and the scan
-shift simulation of DR-13 need the stitched scan chains and wait for the same
-milestone. Until these runs exist those findings are fixed in the plan but not
-covered.
+Every finding now names a run that exists. The clock-tree and routing runs are in
+runs/, the scan shift and four-state reset simulations run in CI on the routed netlist
+(``make gatesim``), and sign-off repeats the bench on the synthesized and the routed
+netlist. Where a run shows a miss, such as the skew of DR-12, the miss stands in
+signoff/pending.

@@ -688,13 +688,25 @@ north and south edges, where the supply enters.
 Clock plan
 ==========
 
-``core_clk`` enters at the south end of the spine. It is built as a trunk up the
-spine with a branch into each band, and the macros of each row are fed from the
-branch of the band that their pins face. The skew limit of 0.6 ns over all core
-sinks, SRAM clock pins included, is split into at most 0.2 ns of scheduled early
-arrival at the SRAM clock pins (which helps the read paths and the macros' input
-hold) and at most 0.4 ns among the flip-flops. The hold cells at the macro inputs
-make up the rest of the SRAM hold, as derived above.
+``core_clk`` enters at the south end of the spine. The tree builder starts there and
+climbs the spine to the middle of the sinks, from where the tree branches into the bands.
+Leaves drive at most eight sinks (the cells' fanout limit) within 100 µm of each other.
+Without the distance bound, the capture flops lined up along a macro's pin edge shared
+leaves whose nets reached 0.3 pF and whose clock slew passed 0.5 ns.
+
+The skew limit of 0.6 ns covers every register and SRAM clock pin of ``core_clk``. It
+is split into at most 0.2 ns between the mean SRAM clock pin and the mean register, and
+0.4 ns among the registers. The SRAM clock gates sit near the top of their branches, so
+the tree clocks the macros early. After the tree is built, buffers go in front of each
+SRAM clock gate until its macro is 0.1 ns ahead of the registers' mean, as the estimated
+wires give it. The hold cells at the macro inputs make up the rest of the SRAM hold. A
+clock gate's own clock pin is a node of the tree, so it is not counted as a sink.
+
+The skew is measured on the extracted routes by ``make skew``. On the routed block it
+is 0.61 ns at the slow corner, 0.01 ns over the limit (0.57 ns among the registers, the
+SRAMs 0.07 ns ahead of them), and 0.39 ns at the fast corner. These figures use the
+flow's nominal RC with the technology LEF's via resistance; sign-off reads the slow
+corner with about 11% more RC. The miss is listed as open.
 
 Register banks with an enable are gated by ``dwa_clock_gate``, whose test enable
 is ``scan_en``. Each macro's CLK and BIST_CLK pins are gated by its own
@@ -706,6 +718,14 @@ gated branch as the functional clock.
 bridge in band M near the south pins. Sixteen scan chains are stitched after
 placement, fifteen in the core domain and one in the fabric domain, so no chain
 changes clock and none ends on a synchronizer's first stage.
+
+The synchronized core reset reaches about 20,700 registers and the bridge's core-side
+reset 85. Slew repair had buffered the core reset as a chain of some 25 buffers across
+the die, 6.5 ns long, which missed recovery. The placement stage therefore builds each
+reset net of over 64 loads as a balanced tree: the loads are halved along the longer
+side of their box until eight are left, a buffer goes to the middle of each group, and
+the same is done with the buffers up to one root buffer. The core reset gets four levels
+and about 2,960 buffers, and later repairs leave these trees alone.
 
 
 Power plan

@@ -3,8 +3,9 @@ Runs
 
 Every run is of the full design at LANES = 16, at the slow corner (1.08 V, 125 C) in
 functional mode, with estimated wires. Slacks are in ns, areas in um2; "cells" counts the
-synthesized netlist. Hold is on ideal clocks until the clock tree exists. Overflow and DRC
-counts come with routing, which no run has reached yet.
+synthesized netlist. Hold is on ideal clocks until the clock tree exists. From r05 on the
+slacks are on extracted routes after the routed repair, overflow is that of global routing
+in tracks, and DRC counts the detailed router's violations left.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,25 @@ counts come with routing, which no run has reached yet.
      - 162,765
      - 5,831,963 (63.80%)
      - r04_placement_closed.rst
+   * - r05
+     - 902c7da
+     - routed
+     - -0.14 (sign-off -0.19)
+     - -3.33
+     - +0.12
+     - 14,240
+     - 0
+     - 162,765
+     - 6,060,000
+     - r05_first_routing.rst
+   * - r06
+     - a02862e
+     - routed
+     - +0.22 (nominal RC)
+     - 0
+     - +0.12
+     - 14,240
+     - 0
+     - 161,705
+     - 5,950,000
+     - r06_clock_skew.rst
