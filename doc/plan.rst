@@ -802,8 +802,8 @@ Each SRAM wrapper asserts it. BIST leaves the memories at zero.
 Known weaknesses
 ================
 
-These were found by the unit tests, the bench and the placed runs, and stand as they are
-at present.
+These were found by the unit tests, the bench, the layout runs and the sign-off, and stand
+as they are at present.
 
 * The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
   142 cycles and the power-virus rows run the lanes at about 90% of their rate.
@@ -827,3 +827,17 @@ at present.
   visible at the ports, and survive every run.
 * The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
   sign-off is known to fit this machine's memory.
+* The routed block misses setup by 0.30 ns at the slow corner in 59 endpoints, the static
+  drop on VDD (2.03% against 1.6% at the virus's power), the clock skew (0.61 ns against
+  0.6), the clock slew at five pins (164 ps against 150), 13 slew and load limits and one
+  antenna ratio (202.5 against 200). Each is listed with its figure in signoff/pending.
+* The flow repairs timing on its own extraction at nominal RC, with margins, while
+  sign-off reads the slow corner with about 11% more RC, so the flow's +0.22 ns of setup
+  became -0.30 ns at sign-off.
+* The equivalence job's self-test ends with "no answer" rather than a counterexample on
+  its changed gate; it counts only because the diagnosis names that gate. The job also
+  treats the reference's unknown values as don't-care, since ``dwa_lane_feed`` reads past
+  the end of a word, and sign-off's rtl check leaves 979 of 88,011 compare points to
+  random simulation.
+* Sign-off's power over the virus window (330.8 mW) and the project's own power runs on
+  the same netlist (274.4 mW) differ by a fifth; the cause has not been traced.

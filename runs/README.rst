@@ -98,3 +98,14 @@ in tracks, and DRC counts the detailed router's violations left.
      - 161,705
      - 5,950,000
      - r06_clock_skew.rst
+   * - r07
+     - a02862e
+     - GDS, full sign-off
+     - -0.30 (sign-off, slow)
+     - -5.55
+     - +0.086
+     - 14,240
+     - 0
+     - 161,682
+     - 3,243,520 (cells)
+     - r07_full_signoff.rst
