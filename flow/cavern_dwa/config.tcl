@@ -13,6 +13,8 @@ set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set rc_rules $platform_dir/rcx_patterns.rules
+# Capacitance per corner, as sign-off scales its one nominal extraction
+array set rc_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Liberty of the SRAMs comes from the kit: the platform's copies of the two 64-bit single-port macros
 # give max_capacitance as the string "6.4e-14" in pF, which no load can meet, where the kit's give 0.064.
@@ -58,6 +60,10 @@ set clock_gate_min_bits 4
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.6
+# Frozen outline: 5,657,572 um2 of instances (flops as scan flops, macros included) of the netlist at
+# RTL freeze, at 62% and 1.6:1, rounded to whole sites and rows. With the margins the die is
+# 3,840.0 x 2,411.64 um.
+set core_size {3819.84 2388.96}
 set core_margin 10.0
 set site CoreSite
 set track_pitch_x 0.48

@@ -2,13 +2,13 @@
 set stage_start netlist
 source flow/cavern_dwa/setup.tcl
 
-# Core sized from the instances at the starting utilization, flops counted as scan flops
+# Core of the frozen outline
+# The outline was fixed at RTL freeze, from the frozen netlist's instances at the starting utilization
+# and aspect ratio, and it no longer follows the netlist. The utilization is reported against it.
 set area [instance_area sg13g2_dfrbpq_1 $scan_flop]
-set core_height [expr {sqrt($area / $core_utilization / $core_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$area / $core_utilization / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-puts [format "instances with scan flops: %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]
+lassign $core_size core_width core_height
+puts [format "instances with scan flops: %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}]]
 
 # The margins are whole sites and rows, so the core keeps its size.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
