@@ -124,7 +124,7 @@ endef
 $(foreach stage,$(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(FINAL_STAGES),$(eval $(call pnr_stage,$(stage))))
 
 # The final stage also writes the netlist and the parasitics.
-$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb ;
+$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final.odb ;
 
 # GDS: the routed DEF with the cells' and SRAMs' own layouts merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -152,14 +152,16 @@ check-floorplan: place
 
 # Gate after routing, and the clock skew report
 ROUTED_DB ?= $(BUILD_DIR)/6_final.odb
-ROUTED_SPEF ?= $(BUILD_DIR)/6_final.spef
+# Parasitics of each corner, with sign-off's capacitance scale
+ROUTED_SPEF_SLOW ?= $(BUILD_DIR)/6_final_slow.spef
+ROUTED_SPEF_FAST ?= $(BUILD_DIR)/6_final_fast.spef
 ROUTE_DRC ?= $(BUILD_DIR)/reports/route_drc.rpt
 CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
 SKEW_DB ?= $(BUILD_DIR)/6_final.odb
 
 .PHONY: check-route check-route-selftest skew
 check-route: $(ROUTED_DB)
-	DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) MODES="$(CHECK_MODES)" SPEF_SLOW=$(ROUTED_SPEF) SPEF_FAST=$(ROUTED_SPEF) \
+	DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) MODES="$(CHECK_MODES)" SPEF_SLOW=$(ROUTED_SPEF_SLOW) SPEF_FAST=$(ROUTED_SPEF_FAST) \
 	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|NOTE|ROUTE CHECK)|^        ' $(LOGS)/check_route.log; exit $$status
 
@@ -170,7 +172,7 @@ check-route-selftest: $(ROUTED_DB)
 	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
 
 skew: $(SKEW_DB)
-	DB=$(SKEW_DB) SPEF_SLOW=$(ROUTED_SPEF) SPEF_FAST=$(ROUTED_SPEF) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
+	DB=$(SKEW_DB) SPEF_SLOW=$(ROUTED_SPEF_SLOW) SPEF_FAST=$(ROUTED_SPEF_FAST) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE|CLOCK SKEW)|^(clock|core_clk|fab_clk) ' $(LOGS)/clock_skew.log; exit $$status
 
 early: place

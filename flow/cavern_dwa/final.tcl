@@ -16,6 +16,6 @@ stage_save 6_final
 write_verilog -remove_cells {sg13g2_fill_*} [stage_file 6_final v]
 
 # Parasitics for the project's own timing, skew and power reports; sign-off extracts its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef [stage_file 6_final spef]
+# Power is read at the typical corner, with the nominal capacitance.
+extract_corners $rc_rules {slow fast typ} [file join $::env(BUILD_DIR) 6_final]
+file rename -force [stage_file 6_final_typ spef] [stage_file 6_final spef]
