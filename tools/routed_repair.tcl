@@ -1,13 +1,15 @@
 # Timing repair on the extracted routes: the router's own rounds of repair, reroute and extraction.
-# Sourced by flow/cavern_dwa/detail_route.tcl after detailed routing.
-# Sign-off extracts the slow corner with about 11% more RC and the fast one with 11% less, so setup,
-# hold and the slew and load limits keep margins here. Every gain is routed, since the first rounds
-# on this crowded die gain little each.
+# Sourced by flow/cavern_dwa/detail_route.tcl after detailed routing, which sets $repair_rc_rules to
+# the rules with the slow corner's capacitance.
+# The margins come from the comparison of the flow's extraction with sign-off's: setup and the limits
+# read alike or worse here, and fast-corner hold reads up to 26 ps better, since the one model carries
+# the slow corner's capacitance. Every gain is routed, since the first rounds on this crowded die gain
+# little each.
 repair_routed_timing \
-  -extract_args [list -ext_model_file $rc_rules] \
-  -setup_margin 0.25 \
-  -hold_margin 0.12 \
-  -design_args {-slew_margin 20 -cap_margin 20} \
+  -extract_args [list -ext_model_file $repair_rc_rules] \
+  -setup_margin 0.05 \
+  -hold_margin 0.05 \
+  -design_args {-slew_margin 5 -cap_margin 5} \
   -rounds 8 \
   -more_rounds \
   -all_gains
