@@ -245,6 +245,41 @@ power: $(POWER_DB)
 power-selftest:
 	$(PYTHON) scripts/power_runs.py --selftest $(POWER_ARGS)
 
+# Hand-off views of the routed block for chip integration: GDS, LEF abstract, netlists with and
+# without supplies, timing models and parasitics of the slow and fast corners, constraints by mode.
+# Each corner's model is written in a session of its own, so its delays are that corner's alone.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF_DIR)/cavern_dwa.gds $(HANDOFF_DIR)/cavern_dwa.lef $(HANDOFF_DIR)/cavern_dwa.v \
+  $(HANDOFF_DIR)/cavern_dwa.pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cavern_dwa_$(corner).lib $(HANDOFF_DIR)/cavern_dwa_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/cavern_dwa.$(mode).sdc)
+HANDOFF_RUN = HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) $(PNR_LOG)
+HANDOFF_INPUTS := $(ROUTED_DB) scripts/handoff.tcl flow/cavern_dwa/config.tcl flow/lib/extraction.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/cavern_dwa.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/cavern_dwa.lef $(HANDOFF_DIR)/cavern_dwa.v $(HANDOFF_DIR)/cavern_dwa.pg.v &: $(HANDOFF_INPUTS)
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN) $(LOGS)/handoff_abstract.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_abstract.log | tail -5; exit 1; }
+
+$(HANDOFF_DIR)/cavern_dwa_%.lib $(HANDOFF_DIR)/cavern_dwa_%.spef: $(HANDOFF_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(HANDOFF_RUN) $(LOGS)/handoff_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_$*.log | tail -5; exit 1; }
+
+$(HANDOFF_DIR)/cavern_dwa.%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS) $(HANDOFF_DIR)/cavern_dwa_slow.spef
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(HANDOFF_RUN) $(LOGS)/handoff_sdc_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_sdc_$*.log | tail -5; exit 1; }
+
 # Pictures of the floorplan, the placement and the routed block
 pictures: place $(BUILD_DIR)/6_final.odb
 	for stage in 2_5_pdn 3_3_place 6_final; do \
