@@ -163,9 +163,9 @@ check-route: $(ROUTED_DB)
 	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|NOTE|ROUTE CHECK)|^        ' $(LOGS)/check_route.log; exit $$status
 
-# Passes only when each planted fault turns its check from pass to fail
+# Passes only when each planted fault turns its check from pass to fail; the faults are in tests/cases/check_route
 check-route-selftest: $(ROUTED_DB)
-	SELF_TEST=$(BUILD_DIR)/check_route_selftest DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) \
+	SELF_TEST=1 DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) \
 	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route_selftest.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
 

@@ -220,20 +220,8 @@ if {[info exists ::env(REPORT_DIR)]} {
 # decides the exit status. Timing runs in func only, to save time.
 set session [list [info nameofexecutable] -exit -no_init -no_splash -threads [ord::thread_count] [info script]]
 if {[info exists ::env(SELF_TEST)]} {
-  set folder $::env(SELF_TEST)
-  file mkdir $folder $report_dir
-  proc write_file {path text} {
-    set file [open $path w]
-    puts -nonewline $file $text
-    close $file
-  }
-  write_file $folder/misnamed.sdc "source constraints/func.sdc\nset_false_path -to \[get_ports rec_vaild\]\n"
-  write_file $folder/unconstrained.sdc "source constraints/func.sdc\nset_disable_timing \[get_ports rec_ready\]\n"
-  write_file $folder/no_slack.sdc "source constraints/func.sdc\nset_clock_uncertainty -setup 7.9 \[get_clocks core_clk\]\n"
-  write_file $folder/pending_none ""
-  write_file $folder/pending_slack "$design_top:slack:setup/func/*  self-test row\n"
-  write_file $folder/pending_any "$design_top:slack  self-test row\n"
-  write_file $folder/drc.rpt "violation type: Short\n\tsrcs: net:a net:b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer Metal2\n"
+  set folder tests/cases/check_route
+  file mkdir $report_dir
 
   proc run_case {settings} {
     global session
