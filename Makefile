@@ -280,6 +280,12 @@ $(HANDOFF_DIR)/cavern_dwa.%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS) $(HANDOFF_DIR)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(HANDOFF_RUN) $(LOGS)/handoff_sdc_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
 	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_sdc_$*.log | tail -5; exit 1; }
 
+# Pin and supply tap tables of the integration notes, from the routed block
+.PHONY: pin-table
+pin-table: $(BUILD_DIR)/6_final.odb
+	$(PYTHON) scripts/pin_table.py $(BUILD_DIR)/6_final.def > doc/pins.rst.new
+	mv doc/pins.rst.new doc/pins.rst
+
 # Pictures of the floorplan, the placement and the routed block
 pictures: place $(BUILD_DIR)/6_final.odb
 	for stage in 2_5_pdn 3_3_place 6_final; do \

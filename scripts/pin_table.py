@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Pin and supply tap tables of the routed block, as reStructuredText, from its DEF."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+EDGE_ORDER = ["north", "south", "west", "east"]
+
+
+def read_pins(path):
+    units = None
+    die = None
+    pins = []
+    pin = None
+    port = None
+    in_pins = False
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if not in_pins:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    die = numbers
+                elif words[0] == "PINS":
+                    in_pins = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            if words[0] == "-":
+                pin = {"name": words[1], "direction": None, "use": "SIGNAL", "ports": []}
+                pins.append(pin)
+            for index, word in enumerate(words):
+                if word == "DIRECTION":
+                    pin["direction"] = words[index + 1]
+                elif word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word == "PORT":
+                    port = {}
+                    pin["ports"].append(port)
+                elif word == "LAYER":
+                    if port is None:
+                        port = {}
+                        pin["ports"].append(port)
+                    numbers = [int(value) for value in re.findall(r"-?\d+", " ".join(words[index + 2:]))]
+                    port["layer"] = words[index + 1]
+                    port["box"] = numbers[:4]
+                elif word in ("PLACED", "FIXED"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", " ".join(words[index + 1:]))]
+                    port["at"] = numbers[:2]
+            if line.rstrip().endswith(";"):
+                pin = None
+                port = None
+    if units is None or die is None or not pins:
+        sys.exit(f"{path}: no UNITS, DIEAREA or PINS section")
+    return units, die, pins
+
+
+def edge_of(at, die):
+    x, y = at
+    x_low, y_low, x_high, y_high = die
+    distances = {"south": y - y_low, "north": y_high - y, "west": x - x_low, "east": x_high - x}
+    edge = min(distances, key=distances.get)
+    if distances[edge] > 20000:
+        return None
+    return edge
+
+
+def split_name(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, None
+
+
+def microns(value, units):
+    return f"{value / units:,.2f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+
+    units, die, pins = read_pins(args.def_file)
+
+    groups = defaultdict(list)
+    supplies = defaultdict(list)
+    for pin in pins:
+        if not pin["ports"]:
+            sys.exit(f"pin {pin['name']} has no port")
+        for port in pin["ports"]:
+            if "at" not in port or "layer" not in port:
+                sys.exit(f"pin {pin['name']} has a port without a layer or a position")
+            edge = edge_of(port["at"], die)
+            if edge is None:
+                sys.exit(f"pin {pin['name']} at {port['at']} is on no edge of the die")
+            if pin["use"] in ("POWER", "GROUND"):
+                supplies[pin["name"]].append((edge, port))
+            else:
+                bus, bit = split_name(pin["name"])
+                groups[bus].append((bit, edge, port, pin["direction"]))
+
+    rows = []
+    for bus, bits in groups.items():
+        edges = {edge for _, edge, _, _ in bits}
+        layers = sorted({port["layer"] for _, _, port, _ in bits})
+        directions = {direction for _, _, _, direction in bits}
+        if len(edges) != 1 or len(directions) != 1:
+            sys.exit(f"bus {bus} spans edges {sorted(edges)} or directions {sorted(directions)}")
+        edge = edges.pop()
+        along = 0 if edge in ("north", "south") else 1
+        bits.sort(key=lambda item: -1 if item[0] is None else item[0])
+        positions = [port["at"][along] for _, _, port, _ in bits]
+        first, last = positions[0], positions[-1]
+        ordered = sorted(positions)
+        gaps = [high - low for low, high in zip(ordered, ordered[1:])]
+        name = bus if bits[0][0] is None else f"{bus}[{bits[-1][0]}:{bits[0][0]}]"
+        rows.append({
+            "edge": edge,
+            "name": name,
+            "direction": directions.pop().lower(),
+            "bits": len(bits),
+            "layers": ", ".join(layers),
+            "first": first,
+            "last": last,
+            "low": ordered[0],
+            "pitch": min(gaps) if gaps else None,
+            "shape": bits[0][2]["box"],
+        })
+
+    print(".. Generated by make pin-table (scripts/pin_table.py) from the routed block's DEF;")
+    print("   edit the generator or the layout, not this file.")
+    print()
+    print(".. list-table:: Signal pins by edge, positions in um from the die's south-west corner")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Edge")
+    print("     - Port")
+    print("     - Dir")
+    print("     - Bits")
+    print("     - Layer")
+    print("     - Shape (um)")
+    print("     - Bit 0 at")
+    print("     - Top bit at")
+    print("     - Least pitch")
+    for edge in EDGE_ORDER:
+        for row in sorted((row for row in rows if row["edge"] == edge), key=lambda row: row["low"]):
+            axis = "x" if edge in ("north", "south") else "y"
+            print(f"   * - {edge}")
+            print(f"     - ``{row['name']}``")
+            print(f"     - {row['direction']}")
+            print(f"     - {row['bits']}")
+            x_low, y_low, x_high, y_high = row["shape"]
+            print(f"     - {row['layers']}")
+            print(f"     - {microns(x_high - x_low, units)} x {microns(y_high - y_low, units)}")
+            print(f"     - {axis} = {microns(row['first'], units)}")
+            print("     -" if row["bits"] == 1 else f"     - {axis} = {microns(row['last'], units)}")
+            print("     -" if row["pitch"] is None else f"     - {microns(row['pitch'], units)}")
+    print()
+
+    print(".. list-table:: Supply taps, centres in um")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Rail")
+    print("     - Edge")
+    print("     - Layer")
+    print("     - Size (um)")
+    print("     - Centres at x")
+    for name in sorted(supplies):
+        by_edge = defaultdict(list)
+        for edge, port in supplies[name]:
+            by_edge[edge].append(port)
+        for edge in EDGE_ORDER:
+            ports = by_edge.get(edge)
+            if not ports:
+                continue
+            x_low, y_low, x_high, y_high = ports[0]["box"]
+            size = f"{microns(x_high - x_low, units)} x {microns(y_high - y_low, units)}"
+            centres = ", ".join(microns(port["at"][0], units) for port in sorted(ports, key=lambda port: port["at"][0]))
+            layers = ", ".join(sorted({port["layer"] for port in ports}))
+            print(f"   * - ``{name}``")
+            print(f"     - {edge}")
+            print(f"     - {layers}")
+            print(f"     - {size}")
+            print(f"     - {centres}")
+
+
+if __name__ == "__main__":
+    main()
