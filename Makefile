@@ -286,6 +286,22 @@ pin-table: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) scripts/pin_table.py $(BUILD_DIR)/6_final.def > doc/pins.rst.new
 	mv doc/pins.rst.new doc/pins.rst
 
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the project's own checks,
+# then every check of the sign-off. Each check runs even after another has failed, and the target
+# fails at the end if any did. Lines that call make run under make -n too, with -n passed on.
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
+
+.PHONY: signoff
+signoff: final handoff
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory skew || echo skew >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power || echo power >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
 # Pictures of the floorplan, the placement and the routed block
 pictures: place $(BUILD_DIR)/6_final.odb
 	for stage in 2_5_pdn 3_3_place 6_final; do \
