@@ -1,0 +1,439 @@
+===============================
+CAVERN-DWA integration notes
+===============================
+
+``cavern_dwa`` is delivered as one flat hard block in IHP SG13G2. The die is
+3,840.00 x 2,411.64 µm with its origin at the south-west corner, and it holds the 23 SRAM
+macros, the standard cells, the whole power grid from the Metal1 rails to the TopMetal2
+straps, and every signal wire on Metal1 to Metal5. Nothing inside the block is left for
+the chip to route or power. The chip connects the signal pins at the die edge,
+the twelve supply taps on TopMetal1, and drives the two clocks, the two resets and the test
+pins as described below. What the ports mean and how the block behaves at them is given in
+*CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
+
+Figures in this document come from the routed layout of commit a02862e, the layout of the
+first full sign-off (runs table, run r07), unless a section names another source.
+
+
+Pins
+====
+
+Every signal pin sits on the die edge, in the order of its bus. The camera pins enter at
+the north edge in the middle of the die, the pass-through bus enters at the west edge and
+leaves at the east edge level with band T, and the records, the host bus, the clocks,
+resets and scan pins leave at the south edge in the middle. Pins on the north and south
+edges are on Metal2, pins on the west and east edges on Metal3, each one track wide and
+0.72 µm deep, one track apart.
+
+The LEF abstract closes every layer from Metal1 to TopMetal2 over the whole die, so the
+chip routes nothing across the block and reaches each pin from outside the die edge.
+
+The two tables below are generated from the routed block's DEF by ``make pin-table``
+(``scripts/pin_table.py``) and are not edited by hand. Positions are pin centres in µm.
+
+.. include:: pins.rst
+
+
+Supply and IR drop
+==================
+
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner and 1.32 V at
+the fast corner), and one ground, ``VSS``. Each rail enters at six taps on TopMetal1, three
+on the north edge and three on the south edge, at the positions of the supply tap table
+above. Every tap of a rail must be connected, because the grid was sized and analysed with
+all six feeding it.
+
+The static drop limit is the specification's 2% of 1.2 V (24 mV) per rail at 1.25 times the
+power-virus power, which is 1.6% (19.2 mV) at the virus's own power. The block is flat, so
+this whole budget is spent inside it, from the taps to the cells. The chip must therefore
+hold every tap at the nominal voltage, and its own grid, bumps and package are budgeted
+outside these figures.
+
+For sizing the chip's feed, the first full sign-off gives 330.8 mW over the virus window at
+the typical corner, that is 276 mA per rail, or 345 mA at 1.25 times that power. The drop it
+measured on ``VDD`` is 2.03% (24.4 mV) at the virus's power, which misses the limit (see
+Known limitations). ``VSS`` is within it.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Serves
+   * - ``core_clk``
+     - 8 ns (125 MHz)
+     - 40 ns (25 MHz)
+     - the datapath, the memories, the core registers and the core half of the host bridge
+   * - ``fab_clk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - the AHB-Lite slave, the fabric half of the bridge and ``irq``
+
+In operation the two clocks are asynchronous and the chip must not time any path between
+them. Every crossing inside the block goes through a two-flop synchronizer, and the block's
+own constraints bound each crossing wire to 8 ns with no hold check. The setup and hold
+uncertainty assumed at the clock pins is 0.25 ns and 50 ps in both domains.
+
+In scan shift the tester drives both clocks at 25 MHz. No scan chain changes clock, so the
+phase between the two clocks does not matter while shifting.
+
+The block's clock trees start at the ``core_clk`` and ``fab_clk`` pins. Their insertion
+delay, as the timing models of `Hand-off views`_ give it for an ideal edge at the pin, is
+below. The chip balances its own registers against these figures where it talks to the
+block.
+
+.. list-table:: Clock insertion delay in ns, from the timing models
+   :header-rows: 1
+
+   * - Clock
+     - Slow, earliest
+     - Slow, latest
+     - Fast, earliest
+     - Fast, latest
+   * - ``core_clk``
+     - 1.54
+     - 2.15
+     - 0.75
+     - 1.14
+   * - ``fab_clk``
+     - 0.69
+     - 0.86
+     - 0.35
+     - 0.42
+
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins. Each must be
+held low for at least 80 ns, which is four ``fab_clk`` cycles. Inside the block each reset is
+synchronized to every clock that uses it, in its assertion as well as its release, so the
+block enters and leaves reset two to three edges of the local clock after the pin changes.
+Because the assertion is synchronized, the clocks must run while a reset is low. A reset
+given with a stopped clock does nothing until the clock starts.
+
+The chip can drive either reset from any source and at any time. Inside the block a reset
+pin reaches only the first stages of its synchronizers, within 8 ns, and has no hold
+requirement. The memories are never cleared by a reset, and the pass-through bus ignores
+both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - core alone
+     - The datapath, labels, record stream and core registers are cleared, and the frame in
+       flight is dropped. ``cam_ready``, ``rec_valid`` and ``rec_last`` fall at one
+       ``core_clk`` edge, and the first record after the reset carries RESTART. ENABLE is 0
+       afterwards, so the host must enable the block again. Host transfers end with ERROR
+       until the fabric has seen the core leave reset, up to three ``fab_clk`` cycles after
+       the pin rises.
+   * - fabric alone
+     - The AHB-Lite slave and both halves of the bridge are cleared. ``ahb_hreadyout`` stays
+       low while the slave is in reset, so a transfer started then waits. The core runs on
+       with its registers, frames, records and commands intact.
+   * - both
+     - Both of the above. The memories keep their contents.
+
+The exact behaviour at every port is given in *CAVERN-DWA interface*, section Resets. In
+``test_mode`` the raw reset pins drive the registers directly, and both resets are held high
+during scan shift.
+
+
+Port budgets
+============
+
+The chip owns the external part of every path to and from a port. The budgets below are
+the external delays of the block's constraints, and they count from the mean arrival of the
+clock at the block's registers, so the block's clock insertion delay is not charged to the
+chip. The hand-off constraints express this with ``-reference_pin`` on one register clock
+pin near that mean. Every minimum delay is 0, so an input must not change before the edge
+has reached the block's registers, taken at their mean arrival, and an output can change
+from that moment on. The block assumes an ``sg13g2_buf_4`` driving every input and 10 fF
+on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 16 16 16
+
+   * - Interface
+     - Edge
+     - Clock
+     - Inputs, max (ns)
+     - Outputs, max (ns)
+     - Period (ns)
+   * - camera (``cam_*``)
+     - north
+     - ``core_clk``
+     - 3.2
+     - 3.2
+     - 8
+   * - pass-through in (``wave_in_*``)
+     - west
+     - ``core_clk``
+     - 4.0
+     -
+     - 8
+   * - pass-through out (``wave_out_*``)
+     - east
+     - ``core_clk``
+     -
+     - 4.0
+     - 8
+   * - drop records (``rec_*``)
+     - south
+     - ``core_clk``
+     - 3.6
+     - 3.6
+     - 8
+   * - AHB-Lite (``ahb_*``) and ``irq``
+     - south
+     - ``fab_clk``
+     - 11.0
+     - 11.0
+     - 20
+   * - scan chains 0 to 14, functional mode
+     - south
+     - ``core_clk``
+     - 4.0
+     - 4.0
+     - 8
+   * - scan chain 15, functional mode
+     - south
+     - ``fab_clk``
+     - 4.0
+     - 4.0
+     - 20
+   * - scan chains, shift mode
+     - south
+     - both
+     - 10.0
+     - 10.0
+     - 40
+
+The functional budgets apply unchanged in scan shift, where the period is 40 ns.
+
+
+Scan and test pins
+==================
+
+Every register is a scan flop, 26,971 in all, stitched by location after placement into 16
+chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0
+     - ``core_clk``
+     - 1,790
+   * - 1 to 14
+     - ``core_clk``
+     - 1,791
+   * - 15
+     - ``fab_clk``
+     - 107
+
+A full load takes 1,791 shift cycles, 71.6 µs at 25 MHz. The test pins are set as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Operation
+     - Scan shift
+     - Scan capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``core_rst_n``, ``fab_rst_n``
+     - as the chip drives them
+     - 1
+     - as the pattern gives them
+
+With ``test_mode`` high the reset synchronizers are bypassed and the raw pins reset the
+registers. The clock gates of register banks take ``scan_en`` as their test enable, so every
+bank is clocked while shifting. The SRAM clocks are gated off while ``scan_en`` is high, and
+the macros are not in the chains. They are tested by memory BIST.
+
+The chains were flushed through all sixteen on the routed netlist by ``make scan-sim``. No
+ATPG pattern set has been generated for the block.
+
+
+Memory BIST
+===========
+
+Memory BIST runs in functional mode at ``core_clk`` and needs no test pin. The host starts it
+over AHB-Lite by writing BIST_CTRL (0x0048) with a group number in bits [2:0] and START in
+bit 8, and follows it in STATUS (BIST busy, fail and done in bits [3], [4] and [5]) or by the
+BIST-done interrupt. Each run applies March C- to one group of macros and leaves every word
+at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Memories
+     - Macros
+     - Run (core_clk cycles)
+     - Starts
+   * - 0
+     - line buffer
+     - 6
+     - about 2,800
+     - at a frame boundary
+   * - 1
+     - dark and gain
+     - 5
+     - about 2,800
+     - at a frame boundary
+   * - 2
+     - moments
+     - 6
+     - about 5,600
+     - at a frame boundary
+   * - 3
+     - equivalence
+     - 1
+     - about 5,600
+     - at a frame boundary
+   * - 4
+     - trajectory and compensation
+     - 5
+     - about 5,600
+     - at once
+
+After a BIST of group 1 the host must load both dark and gain banks again. The rules for
+BIST while frames stream are given in *CAVERN-DWA interface*, sections Memory BIST and
+Collisions. A production test therefore runs BIST through the chip's host port, one group
+after another.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/cavern_dwa/handoff/`` from the routed
+database, and builds the layout first if it is not up to date. The views are generated and
+not committed, and their generator is ``scripts/handoff.tcl``. On the routed layout of commit
+a02862e the target took 22 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - File
+     - Size
+     - Content
+   * - ``cavern_dwa.gds``
+     - 299 MB
+     - the flow's final GDS, with the cells' and SRAMs' layouts merged in
+   * - ``cavern_dwa.lef``
+     - 456 kB
+     - LEF abstract: 923 signal pins on their layers at the die edge, ``VDD`` and ``VSS``
+       with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to
+       TopMetal2
+   * - ``cavern_dwa.v``
+     - 25 MB
+     - routed netlist without supplies, fill cells left out
+   * - ``cavern_dwa.pg.v``
+     - 31 MB
+     - routed netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins connected
+   * - ``cavern_dwa_slow.lib``, ``cavern_dwa_fast.lib``
+     - 3.0 MB each
+     - timing models of the functional mode at 1.08 V, 125 °C and 1.32 V, −40 °C
+       (libraries ``cavern_dwa_slow`` and ``cavern_dwa_fast``, cell ``cavern_dwa``)
+   * - ``cavern_dwa_slow.spef``, ``cavern_dwa_fast.spef``
+     - 472 MB each
+     - parasitics of the routed wires, extracted with the kit's rules
+   * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
+     - 409 kB, 393 kB
+     - the block's constraints of each mode as the timer holds them on the routed block
+
+Each timing model is written in a session that loads its own corner alone, because with
+several corners loaded the fast model would carry the slow corner's clock-to-output delays.
+The models are written from the functional constraints without their ``set_driving_cell``
+line, so an arc from an input holds no delay of an assumed driver and the chip counts its own
+driver once. The constraints of each mode are written with the slow corner's parasitics
+loaded, since the reference register of the port budgets is chosen from the extracted clock
+arrivals.
+
+On that run the views were read back in the router: the LEF gives one block of 3,840.00 x
+2,411.64 µm with 925 pins (548 inputs, 375 outputs, 409 signal pins on Metal2 and 514 on
+Metal3, six ports for each supply), and each Liberty file gives the cell with the same 548
+inputs and 375 outputs. The fast model's clock insertion delay is about half the slow
+model's, as the table under Clocks shows. The netlist without supplies is identical to the
+flow's final netlist.
+
+
+Known limitations
+=================
+
+The open items of the block stand in the sign-off's pending list (``signoff/pending``) with
+their figures and causes. As of the first full sign-off they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Measured
+     - Limit or goal
+   * - setup, functional mode, slow corner
+     - −0.299 ns at 59 of 56,841 endpoints, worst in the host read multiplexer
+     - 0
+   * - slew and load, slow corner, both modes
+     - 3 pins over the slew limit, 10 pins over the load limit (worst 311 fF)
+     - the library's limits (2.507 ns, 300 fF)
+   * - clock slew, typical corner
+     - 164 ps at 5 of 26,971 clock pins
+     - 150 ps
+   * - antenna
+     - one net at a ratio of 202.5
+     - 200
+   * - static drop on ``VDD`` at the virus's power
+     - 2.03% (24.4 mV)
+     - 1.6%
+   * - core clock skew, slow corner
+     - 0.614 ns
+     - 0.6 ns
+   * - sustained throughput
+     - 133.3 cycles a row
+     - 128
+   * - unread AHB-Lite inputs
+     - 14 inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[31:26]``)
+     - listed as allowed since, not yet rerun
+
+The hand-off views add limitations of their own:
+
+* The kit gives one set of extraction rules, and the flow and sign-off both use it, so the
+  slow and fast SPEF files hold the same nominal wires. Sign-off reads the slow corner with
+  12% more and the fast corner with 12% less wire capacitance, so timing at the chip from
+  these files is somewhat optimistic for setup at the slow corner and for hold at the fast
+  one.
+* The timing models come from those nominal wires. The slow model's minimum period for
+  ``core_clk`` is 7.78 ns, while sign-off misses 8 ns by 0.30 ns at its slow RC.
+* The router's model writer leaves out path exceptions that have ``-to`` or ``-through``,
+  so the crossing bounds and the BIST multicycle paths inside the block are not in the
+  models. Such paths do not reach a port, but the models' internal minimum periods can be
+  tighter than the block's.
+* No timing model or SPEF is written for the typical corner.
+* The hand-off constraints choose the reference register of the port budgets with the slow
+  corner loaded alone, and sign-off with its three corners, so the two name different
+  registers near the mean clock arrival.
+* The LEF abstract has not been placed and routed in a chip. Its obstructions cover the pin
+  shapes, which a router may or may not accept as pin access.
