@@ -280,14 +280,26 @@ $(HANDOFF_DIR)/cavern_dwa.%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS) $(HANDOFF_DIR)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(HANDOFF_RUN) $(LOGS)/handoff_sdc_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
 	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_sdc_$*.log | tail -5; exit 1; }
 
+# The views read back and held against the routed database; the self-test passes only when each
+# planted fault in a copy of the views turns its check from pass to fail
+.PHONY: check-handoff check-handoff-selftest
+check-handoff: $(HANDOFF_VIEWS)
+	HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_RUN) scripts/check_handoff.tcl > $(LOGS)/check_handoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|HANDOFF CHECK)' $(LOGS)/check_handoff.log; exit $$status
+
+check-handoff-selftest: $(HANDOFF_VIEWS)
+	SELF_TEST=$(BUILD_DIR)/check_handoff_selftest HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(CHECK_RUN) scripts/check_handoff.tcl > $(LOGS)/check_handoff_selftest.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_handoff_selftest.log; exit $$status
+
 # Pin and supply tap tables of the integration notes, from the routed block
 .PHONY: pin-table
 pin-table: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) scripts/pin_table.py $(BUILD_DIR)/6_final.def > doc/pins.rst.new
 	mv doc/pins.rst.new doc/pins.rst
 
-# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the project's own checks,
-# then every check of the sign-off. Each check runs even after another has failed, and the target
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the project's own checks
+# and the check of the views, then every check of the sign-off. Each check runs even after another has failed, and the target
 # fails at the end if any did. Lines that call make run under make -n too, with -n passed on.
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
@@ -299,6 +311,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory skew || echo skew >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory power || echo power >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-handoff || echo check-handoff >> $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 

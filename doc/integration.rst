@@ -372,12 +372,20 @@ driver once. The constraints of each mode are written with the slow corner's par
 loaded, since the reference register of the port budgets is chosen from the extracted clock
 arrivals.
 
-On that run the views were read back in the router: the LEF gives one block of 3,840.00 x
-2,411.64 µm with 925 pins (548 inputs, 375 outputs, 409 signal pins on Metal2 and 514 on
-Metal3, six ports for each supply), and each Liberty file gives the cell with the same 548
-inputs and 375 outputs. The fast model's clock insertion delay is about half the slow
-model's, as the table under Clocks shows. The netlist without supplies is identical to the
-flow's final netlist.
+``make check-handoff`` reads the views back in the router and holds them against the routed
+database: the abstract's size, pins, directions, supply shapes and obstructions, every port
+of each timing model with a clock-to-output arc on every output and the corner's voltage, a
+fast ``core_clk`` insertion delay below 80% of the slow one, the SPEF headers, the supply
+ports of the two netlists and the clock periods of each mode's constraints.
+``make check-handoff-selftest`` plants a missing pin, a fast model written with the slow
+delays, an output without arcs and a netlist without supplies in copies of the views, and
+passes only when each turns its check from pass to fail.
+
+On the routed layout of commit a02862e both pass. The LEF gives one block of 3,840.00 x
+2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and 514 on
+Metal3) and six shapes for each supply, each Liberty file gives the cell with the same
+ports, and the ``core_clk`` insertion delay is 2.15 ns in the slow model against 1.14 ns in
+the fast one. The netlist without supplies is identical to the flow's final netlist.
 
 
 Known limitations
