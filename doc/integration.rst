@@ -330,7 +330,7 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/cavern_dwa/handoff/`` from the routed
 database, and builds the layout first if it is not up to date. The views are generated and
 not committed, and their generator is ``scripts/handoff.tcl``. On the routed layout of commit
-a02862e the target took 22 s.
+a02862e it took 22 to 30 s with ``make -j3 handoff``.
 
 .. list-table::
    :header-rows: 1
