@@ -247,7 +247,7 @@ power-selftest:
 
 # Hand-off views of the routed block for chip integration: GDS, LEF abstract, netlists with and
 # without supplies, timing models and parasitics of the slow and fast corners, constraints by mode.
-# Each corner's model is written in a session of its own, so its delays are that corner's alone.
+# Each corner's model is written by a router run of its own, so its delays are that corner's alone.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift

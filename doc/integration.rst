@@ -364,7 +364,7 @@ a02862e it took 22 to 30 s with ``make -j3 handoff``.
      - 409 kB, 393 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
-Each timing model is written in a session that loads its own corner alone, because with
+Each timing model is written by a router run that loads its own corner alone, because with
 several corners loaded the fast model would carry the slow corner's clock-to-output delays.
 The models are written from the functional constraints without their ``set_driving_cell``
 line, so an arc from an input holds no delay of an assumed driver and the chip counts its own

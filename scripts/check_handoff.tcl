@@ -42,11 +42,11 @@ proc examples {names} {
 # the check of that view turns from PASS to FAIL.
 if {[info exists ::env(SELF_TEST)]} {
   set folder $::env(SELF_TEST)
-  set session [list [info nameofexecutable] -exit -no_init -no_splash -threads 2 [info script]]
+  set command [list [info nameofexecutable] -exit -no_init -no_splash -threads 2 [info script]]
 
   proc run_check {dir} {
-    global session
-    set stopped [catch {exec env -u SELF_TEST HANDOFF_DIR=$dir {*}$session 2>@1} output]
+    global command
+    set stopped [catch {exec env -u SELF_TEST HANDOFF_DIR=$dir {*}$command 2>@1} output]
     set found {}
     foreach line [split $output \n] {
       if {[regexp {^(PASS|FAIL) +(\S+)} $line -> status name]} {
@@ -80,7 +80,7 @@ if {[info exists ::env(SELF_TEST)]} {
 
   # A pin missing from the abstract
   regsub {\n  PIN rec_last\n.*?\n  END rec_last\n} $lef "\n" lef_missing_pin
-  # The fast model written with the slow corner's delays, as a session with both corners loaded does
+  # The fast model written with the slow corner's delays, as a run with both corners loaded does
   set fast_from_slow [string map {cavern_dwa_slow cavern_dwa_fast "nom_voltage : 1.08" "nom_voltage : 1.32"} $slow_lib]
   # An output left without its clock-to-output arcs
   set from [string first {pin("rec_valid")} $slow_lib]

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one kind of view a session
+# Hand-off views of the routed block, one kind of view a run
 # HANDOFF_VIEW is abstract, corner (with HANDOFF_CORNER) or sdc (with HANDOFF_MODE).
 source flow/cavern_dwa/config.tcl
 source flow/lib/extraction.tcl
@@ -75,7 +75,7 @@ switch -- $view {
     read_sdc $model_sdc/func.sdc
     set_propagated_clock [all_clocks]
 
-    # One corner in the session, so the model carries this corner's delays alone.
+    # One corner in this run, so the model carries this corner's delays alone.
     write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top \
       $out/${design_top}_$corner.lib
   }
