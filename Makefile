@@ -299,8 +299,9 @@ pin-table: $(BUILD_DIR)/6_final.odb
 	mv doc/pins.rst.new doc/pins.rst
 
 # Sign-off from a clean checkout: the flow to GDS and the hand-off views, the project's own checks
-# and the check of the views, then every check of the sign-off. Each check runs even after another has failed, and the target
-# fails at the end if any did. Lines that call make run under make -n too, with -n passed on.
+# and the check of the views, then every check of the sign-off. Each check runs even after another
+# has failed, and the target fails at the end if any did. Lines that call make run under make -n
+# too, with -n passed on.
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff
