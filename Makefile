@@ -165,9 +165,9 @@ check-route: $(ROUTED_DB)
 	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|NOTE|ROUTE CHECK)|^        ' $(LOGS)/check_route.log; exit $$status
 
-# Passes only when each planted fault turns its check from pass to fail
+# Passes only when each planted fault turns its check from pass to fail; the faults are in tests/cases/check_route
 check-route-selftest: $(ROUTED_DB)
-	SELF_TEST=$(BUILD_DIR)/check_route_selftest DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) \
+	SELF_TEST=1 DB=$(ROUTED_DB) DRC_REPORT=$(ROUTE_DRC) \
 	  $(CHECK_RUN) scripts/check_route.tcl > $(LOGS)/check_route_selftest.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
 
@@ -246,6 +246,77 @@ power: $(POWER_DB)
 # Passes only when the check refuses each bad input of the last power run
 power-selftest:
 	$(PYTHON) scripts/power_runs.py --selftest $(POWER_ARGS)
+
+# Hand-off views of the routed block for chip integration: GDS, LEF abstract, netlists with and
+# without supplies, timing models and parasitics of the slow and fast corners, constraints by mode.
+# Each corner's model is written by a router run of its own, so its delays are that corner's alone.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF_DIR)/cavern_dwa.gds $(HANDOFF_DIR)/cavern_dwa.lef $(HANDOFF_DIR)/cavern_dwa.v \
+  $(HANDOFF_DIR)/cavern_dwa.pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cavern_dwa_$(corner).lib $(HANDOFF_DIR)/cavern_dwa_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/cavern_dwa.$(mode).sdc)
+HANDOFF_RUN = HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) $(PNR_LOG)
+HANDOFF_INPUTS := $(ROUTED_DB) scripts/handoff.tcl flow/cavern_dwa/config.tcl flow/lib/extraction.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/cavern_dwa.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/cavern_dwa.lef $(HANDOFF_DIR)/cavern_dwa.v $(HANDOFF_DIR)/cavern_dwa.pg.v &: $(HANDOFF_INPUTS)
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN) $(LOGS)/handoff_abstract.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_abstract.log | tail -5; exit 1; }
+
+$(HANDOFF_DIR)/cavern_dwa_%.lib $(HANDOFF_DIR)/cavern_dwa_%.spef: $(HANDOFF_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(HANDOFF_RUN) $(LOGS)/handoff_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_$*.log | tail -5; exit 1; }
+
+$(HANDOFF_DIR)/cavern_dwa.%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS) $(HANDOFF_DIR)/cavern_dwa_slow.spef
+	@mkdir -p $(LOGS)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(HANDOFF_RUN) $(LOGS)/handoff_sdc_$*.log scripts/handoff.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|^Error" $(LOGS)/handoff_sdc_$*.log | tail -5; exit 1; }
+
+# The views read back and held against the routed database; the self-test passes only when each
+# planted fault in a copy of the views turns its check from pass to fail
+.PHONY: check-handoff check-handoff-selftest
+check-handoff: $(HANDOFF_VIEWS)
+	HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_RUN) scripts/check_handoff.tcl > $(LOGS)/check_handoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|HANDOFF CHECK)' $(LOGS)/check_handoff.log; exit $$status
+
+check-handoff-selftest: $(HANDOFF_VIEWS)
+	SELF_TEST=$(BUILD_DIR)/check_handoff_selftest HANDOFF_DB=$(ROUTED_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(CHECK_RUN) scripts/check_handoff.tcl > $(LOGS)/check_handoff_selftest.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_handoff_selftest.log; exit $$status
+
+# Pin and supply tap tables of the integration notes, from the routed block
+.PHONY: pin-table
+pin-table: $(BUILD_DIR)/6_final.odb
+	$(PYTHON) scripts/pin_table.py $(BUILD_DIR)/6_final.def > doc/pins.rst.new
+	mv doc/pins.rst.new doc/pins.rst
+
+# Sign-off from a clean checkout: the flow to GDS and the hand-off views, the project's own checks
+# and the check of the views, then every check of the sign-off. Each check runs even after another
+# has failed, and the target fails at the end if any did. Lines that call make run under make -n
+# too, with -n passed on.
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
+
+.PHONY: signoff
+signoff: final handoff
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-sim || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-sim || echo reset-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory skew || echo skew >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power || echo power >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-handoff || echo check-handoff >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # Pictures of the floorplan, the placement and the routed block
 pictures: place $(BUILD_DIR)/6_final.odb
