@@ -39,11 +39,11 @@ switch -- $view {
     read_corner_libraries $corner
 
     # Parasitics
-    # The kit gives one set of extraction rules, the one that the flow and sign-off use, so every
-    # corner's file holds the same nominal wires.
+    # One nominal extraction with the capacitance scaled per corner, as sign-off reads it
     puts "cut layers with the LEF's resistance: [use_lef_via_resistance $tech_lef]"
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rc_rules
+    set corner_rules [scaled_rules $rc_rules $rc_cap_scale($corner) [file join [file dirname $out] rules_$corner.rules]]
+    extract_parasitics -ext_model_file $corner_rules
     write_spef $out/${design_top}_$corner.spef
     read_spef -corner $corner $out/${design_top}_$corner.spef
 
