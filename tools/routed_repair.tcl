@@ -2,13 +2,14 @@
 # Sourced by flow/cavern_dwa/detail_route.tcl after detailed routing, which sets $repair_rc_rules to
 # the rules with the slow corner's capacitance.
 # The margins come from the comparison of the flow's extraction with sign-off's: setup and the limits
-# read alike or worse here, and fast-corner hold reads up to 26 ps better, since the one model carries
-# the slow corner's capacitance. Every gain is routed, since the first rounds on this crowded die gain
+# read alike or worse here, and fast-corner hold reads better, since the one model carries the slow
+# corner's capacitance: 26 ps on the block of a02862e, and 63 ps into an SRAM's data pins in a trial
+# route, so hold keeps 0.08 ns. Every gain is routed, since the first rounds on this crowded die gain
 # little each.
 repair_routed_timing \
   -extract_args [list -ext_model_file $repair_rc_rules] \
   -setup_margin 0.05 \
-  -hold_margin 0.05 \
+  -hold_margin 0.08 \
   -design_args {-slew_margin 5 -cap_margin 5} \
   -rounds 8 \
   -more_rounds \
