@@ -107,14 +107,16 @@ Six of the eight figures agree within 11 ps. Two don't:
 Margins
 -------
 
-From the table, the routed repair now aims at 0.05 ns of setup and 0.05 ns of hold on
-top of the constraints' uncertainty, and at 5% under the slew and load limits, in place
-of 0.25 ns, 0.12 ns and 20%. With the slow corner's capacitance at the fast corner, the
-repair reads hold 26 ps better than sign-off (0.114 ns against 0.088 ns on this
-database), which the hold margin covers.
+From the table, the routed repair now aims at 0.05 ns of setup on top of the
+constraints' uncertainty, and at 5% under the slew and load limits, in place of 0.25 ns
+and 20%. With the slow corner's capacitance at the fast corner, the repair reads hold
+better than sign-off: 26 ps on this database (0.114 ns against 0.088 ns). A trial route
+with the new grid and lower global-routing reserves ended the repair at +0.100 ns setup
+and +0.053 ns hold by its own reading, and the per-corner report then found -0.01 ns
+of hold at the fast corner into the data pins of ``u_cal.g_macro[1]``, 63 ps less. The
+hold margin is therefore 0.08 ns, in place of 0.12 ns.
 
-A trial route of the same global routes with the new extraction ended the repair at
-+0.069 ns setup and +0.051 ns hold on the slow corner's parasitics, with no antenna
-violation left after the repair's reroutes.
+A first trial route of the old global routes with the new extraction ended the repair
+at +0.069 ns setup, with no antenna violation left after the repair's reroutes.
 
 Not run here: sign-off on a layout repaired this way; that is the next full run.
