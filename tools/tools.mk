@@ -34,7 +34,10 @@ tools-check:
 POWER_SIM = $(POPPY) sim -f tools/power_sim.f
 POWER_ACTIVITY = --activity $$file --activity-scope $$scope --activity-from $$from_ps -timeout $$to_ps
 POWER_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
-export POWER_SIM POWER_ACTIVITY POWER_RUN
+# laypnr's report_power leaves out the conditional clock-pin power of the scan flop that sign-off's
+# openroad counts (about 58 mW of the virus), so openroad reports the power from the DEF
+POWER_REPORT_RUN = $(OPENROAD) -exit -no_init -no_splash -threads 2
+export POWER_SIM POWER_ACTIVITY POWER_RUN POWER_REPORT_RUN
 
 # layout checks: a session of the router's timer, two threads
 CHECK_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
