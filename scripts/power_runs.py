@@ -5,10 +5,15 @@
 # Each run is simulated on the netlist written from the layout, with the kit's cell and SRAM models,
 # so that scan muxes, clock gates, buffers and the clock tree toggle as built. Its activity is counted
 # over its own window alone, because both runs first spend about 400 us loading the calibration over
-# the host bus. The power tool reads each activity into the same database at the typical corner, with
-# the routed block's extracted SPEF, or with wires estimated from the placement before routing. Only
-# the activity differs between the two reports, so their ratio is the ratio of the workloads.
+# the host bus. Every pin then gets its net's toggle density and duty, and the power engine that
+# sign-off uses reports both runs from the same layout, parasitics and typical corner. Only the
+# activity differs between the two reports, so their ratio is the ratio of the workloads.
 # Glitches are not counted, because the simulation has no cell delays.
+#
+# The router's own power report gives about a sixth less for the same activity. For the scan flop,
+# the one sequential cell, it takes the clock pin's unconditioned internal_power group alone, where
+# sign-off's engine adds that group to the groups whose when conditions hold. We follow sign-off,
+# which judges the grid on its figure.
 
 import argparse
 import json
@@ -37,6 +42,27 @@ RUNS = {
 SCOPE = ("dwa_tb", "dut")
 # Sign-off asks for the activity of 95% of the pins, and so do we.
 ANNOTATED_MIN_PCT = 95.0
+
+# SRAM groups by the path of their macros, in the order of the plan's memory table
+SRAM_GROUPS = (
+    ("line buffer", r"^u_label\.g_lb\[\d+\]\.", 6),
+    ("dark and gain", r"^u_cal\.g_macro\[\d+\]\.", 5),
+    ("label moments", r"^u_moment\.g_mem\[\d+\]\.", 6),
+    ("label equivalence", r"^u_label\.u_eq\.", 1),
+    ("trajectory sums", r"^u_traj\.g_macro\[\d+\]\.", 4),
+    ("compensation", r"^u_map\.", 1),
+)
+# The specification's power virus accesses every SRAM in every cycle.
+ACCESS_AIM = 1.0
+# Logic groups by the top-level instance that holds them
+LOGIC_GROUPS = {
+    "g_lane": "lanes", "u_feed": "lanes",
+    "u_runs": "labeler", "u_run_slice": "labeler", "u_label": "labeler",
+    "u_moment": "moment store",
+    "u_wave_west": "pass-through bus", "u_wave_east": "pass-through bus",
+}
+GROUP_ORDER = ["clock", "lanes", "labeler", "moment store"] + [f"SRAM {name}" for name, _, _ in SRAM_GROUPS] + \
+              ["pass-through bus", "rest"]
 
 
 class CheckFailed(Exception):
@@ -130,7 +156,8 @@ def simulate(name, netlist, out):
         sys.exit("power_runs: POWER_ACTIVITY is not set (tools/tools.mk defines it)")
     activity.unlink(missing_ok=True)
     window_log = out / f"{name}_activity.log"
-    _, window_seconds = run_logged(command + shlex.split(options), window_log)
+    counted = [f"+access_from_ns={window['start_ns']:g}", f"+access_to_ns={window['end_ns']:g}"]
+    _, window_seconds = run_logged(command + counted + shlex.split(options), window_log)
 
     # This run is stopped at the window's end, so its exit status says nothing. It must not fail,
     # the virus must print the same end as before, and the activity must cover the window.
@@ -143,7 +170,38 @@ def simulate(name, netlist, out):
     if abs(covered - (fields["to_ps"] - fields["from_ps"])) > period * 1000:
         raise CheckFailed("window", f"the activity of {name} covers {covered / 1000:.0f} ns of its "
                                     f"{window['end_ns'] - window['start_ns']:.0f} ns window")
-    return window, {"run_s": round(full_seconds, 1), "activity_s": round(window_seconds, 1)}
+    return window, {"run_s": round(full_seconds, 1), "activity_s": round(window_seconds, 1),
+                    "access": access_rates(window_log)}
+
+
+def access_rates(log):
+    """Accesses of each SRAM group over the window, from the counters bound into every macro."""
+    text = Path(log).read_text(errors="replace")
+    cycles = re.search(r"^ACCESS_CYCLES (\d+)$", text, re.M)
+    if not cycles or not int(cycles.group(1)):
+        raise CheckFailed("access", f"no core cycles counted over the window ({log})")
+    cycles = int(cycles.group(1))
+    groups = {name: {"macros": 0, "port_a": 0, "port_b": 0, "cycles_with_access": 0} for name, _, _ in SRAM_GROUPS}
+    for path, port_a, port_b, both in re.findall(r"^ACCESS (\S+(?: \S+)*?) (\d+) (\d+) (\d+)$", text, re.M):
+        plain = re.sub(r"\\| ", "", path)
+        plain = re.sub(r"^dwa_tb\.dut\.", "", plain)
+        for name, pattern, _ in SRAM_GROUPS:
+            if re.match(pattern, plain):
+                group = groups[name]
+                group["macros"] += 1
+                group["port_a"] += int(port_a)
+                group["port_b"] += int(port_b)
+                group["cycles_with_access"] += int(both)
+                break
+        else:
+            raise CheckFailed("access", f"a macro of no SRAM group: {path}")
+    for name, _, count in SRAM_GROUPS:
+        group = groups[name]
+        if group["macros"] != count:
+            raise CheckFailed("access", f"{name}: {group['macros']} macros counted, the plan has {count} ({log})")
+        group["rate"] = group["cycles_with_access"] / (count * cycles)
+        group["ports_rate"] = (group["port_a"] + group["port_b"]) / (count * cycles)
+    return {"cycles": cycles, "groups": groups}
 
 
 # Netlist connections
@@ -159,6 +217,7 @@ class Netlist:
         self.vectors = {}
         self.aliases = {}
         self.pins = {}
+        self.cells = {}
         tokens = TOKEN.findall(Path(path).read_text())
         position = 0
         while position < len(tokens):
@@ -205,6 +264,7 @@ class Netlist:
             return
 
         instance = self.plain(words[1])
+        self.cells[instance] = words[0]
         pins = {}
         index = 3
         while index < len(words) - 1:
@@ -258,8 +318,10 @@ class Netlist:
 
 # Activity from nets to pins
 
-def saif_name(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+def tcl_name(name):
+    """A pin or port name as get_pins takes it: brackets in an instance name are escaped, a bus bit's are not."""
+    instance, slash, pin = name.rpartition("/")
+    return (re.sub(r"([\[\]\\])", r"\\\1", instance) + slash + pin) if slash else name
 
 
 def read_net_activity(path):
@@ -294,38 +356,42 @@ def duration_ps(header):
 
 
 def pin_activity(netlist, net_file, pin_file):
-    """Each net's record given to every pin on it, since the power tool annotates pins alone.
+    """Each net's toggle density and duty given to every pin on it, as commands of the power script.
 
     The simulator writes each net once, under the netlist's name for it, and folds the cells'
     ports into those nets, so without this step only the block's ports would be annotated."""
     header, records = read_net_activity(net_file)
-    if "DURATION" not in header or not records:
+    if "DURATION" not in header or not records or not duration_ps(header):
         raise CheckFailed("activity", f"{net_file} holds no activity under {'/'.join(SCOPE)}")
-    duration = int(re.search(r"(\d+)", header["DURATION"]).group(1))
-    constant = {"0": f"(T0 {duration}) (T1 0) (TX 0) (TC 0))", "1": f"(T0 0) (T1 {duration}) (TX 0) (TC 0))"}
+    seconds = duration_ps(header) * 1e-12
+    values = {}
 
-    def record(net):
-        return constant.get(net) or records.get(net) or records.get(netlist.aliases.get(net, ""))
+    def activity(net):
+        if net in ("0", "1"):
+            return (0.0, float(net))
+        if net not in values:
+            record = records.get(net) or records.get(netlist.aliases.get(net, ""))
+            if record is None:
+                values[net] = None
+            else:
+                times = {key: int(count) for key, count in re.findall(r"\((T0|T1|TX|TC) (\d+)\)", record)}
+                known = times.get("T0", 0) + times.get("T1", 0)
+                values[net] = (times.get("TC", 0) / seconds, times.get("T1", 0) / known if known else 0.0)
+        return values[net]
 
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DESIGN )", "(DIVIDER / )",
-             header.get("TIMESCALE", "(TIMESCALE 1 ps)"), header["DURATION"]]
-    lines += [f"(INSTANCE {name}" for name in SCOPE]
-    lines.append("(NET")
-    lines += [f"({saif_name(port)} {record(port)}" for port in netlist.ports if record(port)]
-    lines.append(")")
+    lines = []
+    for port in netlist.ports:
+        if activity(port):
+            lines.append("port_activity {%s} %.6g %.6g" % (tcl_name(port), *activity(port)))
     pins = 0
     missing = set()
     for instance, connections in netlist.pins.items():
-        entries = []
         for pin, net in connections.items():
-            if record(net):
-                entries.append(f"({saif_name(pin)} {record(net)}")
+            if activity(net):
+                lines.append("pin_activity {%s} %.6g %.6g" % (tcl_name(f"{instance}/{pin}"), *activity(net)))
+                pins += 1
             else:
                 missing.add(net)
-        if entries:
-            lines += [f"(INSTANCE {saif_name(instance)}", "(NET", *entries, ")", ")"]
-            pins += len(entries)
-    lines += [")"] * (len(SCOPE) + 1)
     Path(pin_file).write_text("\n".join(lines) + "\n")
     unknown = sum(1 for value in records.values() if "(T0 0) (T1 0)" in value)
     return {"nets": len(records), "pins": pins, "nets_missing": len(missing), "nets_unknown": unknown}
@@ -334,26 +400,115 @@ def pin_activity(netlist, net_file, pin_file):
 # Power
 
 def report_power(name, activity, args, out):
-    report = out / f"{name}_power.json"
-    report.unlink(missing_ok=True)
-    env = dict(os.environ, POWER_DB=str(Path(args.db).resolve()), POWER_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
-               POWER_ACTIVITY_FILE=str(Path(activity).resolve()), POWER_SCOPE="/".join(SCOPE), POWER_REPORT=str(report))
+    instances = out / f"{name}_instances.tsv"
+    instances.unlink(missing_ok=True)
+    env = dict(os.environ, POWER_DEF=str(Path(args.def_file).resolve()),
+               POWER_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
+               POWER_ACTIVITY_FILE=str(Path(activity).resolve()), POWER_INSTANCES=str(instances))
     log = out / f"{name}_power.log"
-    status, seconds = run_logged(tool_command("POWER_RUN") + [str(REPORT_SCRIPT)], log, env)
+    status, seconds = run_logged(tool_command("POWER_REPORT_RUN") + [str(REPORT_SCRIPT)], log, env)
     text = log.read_text(errors="replace")
-    sources = re.search(r"^activity sources$(.*?)^end of activity sources$", text, re.M | re.S)
-    counts = {word: int(count) for word, count in re.findall(r"^(\w+) +(\d+)$", sources.group(1), re.M)} if sources else {}
-    if status != 0 or not sum(counts.values()) or not report.is_file():
+    counts = re.search(r"^activity pins (\d+) annotated (\d+) missing (\d+)$", text, re.M)
+    total = re.search(r"^Total" + r" +([-+.\de]+)" * 4, text, re.M)
+    if status != 0 or not counts or not total or "instances written" not in text or not instances.is_file():
         raise CheckFailed("parse", f"the power report of {name} is missing (exit {status}, {log})")
-    result = {"power_s": round(seconds, 1),
-              "annotated_pct": 100.0 * (sum(counts.values()) - counts.get("unannotated", 0)) / sum(counts.values())}
-    try:
-        total = json.loads(report.read_text())["Total"]
-        for key in ("internal", "switching", "leakage", "total"):
-            result[f"{key}_mw"] = float(total[key]) * 1e3
-    except (ValueError, KeyError, TypeError):
-        raise CheckFailed("parse", f"{report} holds no total power")
+    pins, annotated, missing = (int(value) for value in counts.groups())
+    result = {"power_s": round(seconds, 1), "design_pins": pins, "pins_annotated": annotated, "pins_missing": missing,
+              "annotated_pct": 100.0 * annotated / pins if pins else 0.0}
+    for key, value in zip(("internal", "switching", "leakage", "total"), total.groups()):
+        result[f"{key}_mw"] = float(value) * 1e3
+    for kind in ("Sequential", "Combinational", "Clock", "Macro"):
+        row = re.search(rf"^{kind}" + r" +([-+.\de]+)" * 4, text, re.M)
+        if not row:
+            raise CheckFailed("parse", f"the power report of {name} has no {kind} row ({log})")
+        result[f"{kind.lower()}_mw"] = float(row.group(4)) * 1e3
     return result
+
+
+# Groups
+
+OUTPUT_PIN = re.compile(r"^(X|Y|Q|Q_N|GCLK|L_HI|L_LO|[AB]_DOUT\[\d+\])$")
+CLOCK_PIN = re.compile(r"^(CLK|[AB]_CLK|[AB]_BIST_CLK)$")
+
+
+def instance_groups(netlist):
+    """Group of every instance: its top-level instance's, or for the router's and synthesis's own
+    cells at the top, the clock tree when it leads to a clock pin, else the group that it drives."""
+    drivers = {}
+    sinks = {}
+    for instance, connections in netlist.pins.items():
+        for pin, net in connections.items():
+            if OUTPUT_PIN.match(pin):
+                drivers[net] = instance
+            else:
+                sinks.setdefault(net, []).append((instance, pin))
+
+    # clock tree: back from every clock pin through buffers, inverters and clock gates
+    clock = set()
+    pending = [net for instance, connections in netlist.pins.items()
+               for pin, net in connections.items() if CLOCK_PIN.match(pin)]
+    while pending:
+        instance = drivers.get(pending.pop())
+        if instance is None or instance in clock or "." in instance and "slgcp" not in netlist.cells[instance]:
+            continue
+        clock.add(instance)
+        for pin, net in netlist.pins[instance].items():
+            if not OUTPUT_PIN.match(pin) and (pin == "CLK" or "slgcp" not in netlist.cells[instance]):
+                pending.append(net)
+
+    groups = {}
+    for instance in netlist.pins:
+        plain = re.sub(r"\\", "", instance)
+        if instance in clock or "slgcp" in netlist.cells[instance]:
+            groups[instance] = "clock"
+        elif "." in plain:
+            for sram, pattern, _ in SRAM_GROUPS:
+                if plain.endswith(".u_macro") and re.match(pattern, plain):
+                    groups[instance] = f"SRAM {sram}"
+                    break
+            else:
+                top = re.sub(r"\[.*$", "", plain.split(".")[0])
+                groups[instance] = LOGIC_GROUPS.get(top, "rest")
+
+    # logic of a store keeps the store's group, not its macros'
+    def logic_group(instance):
+        group = groups.get(instance)
+        if group and group.startswith("SRAM "):
+            top = re.sub(r"\[.*$", "", instance.split(".")[0])
+            return LOGIC_GROUPS.get(top, "rest")
+        return group
+
+    unplaced = [instance for instance in netlist.pins if instance not in groups]
+    while unplaced:
+        left = []
+        for instance in unplaced:
+            found = {}
+            for pin, net in netlist.pins[instance].items():
+                if OUTPUT_PIN.match(pin):
+                    for sink, _ in sinks.get(net, []):
+                        group = logic_group(sink)
+                        if group and group != "clock":
+                            found[group] = found.get(group, 0) + 1
+            if found:
+                groups[instance] = max(found, key=lambda group: (found[group], -GROUP_ORDER.index(group)))
+            else:
+                left.append(instance)
+        if len(left) == len(unplaced):
+            for instance in left:
+                groups[instance] = "rest"
+            break
+        unplaced = left
+    return groups
+
+
+def group_power(groups, instances):
+    power = {group: 0.0 for group in GROUP_ORDER}
+    for line in Path(instances).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise CheckFailed("parse", f"{instances}: unparsed line {line[:80]!r}")
+        power[groups.get(fields[0], "rest")] += float(fields[5]) * 1e3
+    return power
 
 
 # Check and table
@@ -371,6 +526,12 @@ def check(results):
         if results[name]["annotated_pct"] < ANNOTATED_MIN_PCT:
             raise CheckFailed("annotation", f"{name} gives activity to {results[name]['annotated_pct']:.1f}% of the pins, "
                                             f"below {ANNOTATED_MIN_PCT:g}%")
+        groups = results[name].get("groups", {})
+        if set(groups) != set(GROUP_ORDER) or abs(sum(groups.values()) - results[name]["total_mw"]) > 0.01 * results[name]["total_mw"]:
+            raise CheckFailed("groups", f"{name}: the groups add up to {sum(groups.values()):.2f} mW, "
+                                        f"the total is {results[name]['total_mw']:.2f} mW")
+        if not results[name].get("access", {}).get("cycles"):
+            raise CheckFailed("access", f"{name} has no SRAM access counts")
     virus, sustained = results["virus"]["total_mw"], results["sustained"]["total_mw"]
     if not virus > sustained:
         raise CheckFailed("order", f"virus {virus:.2f} mW is not above sustained {sustained:.2f} mW")
@@ -378,7 +539,7 @@ def check(results):
 
 def table(results, args):
     sustained = results["sustained"]["total_mw"]
-    lines = [f"database    {args.db}", f"netlist     {args.netlist}",
+    lines = [f"layout      {args.def_file}", f"netlist     {args.netlist}",
              f"parasitics  {args.spef or 'estimated from the placement'}", "corner      typical, 1.20 V, 25 C", "",
              f"{'run':<10} {'window ns':>15} {'internal':>9} {'switching':>9} {'leakage':>9} {'total mW':>9} "
              f"{'ratio':>6} {'annotated':>9}"]
@@ -388,8 +549,26 @@ def table(results, args):
         lines.append(f"{name:<10} {window:>15} {result['internal_mw']:9.2f} {result['switching_mw']:9.2f} "
                      f"{result['leakage_mw']:9.3f} {result['total_mw']:9.2f} {result['total_mw'] / sustained:6.2f} "
                      f"{result['annotated_pct']:8.1f}%")
+    lines += ["", f"{'kind, mW':<22}" + "".join(f"{name:>11}" for name in RUNS)]
+    for kind in ("clock", "sequential", "combinational", "macro"):
+        lines.append(f"{kind:<22}" + "".join(f"{results[name][kind + '_mw']:11.2f}" for name in RUNS))
+    lines += ["", f"{'group, mW':<26}" + "".join(f"{name:>11}" for name in RUNS) + f"{'ratio':>8}"]
+    for group in GROUP_ORDER:
+        values = [results[name]["groups"][group] for name in RUNS]
+        ratio = f"{values[1] / values[0]:8.2f}" if values[0] > 0 else f"{'-':>8}"
+        lines.append(f"{group:<26}" + "".join(f"{value:11.2f}" for value in values) + ratio)
+    lines += ["", "SRAM accesses over each window, counted at the macros' enables: accesses / (macros x cycles)",
+              f"{'group':<20} {'macros':>6} {'aim':>5}" + "".join(f"{name + ' any':>15}{name + ' ports':>17}" for name in RUNS)]
+    for group, _, count in SRAM_GROUPS:
+        row = f"{group:<20} {count:6d} {ACCESS_AIM:5.2f}"
+        for name in RUNS:
+            counted = results[name]["access"]["groups"][group]
+            row += f"{counted['rate']:15.3f}{counted['ports_rate']:17.3f}"
+        lines.append(row)
     lines += ["",
-              "The ratio is each run's total over the sustained run's total.",
+              "The ratio is each run's total over the sustained run's total. A macro counts once a cycle under",
+              "'any' when a port reads or writes; 'ports' adds the reads and writes of both ports of a two-port",
+              "macro. Cycles: " + ", ".join(f"{results[name]['access']['cycles']} core cycles in the {name} window" for name in RUNS) + ".",
               "Nets that stay unknown through the whole window count as still: "
               + ", ".join(f"{results[name]['nets_unknown']} of {results[name]['nets']} in the {name} run" for name in RUNS) + "."]
     return "\n".join(lines) + "\n"
@@ -403,16 +582,18 @@ def measure(args, out):
             window, seconds = job.result()
             results[name] = {"window": window, **seconds}
     netlist = Netlist(args.netlist)
+    groups = instance_groups(netlist)
     for name in RUNS:
-        results[name].update(pin_activity(netlist, out / f"{name}_nets.saif", out / f"{name}.saif"))
-        results[name].update(report_power(name, out / f"{name}.saif", args, out))
+        results[name].update(pin_activity(netlist, out / f"{name}_nets.saif", out / f"{name}_activity.tcl"))
+        results[name].update(report_power(name, out / f"{name}_activity.tcl", args, out))
+        results[name]["groups"] = group_power(groups, out / f"{name}_instances.tsv")
     return results
 
 
 def selftest(args, out):
     """Bad inputs that the check must refuse, each for its own reason."""
     saved = out / "power_runs.json"
-    needed = [out / f"{name}{suffix}.saif" for name in RUNS for suffix in ("", "_nets")]
+    needed = [out / f"{name}{suffix}" for name in RUNS for suffix in ("_activity.tcl", "_nets.saif")]
     if not saved.is_file() or not all(file.is_file() for file in needed):
         sys.exit(f"power_runs: the selftest needs the results and activity files of a whole run in {out}")
     netlist = Netlist(args.netlist)
@@ -420,20 +601,30 @@ def selftest(args, out):
     def empty_activity(results):
         empty = out / "selftest_empty_nets.saif"
         empty.write_text("")
-        results["virus"].update(pin_activity(netlist, empty, out / "selftest_empty.saif"))
-        results["virus"].update(report_power("selftest_empty_virus", out / "selftest_empty.saif", args, out))
+        results["virus"].update(pin_activity(netlist, empty, out / "selftest_empty.tcl"))
+        results["virus"].update(report_power("selftest_empty_virus", out / "selftest_empty.tcl", args, out))
 
-    def net_activity(results):
-        results["virus"].update(report_power("selftest_nets_virus", out / "virus_nets.saif", args, out))
+    def port_activity(results):
+        ports = out / "selftest_ports.tcl"
+        ports.write_text("".join(line + "\n" for line in (out / "virus_activity.tcl").read_text().splitlines()
+                                 if line.startswith("port_activity")))
+        results["virus"].update(report_power("selftest_ports_virus", ports, args, out))
 
     def swapped_windows(results):
         results["virus"]["window"], results["sustained"]["window"] = results["sustained"]["window"], results["virus"]["window"]
-        results["virus"].update(report_power("selftest_swapped_virus", out / "sustained.saif", args, out))
-        results["sustained"].update(report_power("selftest_swapped_sustained", out / "virus.saif", args, out))
+        results["virus"].update(report_power("selftest_swapped_virus", out / "sustained_activity.tcl", args, out))
+        results["sustained"].update(report_power("selftest_swapped_sustained", out / "virus_activity.tcl", args, out))
+        groups = instance_groups(netlist)
+        for name in RUNS:
+            results[name]["groups"] = group_power(groups, out / f"selftest_swapped_{name}_instances.tsv")
+
+    def lost_groups(results):
+        results["virus"]["groups"]["SRAM label moments"] = 0.0
 
     cases = [("an empty activity file for the virus", empty_activity, "activity"),
-             ("the simulator's net activity of the virus, not given to the pins", net_activity, "annotation"),
-             ("the two runs' windows and activities swapped", swapped_windows, "order")]
+             ("the virus's activity on the block's ports alone", port_activity, "annotation"),
+             ("the two runs' windows and activities swapped", swapped_windows, "order"),
+             ("the moment SRAMs left out of the virus's groups", lost_groups, "groups")]
     passed = 0
     for label, spoil, expected in cases:
         results = json.loads(saved.read_text())
@@ -454,6 +645,7 @@ def selftest(args, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", required=True, help="layout database")
+    parser.add_argument("--def", dest="def_file", default="", help="the same layout as DEF; by default beside the database")
     parser.add_argument("--netlist", default="", help="netlist of that database; written from it when not given")
     parser.add_argument("--spef", default="", help="extracted parasitics; without them wires are estimated from the placement")
     parser.add_argument("--out", default="build/power")
@@ -461,13 +653,14 @@ def main():
     args = parser.parse_args()
     out = Path(os.path.abspath(args.out))
     out.mkdir(parents=True, exist_ok=True)
-    for path in (args.db, args.netlist, args.spef):
+    args.def_file = args.def_file or str(Path(args.db).with_suffix(".def"))
+    for path in (args.db, args.def_file, args.netlist, args.spef):
         if path and not Path(path).exists():
             sys.exit(f"power_runs: {path} does not exist")
 
     # The selftest reads the copies that the last whole run left.
     if args.selftest:
-        for key in ("db", "netlist", "spef"):
+        for key in ("db", "def_file", "netlist", "spef"):
             if getattr(args, key):
                 setattr(args, key, str(out / "inputs" / Path(getattr(args, key)).name))
         args.netlist = args.netlist or str(out / "inputs" / f"{Path(args.db).stem}.v")
@@ -481,7 +674,7 @@ def main():
     inputs = out / "inputs"
     inputs.mkdir(exist_ok=True)
     shown = dict(vars(args))
-    for key in ("db", "netlist", "spef"):
+    for key in ("db", "def_file", "netlist", "spef"):
         if getattr(args, key):
             copy = inputs / Path(getattr(args, key)).name
             shutil.copyfile(getattr(args, key), copy)
