@@ -78,7 +78,7 @@ Units
        one chord per label per row, closures
    * - moment accumulator
      - ``dwa_moment_acc``
-     - read-add-write of moment records with forwarding, merges, read-out of closed labels
+     - read-add-write of moment records with forwarding, merges, queue of closed labels and their read-out
    * - drop assigner
      - ``dwa_drop_assigner``
      - centroid, nozzle, drop and frame-end records, one closed blob every 4 cycles
@@ -193,6 +193,10 @@ largest of these counts, in core cycles:
    * - lanes
      - 2,048/``LANES``
      - one pixel per lane per cycle
+   * - run builder
+     - 2,048/``LANES``, and a sub-beat with three or more run ends takes one cycle
+       for every two
+     - two runs a cycle into the run queue
    * - labeler
      - runs + merges
      - one run a cycle, and a merge needs its own parent read and write
@@ -200,16 +204,23 @@ largest of these counts, in core cycles:
      - runs + 2 x merges + closures
      - one record slot a cycle, a merge reads and writes two records, a closure is one read-out
    * - assigner
-     - 4 x closures
+     - 4 x closures, averaged over the closed-label queue
      - one closed blob every four cycles
 
 With ``LANES`` = 16 a drop image costs 128 cycles a row. For example, a row that
 crosses 40 drops with 2 merges and 8 closures costs max(128, 42, 52, 32) = 128. The
 moment loop becomes the bound on dense rows: 128 runs with 32 closures cost 160
-cycles, so the lanes run at 80%. A noise row of 128 runs that closes 103 blobs costs
-412 cycles in the assigner. A merge takes a cycle of its own in the labeler and two
-in the moment loop, so rows with merges take longer than one cycle per run, and we
-accept that.
+cycles, so the lanes run at 80%. A merge takes a cycle of its own in the labeler and
+two in the moment loop, so rows with merges take longer than one cycle per run, and
+we accept that.
+
+The assigner's bound is not charged row by row. Closed labels wait in a queue in
+the moment store, and the assigner drains it while the following rows stream, so a
+row that closes many blobs costs the camera nothing as long as the queue has room.
+A frame of the sustained run closes about 160 blobs, which is 640 assigner cycles
+against the frame's 4,096. Only a long stretch of rows that closes more than one
+blob every four cycles, such as a noise row of 128 runs that closes 103 blobs, fills
+the queue and then runs at the assigner's rate.
 
 The labeler's exact cost per row, including the cycles it spends when its merge
 table fills, is stated in the labeling section.
@@ -269,14 +280,34 @@ closed blobs await read-out, the labeler waits. Otherwise the run is unlabeled: 
 frame's count rises, its pixels are written with the overflow bit, and every run
 that later touches overflow pixels sends MOM_FLAG to its root, which sets ovf.
 
+Row ends overlap the next row. Two pieces of work used to sit between a row's last
+run and the next row's first one, and both now run beside the next row.
+
+* Closures. When a row's vectors turn over, the roots that had a run in the previous
+  row and none in this one are copied into a 512-bit closing register. Its labels are
+  sent as MOM_CLOSE, one a cycle, in every cycle in which stage D sends no command of
+  its own, while the next row's runs go on. A row end waits only if the closing
+  register still holds labels of the row before. A closing label is counted as
+  awaiting read-out, so a run that finds no free label waits for it rather than going
+  unlabeled. At the frame's last row every open root closes in place as before, with
+  last_row set from the current-row vector, and MOM_FRAME_END follows.
+* The fetch of the finished row. The fetch may start on a row as soon as it has
+  handed over the last segment of the row before, and it reads a beat of the row
+  that is still being written only once the writer has moved past that beat. The
+  next row's first runs need only the first beats of the finished row, which were
+  written long before, so their segments are ready when the row-end token leaves
+  stage D. The merge table is written back to the equivalence macro in the cycles
+  after the token, and the table stays applied to every parent read until its last
+  entry has landed, so the next row's first lookups see the final roots.
+
 The labeler's cost for a row, measured with a moment store and assigner that never
-stall, is 14 + E + P + 2M + F + 4K cycles. E counts run-segment contacts and runs
-that touch nothing, P previous-row segments that no run touches, M merges, F runs
-that touched overflow pixels and K closures (four cycles each, the assigner's
-rate). The fetch reads one beat a cycle, so a row also takes at least the previous
-row's written beats plus about 9 cycles. The fixed 14 cycles are the cost of a row
-end, so a row of 128 one-pixel streaks takes 142 cycles and the labeler then holds
-the lanes to about 90% of their rate. This overhead stands as a known weakness.
+stall, is then E + P + 2M + F + 1 cycles. E counts run-segment contacts and runs
+that touch nothing, P previous-row segments that no run touches, M merges and F runs
+that touched overflow pixels, and the row-end token takes one cycle. The fetch reads
+one beat a cycle, so a row also takes at least the previous row's written beats. A
+row of 128 one-pixel streaks takes 129 labeler cycles, and the lanes' 128 cycles
+set its rate, because the run queue absorbs the token's cycle. The bench run
+``streaks`` sends such rows and checks that they take 128 cycles each.
 
 The moment store keeps one 192-bit record per label over six 512x32 macros, in the
 field order of the record, so that each field spans at most two macros. Every
@@ -288,26 +319,42 @@ two records that both reached the current row combines their chords, and when th
 two records end in different rows the chord of the later row is kept. A chord of
 512 pixels or more always saturates sum_w2.
 
+MOM_CLOSE and MOM_FRAME_END do not take a slot when they arrive. They are written,
+one a cycle, into the closed-label queue of 64 entries in flip-flops (the label and
+last_row, or a frame-end mark), and the frame's count of unlabeled runs goes into a
+side queue of four entries. The head of the queue enters the read-modify-write as a
+read-out in any cycle in which no labeler command issues and the two-entry output
+buffer to the assigner has room. When the queue is full a closure at the command
+input waits, and the read-out then takes the slot, so the queue always drains. A
+queued label gets no further command, because its blob has closed, and its record
+stays in place because the label is held until the assigner accepts it (DR-3). Reads
+of records still being written use the forwarding of every other command. The queue
+keeps the order of arrival, so a frame-end mark still follows the frame's closures.
+
 
 Run builder
 ===========
 
 The run builder cuts each sub-beat's foreground into runs and sends them to the
 labeler left to right. Each row is followed by one row-end token, which carries the
-row's index and marks the frame's last row. A sub-beat stays in the lanes' last
-stage until every run ending in it has left, one run per cycle, so a sub-beat costs
-max(1, runs ending in it) cycles and a row at most 2,048/LANES + runs. A run that
-reaches the right edge of a sub-beat is kept as a partial sum and finished in the
-sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
+row's index and marks the frame's last row. Every cycle the builder takes up to two
+items from the sub-beat in the lanes' last stage (the completion of the partial run
+or the lowest segment, and the next segment above it) and sums each over its own
+lane mask. A sub-beat stays in the last stage until every run ending in it has left,
+so it costs max(1, ceil(ends / 2)) cycles, where ends counts the runs ending in it.
+A sub-beat with one or two run ends therefore costs one cycle, and a row at most
+2,048/LANES + runs/2. A run that reaches the right edge of a sub-beat is kept as a
+partial sum and finished in the sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
 sub-beat, which supplies the edge fraction of the following pixel.
 
 A run starting at column 0 gets l16 = 0. A run ending at column 2047, or on the
 last pixel of a short row, gets r16 = 16 * (x1 + 1), which is 32,768 at column
 2047.
 
-Runs pass through a queue of 64 entries in flip-flops. Space is reserved when a run
-is chosen, so when the labeler stops the lanes stop too, back-pressure reaches
-``cam_ready`` and no run is lost. An entry stores x0, x1, both edge fractions,
+Runs pass through a queue of 64 entries in flip-flops, which is written with up to
+two entries a cycle and read with one. Space is reserved when a run is chosen, so
+when the labeler stops the lanes stop too, back-pressure reaches ``cam_ready`` and
+no run is lost. An entry stores x0, x1, both edge fractions,
 sum_w and sum_wx. The area, l16, r16 and y are rebuilt at the queue output, y by
 counting row-end tokens from each frame's start. With an empty pipeline a run
 appears 14 cycles after the beat (one of them in the register slice in
@@ -316,6 +363,24 @@ front of the labeler) holding its last pixel is accepted.
 Because a frame can end early on a tag change, the last beat of a row that is not
 the frame's last waits in the camera interface until the next row's first beat
 shows whether the frame goes on.
+
+
+Read-out and records
+====================
+
+The drop assigner takes one closed blob every four cycles from the moment store's
+output buffer. Blobs pass its eight 4-cycle slots in order: capture, four slots of
+centroid division, offset, nozzle division, and the slot that sends the 3-beat record
+and the trajectory candidate. A frame-end mark takes the same path, so a frame's end
+record always follows its drop records, and it frees no label.
+
+During a sweep the frame-end record waits for its frame's commit, which takes one
+4-cycle trajectory slot per nozzle of the window, up to 640 cycles with the host's
+reads in between. We keep this wait, because it is what makes a frame whose end
+record has left the block a committed frame (*CAVERN-DWA interface*, section Frame
+commit). The closed-label queue absorbs it. The labeler goes on closing the next
+frame's blobs into the queue while the assigner waits, and in the sustained run the
+next frame closes only a few blobs in its first five rows.
 
 
 Host bridge
@@ -805,11 +870,12 @@ Known weaknesses
 These were found by the unit tests, the bench, the layout runs and the sign-off, and stand
 as they are at present.
 
-* The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
-  142 cycles and the power-virus rows run the lanes at about 90% of their rate.
-* The labeler issues closures at the assigner's rate of one every four cycles, and the
-  run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
-  camera, so the sustained run gives 133.3 cycles a row against the goal of 128.
+* A row that touches more than about 127 previous-row segments, or merges, still costs
+  the labeler more than the lanes' 128 cycles, and a sub-beat with three or more run
+  ends costs the run builder more than one cycle.
+* More than 64 closures waiting for the assigner, for example on noise rows that close
+  a blob every cycle, fill the closed-label queue and then stall the camera at the
+  assigner's rate of one closure every four cycles.
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for
@@ -817,7 +883,8 @@ as they are at present.
   and a BIST request cannot close the frame meanwhile. With the BIST frame gate raised,
   up to two beats of the next frame can wait in the input buffer until BIST ends.
 * During a sweep a frame-end record waits until its commit is done, which stalls the
-  assigner for up to 640 cycles a frame.
+  assigner for up to 640 cycles a frame. The closed-label queue hides the wait unless
+  the next frame closes more than the queue holds in that time.
 * STATUS fit busy and the fit-done interrupt change about five cycles before the mapper
   writes the last compensation entry. The host cannot read the table in that window,
   because the mapper orders reads after its writes.
