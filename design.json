@@ -84,7 +84,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=bist",
-      "+test=framing"
+      "+test=framing",
+      "+test=streaks"
     ]
   },
   "spec": "doc/interface.rst",
