@@ -136,10 +136,14 @@ module dwa_labeler
   logic [BEAT_BITS:0] wb_settled;
   logic wb_row_done;
   logic wb_row_done_last;
+  logic row_written;
+  logic row_written_par;
+  logic row_written_last;
 
   for (genvar u = 0; u < 2; u++) begin : g_fetch
     assign unit_limit[u] = unit_finished[u] ? (BEAT_BITS+1)'(ROW_BEATS) :
-                           ((wb_par == 1'(u)) ? wb_settled : '0);
+                           (wb_par == 1'(u)) ? wb_settled :
+                           (row_written && row_written_par == 1'(u)) ? {1'b0, lb_wr_beat} : '0;
     assign unit_start[u] = fetch_start || (turn_start && join_unit != 1'(u));
     assign unit_abort[u] = fetch_abort && (join_unit == 1'(u) || join_ev.frame_last);
 
@@ -313,9 +317,6 @@ module dwa_labeler
   // reading the finished row, and the unit it leaves starts on the next row a cycle later.
   // A unit counts its row as finished a cycle after the writer's token, once the last beat
   // has been written.
-  logic row_written;
-  logic row_written_par;
-  logic row_written_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
