@@ -84,8 +84,7 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=bist",
-      "+test=framing",
-      "+test=streaks"
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",
