@@ -3,7 +3,7 @@
 // foreground carrying one label), joining stretches that continue across a beat edge.
 // One segment leaves per cycle at most; done rises once the last one has been handed over.
 // Only beats below limit are read, so a row can be fetched while it is still being written,
-// and a read goes out only in a cycle with grant.
+// and a read goes out only in a cycle with grant, which may depend on want but not on rd_en.
 module dwa_label_fetch
   import dwa_pkg::*;
 (
@@ -15,6 +15,7 @@ module dwa_label_fetch
   input  logic [ROW_BEATS-1:0] beat_written,
   input  logic [BEAT_BITS:0] limit,
   input  logic grant,
+  output logic want,
 
   output logic rd_en,
   output logic [BEAT_BITS-1:0] rd_beat,
@@ -57,7 +58,8 @@ module dwa_label_fetch
 
   // The read enable counts no credit returned in the same cycle, so the macro's enable does not
   // wait for the segment cutting. Four credits still cover the loop, one beat a cycle.
-  assign rd_en = active && more && credit_used < 3'(DEPTH) && grant;
+  assign want = active && more && credit_used < 3'(DEPTH);
+  assign rd_en = want && grant;
   assign rd_beat = found_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -116,6 +116,7 @@ module dwa_labeler
   logic [1:0] unit_abort;
   logic [1:0] unit_grant;
   logic [1:0] unit_rd_en;
+  logic [1:0] unit_want;
   logic [BEAT_BITS-1:0] unit_rd_beat [2];
   logic [BEAT_BITS:0] unit_limit [2];
   logic [1:0] unit_finished;
@@ -155,6 +156,7 @@ module dwa_labeler
       .beat_written(written[u]),
       .limit(unit_limit[u]),
       .grant(unit_grant[u]),
+      .want(unit_want[u]),
       .rd_en(unit_rd_en[u]),
       .rd_beat(unit_rd_beat[u]),
       .rd_data(lb_rd_data),
@@ -169,8 +171,8 @@ module dwa_labeler
   end
 
   // the join's unit reads first
-  assign unit_grant[0] = !join_unit || !unit_rd_en[1];
-  assign unit_grant[1] = join_unit || !unit_rd_en[0];
+  assign unit_grant[0] = !join_unit || !unit_want[1];
+  assign unit_grant[1] = join_unit || !unit_want[0];
   assign lb_rd_en = |unit_rd_en;
   assign lb_rd_par = unit_rd_en[1] && !unit_rd_en[0];
   assign lb_rd_beat = unit_rd_en[0] ? unit_rd_beat[0] : unit_rd_beat[1];
