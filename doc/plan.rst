@@ -217,7 +217,7 @@ we accept that.
 The assigner's bound is not charged row by row. Closed labels wait in a queue in
 the moment store, and the assigner drains it while the following rows stream, so a
 row that closes many blobs costs the camera nothing as long as the queue has room.
-A frame of the sustained run closes about 160 blobs, which is 640 assigner cycles
+A frame of the sustained run closes about 140 blobs, which is 560 assigner cycles
 against the frame's 4,096. Only a long stretch of rows that closes more than one
 blob every four cycles, such as a noise row of 128 runs that closes 103 blobs, fills
 the queue and then runs at the assigner's rate.
@@ -280,34 +280,58 @@ closed blobs await read-out, the labeler waits. Otherwise the run is unlabeled: 
 frame's count rises, its pixels are written with the overflow bit, and every run
 that later touches overflow pixels sends MOM_FLAG to its root, which sets ovf.
 
-Row ends overlap the next row. Two pieces of work used to sit between a row's last
-run and the next row's first one, and both now run beside the next row.
+Row ends overlap the next row. Three pieces of work used to sit between a row's last
+run and the next row's first one, and all three now run beside the next row.
 
+* The fetch of the finished row. There are two fetch units, and unit u reads the rows
+  written with line-buffer parity u. While the join takes segments from one unit, the
+  other one reads the row that is being written, behind the writer. The writer reports
+  a settled beat below which every beat of its row is final, and a unit reads only
+  beats below it, so a beat that is still being assembled or written is never skipped
+  as empty. The join's unit reads first and the other unit uses the free read cycles.
+  When the row-end token passes the join, the join moves to the other unit, whose
+  first segments are already queued, and the unit it leaves starts on the next row.
+  The token waits at the join until the writer has finished the row that the join's
+  unit holds, which only happens after rows with almost no runs.
+* The writer. The row-end token enters the writer's queue behind the row's last run.
+  It flushes the last beat and turns the parity over in one cycle, so the next row's
+  runs follow it at once. The unit that holds the row counts it as finished one cycle
+  later, when that last beat has been written.
+* The merge table. At the row end every entry is marked old. Old entries are written
+  back to the equivalence macro in cycles in which stage D does not write it, and they
+  stay in the table, so they still apply to every parent read, until three cycles
+  after the last write has landed. A parent read still held in stage B or C at that
+  point may predate the write, and it is repeated. An old entry that a merge of the
+  new row redirects is written again. The next row end waits until the old entries
+  are gone, so an absorbed label is never freed while an entry names it.
 * Closures. When a row's vectors turn over, the roots that had a run in the previous
   row and none in this one are copied into a 512-bit closing register. Its labels are
   sent as MOM_CLOSE, one a cycle, in every cycle in which stage D sends no command of
   its own, while the next row's runs go on. A row end waits only if the closing
   register still holds labels of the row before. A closing label is counted as
   awaiting read-out, so a run that finds no free label waits for it rather than going
-  unlabeled. At the frame's last row every open root closes in place as before, with
-  last_row set from the current-row vector, and MOM_FRAME_END follows.
-* The fetch of the finished row. The fetch may start on a row as soon as it has
-  handed over the last segment of the row before, and it reads a beat of the row
-  that is still being written only once the writer has moved past that beat. The
-  next row's first runs need only the first beats of the finished row, which were
-  written long before, so their segments are ready when the row-end token leaves
-  stage D. The merge table is written back to the equivalence macro in the cycles
-  after the token, and the table stays applied to every parent read until its last
-  entry has landed, so the next row's first lookups see the final roots.
+  unlabeled. In the cycle after the turn-over, stage D takes a merged root's bits
+  from the turned-over vectors.
+
+The frame's last row ends as before. The join stops, the writer and the table are
+drained, every open root is copied into the closing register with last_row taken from
+the current-row vector, and MOM_FRAME_END follows the closures. Both fetch units then
+start on the first row of the next frame.
+
+A repeated parent read in stage C lands after the read of the event waiting in stage
+B. The register that keeps a landed read for a waiting event is therefore loaded only
+by stage A's reads, and stage C uses its own repeated read in the cycle it lands.
 
 The labeler's cost for a row, measured with a moment store and assigner that never
-stall, is then E + P + 2M + F + 1 cycles. E counts run-segment contacts and runs
-that touch nothing, P previous-row segments that no run touches, M merges and F runs
-that touched overflow pixels, and the row-end token takes one cycle. The fetch reads
-one beat a cycle, so a row also takes at least the previous row's written beats. A
-row of 128 one-pixel streaks takes 129 labeler cycles, and the lanes' 128 cycles
-set its rate, because the run queue absorbs the token's cycle. The bench run
-``streaks`` sends such rows and checks that they take 128 cycles each.
+stall, is then E + P + 2M + F + 1 cycles. E counts run-segment contacts and runs that
+touch nothing, P previous-row segments that no run touches, M merges and F runs that
+touched overflow pixels, and the row-end token takes one cycle. The fetch reads one
+beat a cycle, so a row also takes at least the previous row's written beats. A row of
+128 one-pixel streaks takes 129 labeler cycles, and the run queue absorbs the token's
+cycle over a frame, so the lanes' 128 cycles set the rate. The ``labels`` and
+``streaks`` bench runs send 32-row frames of such rows and check that rows 8 to 31
+each take exactly 128 cycles. On the simulator both give 128.00 cycles a row, where
+the labeler before this change gave 142.
 
 The moment store keeps one 192-bit record per label over six 512x32 macros, in the
 field order of the record, so that each field spans at most two macros. Every
@@ -379,8 +403,8 @@ During a sweep the frame-end record waits for its frame's commit, which takes on
 reads in between. We keep this wait, because it is what makes a frame whose end
 record has left the block a committed frame (*CAVERN-DWA interface*, section Frame
 commit). The closed-label queue absorbs it. The labeler goes on closing the next
-frame's blobs into the queue while the assigner waits, and in the sustained run the
-next frame closes only a few blobs in its first five rows.
+frame's blobs into the queue while the assigner waits. In the sustained run on the
+simulator the queue never held more than 22 labels.
 
 
 Host bridge
@@ -870,9 +894,20 @@ Known weaknesses
 These were found by the unit tests, the bench, the layout runs and the sign-off, and stand
 as they are at present.
 
-* A row that touches more than about 127 previous-row segments, or merges, still costs
-  the labeler more than the lanes' 128 cycles, and a sub-beat with three or more run
-  ends costs the run builder more than one cycle.
+* The sustained run gives 128.5 cycles a row in the sign-off's bench and 128.8 on the
+  simulator (RTL of commit a775739), against the goal of 128.
+  Every previous-row segment that no run touches, and every segment that a run has
+  passed, costs the join a cycle of its own (P in the labeler's cost). Rows 9 to 14 of
+  the late frames have 120 to 136 runs and up to 50 such segments, so they cost the
+  labeler 149 to 171 cycles, and the 64-entry run queue does not hold the difference.
+  The join would have to drop such a segment in the cycle of an event.
+* A sub-beat with three or more run ends still costs the run builder more than one
+  cycle.
+* The rework adds about 18,900 cells (161,705 to 180,644 synthesized, 11.7%) and
+  0.289 mm² of standard cells (11.4%), mostly flip-flops of the second fetch unit, the
+  closing register, the closed-label queue and the run builder's second item. That is
+  more than the few percent that the locked outline leaves, and it raises the
+  starting utilization from 62% to about 65%.
 * More than 64 closures waiting for the assigner, for example on noise rows that close
   a blob every cycle, fill the closed-label queue and then stall the camera at the
   assigner's rate of one closure every four cycles.
