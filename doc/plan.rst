@@ -903,11 +903,11 @@ as they are at present.
   The join would have to drop such a segment in the cycle of an event.
 * A sub-beat with three or more run ends still costs the run builder more than one
   cycle.
-* The rework adds about 18,900 cells (161,705 to 180,644 synthesized, 11.7%) and
-  0.289 mm² of standard cells (11.4%), mostly flip-flops of the second fetch unit, the
-  closing register, the closed-label queue and the run builder's second item. That is
-  more than the few percent that the locked outline leaves, and it raises the
-  starting utilization from 62% to about 65%.
+* The rework adds about 17,600 cells (161,705 to 179,280 synthesized, 10.9%) and
+  0.269 mm² of standard cells before scan (10.6%), with about 2,800 more flip-flops in
+  the second fetch unit, the closing register, the closed-label queue and the run
+  builder's second item. That is more than the few percent that the locked outline
+  leaves, and it raises the starting utilization from 62% to about 65%.
 * More than 64 closures waiting for the assigner, for example on noise rows that close
   a blob every cycle, fill the closed-label queue and then stall the camera at the
   assigner's rate of one closure every four cycles.
