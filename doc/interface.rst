@@ -800,8 +800,12 @@ response and have no effect.
 Every register and memory window lives in the core domain, so every transfer,
 including one to ID, crosses the bridge. ``ahb_hreadyout`` stays low while the
 request crosses to the core, the core does the access and the answer crosses
-back. With two synchronizer stages each way a register access takes about five
-``fab_clk`` cycles of wait states, and a memory window can take longer. There is
+back. In the core a register access takes three ``core_clk`` cycles, because the
+address is first decoded into a registered select and the value is then gathered
+into an answer register before the bridge takes it. A memory window answers one
+cycle after its unit does. With two synchronizer stages each way a register access
+takes about six ``fab_clk`` cycles of wait states (six or seven with the 20 ns and
+8 ns clocks of the testbench), and a memory window takes seven to nine. There is
 no fixed latency and the bench must accept any number of wait states. Read data
 is valid in the cycle in which ``ahb_hreadyout`` rises with OKAY.
 

@@ -1,6 +1,8 @@
 // Control and status registers of the core domain, reached through the host bridge.
-// Register accesses finish in the cycle they arrive. Accesses to the dark/gain, trajectory
-// and compensation windows are passed to the owning unit, which answers with host_ack.
+// A register access decodes its address into a registered one-hot select, gathers the
+// selected value in the next cycle and answers from the answer flops in the cycle after.
+// Accesses to the dark/gain, trajectory and compensation windows are passed to the owning
+// unit, whose host_ack reply is also answered from these flops one cycle later.
 // Frame, drop and error counts are taken from the record port as the records leave, and
 // the interrupt level is computed here and copied into the fabric domain by the AHB slave.
 module dwa_regs (
@@ -136,8 +138,12 @@ module dwa_regs (
   // host access
   typedef enum logic [1:0] {
     IDLE,
-    MEMORY
+    READ,
+    MEMORY,
+    ANSWER
   } state_e;
+
+  localparam int REGISTERS = 22;
 
   state_e state;
   logic orphan;
@@ -148,6 +154,9 @@ module dwa_regs (
   logic mem_start;
   logic mem_ack;
   logic [31:0] mem_rdata;
+  logic [REGISTERS-1:0] offset_select;
+  logic [REGISTERS-1:0] read_select;
+  logic [31:0] read_value [REGISTERS];
 
   assign reg_access = host_valid && (state == IDLE) && in_regs;
   assign reg_write = reg_access && host_write && !reg_error;
@@ -179,52 +188,47 @@ module dwa_regs (
     end
   end
 
-  always_comb begin
-    case (offset)
-      A_ID: reg_rdata = ID_VALUE;
-      A_CTRL: reg_rdata = {29'd0, ctrl_bank, ctrl_pol, ctrl_enable};
-      A_STATUS: reg_rdata = {25'd0, clear_busy, bist_done, bist_fail, bist_busy, fit_busy, sweep_active, frame_active};
-      A_IRQ_STATUS: reg_rdata = {28'd0, irq_status};
-      A_IRQ_ENABLE: reg_rdata = {28'd0, irq_enable};
-      A_THRESHOLD: reg_rdata = {22'd0, threshold};
-      A_ROWS: reg_rdata = {21'd0, rows};
-      A_NOZZLE_BASE: reg_rdata = {23'd0, nozzle_base};
-      A_ORIGIN16: reg_rdata = {16'd0, origin16};
-      A_PITCH16: reg_rdata = {20'd0, pitch_reg};
-      A_Y_ORIGIN: reg_rdata = {21'd0, y_origin};
-      A_FIRST_DELAY: reg_rdata = {16'd0, first_delay};
-      A_V_TARGET: reg_rdata = {16'd0, v_target};
-      A_DELAY_GAIN: reg_rdata = {20'd0, delay_gain};
-      A_VOL_LOW: reg_rdata = {8'd0, vol_low};
-      A_VOL_HIGH: reg_rdata = {8'd0, vol_high};
-      A_ANGLE_MAX: reg_rdata = {16'd0, angle_max};
-      A_BIST_CTRL: reg_rdata = {29'd0, bist_group};
-      A_FRAMES: reg_rdata = frames;
-      A_DROPS: reg_rdata = drops;
-      A_ERRORS: reg_rdata = {unlabeled_total, mistag_total, long_total, short_total};
-      default: reg_rdata = '0;
-    endcase
-  end
+  // read select, one bit a register word
+  assign offset_select = (offset[1:0] == 2'b00 && offset <= A_ERRORS) ? REGISTERS'(1) << offset[6:2] : '0;
+
+  // read values by word address
+  assign read_value[A_ID[6:2]] = ID_VALUE;
+  assign read_value[A_CTRL[6:2]] = {29'd0, ctrl_bank, ctrl_pol, ctrl_enable};
+  assign read_value[A_STATUS[6:2]] = {25'd0, clear_busy, bist_done, bist_fail, bist_busy, fit_busy, sweep_active, frame_active};
+  assign read_value[A_IRQ_STATUS[6:2]] = {28'd0, irq_status};
+  assign read_value[A_IRQ_ENABLE[6:2]] = {28'd0, irq_enable};
+  assign read_value[A_THRESHOLD[6:2]] = {22'd0, threshold};
+  assign read_value[A_ROWS[6:2]] = {21'd0, rows};
+  assign read_value[A_NOZZLE_BASE[6:2]] = {23'd0, nozzle_base};
+  assign read_value[A_ORIGIN16[6:2]] = {16'd0, origin16};
+  assign read_value[A_PITCH16[6:2]] = {20'd0, pitch_reg};
+  assign read_value[A_Y_ORIGIN[6:2]] = {21'd0, y_origin};
+  assign read_value[A_FIRST_DELAY[6:2]] = {16'd0, first_delay};
+  assign read_value[A_COMMAND[6:2]] = '0;
+  assign read_value[A_V_TARGET[6:2]] = {16'd0, v_target};
+  assign read_value[A_DELAY_GAIN[6:2]] = {20'd0, delay_gain};
+  assign read_value[A_VOL_LOW[6:2]] = {8'd0, vol_low};
+  assign read_value[A_VOL_HIGH[6:2]] = {8'd0, vol_high};
+  assign read_value[A_ANGLE_MAX[6:2]] = {16'd0, angle_max};
+  assign read_value[A_BIST_CTRL[6:2]] = {29'd0, bist_group};
+  assign read_value[A_FRAMES[6:2]] = frames;
+  assign read_value[A_DROPS[6:2]] = drops;
+  assign read_value[A_ERRORS[6:2]] = {unlabeled_total, mistag_total, long_total, short_total};
 
   always_comb begin
-    host_done = 1'b0;
-    host_rdata = '0;
-    host_error = 1'b0;
-    if (reg_access) begin
-      host_done = 1'b1;
-      host_rdata = reg_rdata;
-      host_error = reg_error;
-    end else if (host_valid && state == IDLE && !mem_start) begin
-      host_done = 1'b1;
-      host_error = 1'b1;
-    end else if (state == MEMORY && mem_ack && host_valid && !orphan) begin
-      host_done = 1'b1;
-      host_rdata = mem_rdata;
-      host_error = (traj_req & traj_error) | (comp_req & comp_error);
+    reg_rdata = '0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (read_select[i]) begin
+        reg_rdata = reg_rdata | read_value[i];
+      end
     end
   end
 
-  // the bridge may drop a request when the fabric is reset; the unit still answers it
+  assign host_done = (state == ANSWER);
+
+  // The register values and the units' replies are spread over the die, so the select and
+  // the answer are registered here rather than gathered into the bridge in one cycle.
+  // The bridge may drop a request when the fabric is reset; the unit still answers it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -232,27 +236,47 @@ module dwa_regs (
       cal_req <= 1'b0;
       traj_req <= 1'b0;
       comp_req <= 1'b0;
+      read_select <= '0;
+      host_rdata <= '0;
+      host_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           orphan <= 1'b0;
-          if (mem_start) begin
+          if (reg_access) begin
+            state <= READ;
+            read_select <= offset_select;
+            host_error <= reg_error;
+          end else if (mem_start) begin
             state <= MEMORY;
             cal_req <= in_cal;
             traj_req <= in_traj;
             comp_req <= in_comp;
+          end else if (host_valid) begin
+            state <= ANSWER;
+            host_rdata <= '0;
+            host_error <= 1'b1;
           end
         end
-        default: begin
+        READ: begin
+          state <= ANSWER;
+          host_rdata <= reg_rdata;
+        end
+        MEMORY: begin
           if (!host_valid) begin
             orphan <= 1'b1;
           end
           if (mem_ack) begin
-            state <= IDLE;
+            state <= (host_valid && !orphan) ? ANSWER : IDLE;
             cal_req <= 1'b0;
             traj_req <= 1'b0;
             comp_req <= 1'b0;
+            host_rdata <= mem_rdata;
+            host_error <= (traj_req & traj_error) | (comp_req & comp_error);
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
