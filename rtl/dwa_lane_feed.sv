@@ -112,7 +112,6 @@ module dwa_lane_feed #(
       read_select <= 1'b0;
       capture <= 1'b0;
       capture_select <= 1'b0;
-      sub <= '0;
     end else begin
       capture <= accept;
       if (accept) begin
@@ -130,13 +129,24 @@ module dwa_lane_feed #(
           slot_ready[i] <= 1'b1;
         end
       end
-      if (consume) begin
-        sub <= last_sub ? '0 : sub + 1'b1;
-      end
       if (release_slot) begin
         read_select <= ~read_select;
       end
     end
+  end
+
+  // Sub-beat count. With one sub-beat a beat it is tied to zero, because a counter bit would
+  // index past the end of the beat in the lane selects below.
+  if (SUBS > 1) begin : g_sub
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sub <= '0;
+      end else if (consume) begin
+        sub <= last_sub ? '0 : sub + 1'b1;
+      end
+    end
+  end else begin : g_one_sub
+    assign sub = '0;
   end
 
   // beat and calibration data
