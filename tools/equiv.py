@@ -25,7 +25,8 @@ CONSTANTS = {"scan_en": 0}
 NO_LOGIC_CELLS = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antennanp"]
 # The injected fault of the self-test: one AND of the labeler becomes an OR.
 FAULT = ("sg13g2_and2_1", "sg13g2_or2_1", "u_label.")
-# Reference findings that an x of the RTL stands behind
+# Reference findings that an x of the RTL stands behind. They are printed, and the proof still
+# makes the netlist agree whatever value each x holds.
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
 
@@ -82,12 +83,12 @@ def prepare(args, work):
 
 
 def findings(work):
-    kinds = set()
+    found = []
     with open(os.path.join(work, "ref", "findings.txt")) as listing:
         for line in listing:
             if line.strip():
-                kinds.add(line.split()[0])
-    return kinds
+                found.append(line.split(maxsplit=1))
+    return found
 
 
 def needed_keys(hints):
@@ -119,7 +120,7 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(args, work, name, x_in_reference):
+def write_job(args, work, name):
     hints = os.path.join(work, "synth", "hints")
     lines = [
         "input_paths:",
@@ -129,7 +130,7 @@ def write_job(args, work, name, x_in_reference):
         f"verilog_design2_top: '{TOP}'",
         f"liberty_files: {quoted(libraries())}",
         "mode: replace",
-        f"golden_x: {'dont_care' if x_in_reference else 'free'}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
         # Needed with two clocks, so glitches on clocks and resets go unchecked.
@@ -163,7 +164,10 @@ def prove(args, work):
     if not os.path.exists(ours) or not same_file(ours, args.synth_netlist):
         sys.exit(f"equiv: hints and reference are not from {args.synth_netlist}, run prepare first")
 
+    # The synthesized netlist gets a folder apart from synth/, which holds the hints.
     stem = os.path.basename(args.netlist).rsplit(".", 1)[0]
+    if stem in ("synth", "ref"):
+        stem += "_netlist"
     name = stem + ("_fault" if args.selftest else "")
     folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -180,10 +184,13 @@ def prove(args, work):
     if fault_cell:
         print(f"equiv: fault injected, {copied.stdout.strip()}")
 
-    kinds = findings(work)
-    if "stop" in kinds:
+    found = findings(work)
+    if any(kind == "stop" for kind, *_ in found):
         sys.exit("equiv: the reference was refused, see ref/findings.txt")
-    job = write_job(args, work, name, bool(kinds & X_FINDINGS))
+    for kind, *place in found:
+        if kind in X_FINDINGS:
+            print(f"equiv: reference holds {kind} at {' '.join(place).strip()}, compared as free")
+    job = write_job(args, work, name)
 
     # The checker refuses paths through symbolic links, so it runs in the real folder.
     code, seconds = run([EQCHECK, "--config", job], os.path.join(folder, "eqcheck.out"), cwd=work)
