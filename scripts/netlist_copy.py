@@ -7,24 +7,21 @@ import sys
 
 
 def drop_outputs(lines, names):
-    listed = set()
+    # Port list: one name a line from the router, several a line from synthesis
+    first = next(index for index, line in enumerate(lines) if re.match(r"\s*module\s", line))
+    last = first
+    while not lines[last].rstrip().endswith(");"):
+        last += 1
+    header = "".join(lines[first:last + 1])
+    opening = header.index("(")
+    ports = [port.strip() for port in header[opening + 1:header.rindex(")")].split(",")]
+    listed = {port for port in ports if port in names}
+    kept = [port for port in ports if port not in names]
+    lines[first:last + 1] = [header[:opening + 1] + ",\n    ".join(kept) + ");\n"]
+
     dropped = set()
-    header = True
     result = []
     for line in lines:
-        stripped = line.strip()
-        if header:
-            port = stripped.rstrip(",);")
-            if port in names and stripped != port:
-                listed.add(port)
-                # A port list that ends on a dropped name keeps its closing bracket.
-                if stripped.endswith(");"):
-                    if result and result[-1].rstrip().endswith(","):
-                        result[-1] = result[-1].rstrip()[:-1] + "\n"
-                    result.append(");\n")
-                continue
-            if stripped.endswith(");"):
-                header = False
         match = re.match(r"(\s*)output(\s+\[[^]]+\])?\s+(\S+?)\s*;", line)
         if match and match.group(3) in names:
             width = match.group(2) or ""
