@@ -120,10 +120,10 @@ reason = "interrupt status of the core registers, a level that the fabric's irq 
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# AHB-Lite inputs that the slave does not need: it answers every transfer as a single word,
-# ignores the protection bits, takes htrans[1] alone to tell an active transfer, and no
-# register has bits above 25.
+# AHB-Lite inputs that the block does not need: hburst and hprot are not connected, the slave
+# takes htrans[1] alone to tell an active transfer, and write data above bit 25 is carried
+# through the bridge but read by no register or memory window.
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "AHB-Lite signals that a single-word slave without protection checks does not use"
+reason = "hburst and hprot are not connected, because every transfer is answered as a single word and no protection is checked. The slave tells an active transfer by htrans[1] alone. No register field, calibration field or other memory window takes write data above bit 25, and the trajectory and compensation windows ignore write data."
