@@ -23,8 +23,11 @@ SCAN_OUTPUTS = ["scan_out"]
 CONSTANTS = {"scan_en": 0}
 # Cells without logic that the router adds
 NO_LOGIC_CELLS = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antennanp"]
-# The injected fault of the self-test: one AND of the labeler becomes an OR.
-FAULT = ("sg13g2_and2_1", "sg13g2_or2_1", "u_label.")
+# The injected fault of the self-test: the AND that gives the bridge's cmd_done from its request
+# and synchronized acknowledge becomes an OR. Its cone is a few fabric flops, so the proof ends in
+# a counterexample. The router may have sized the gate up, hence one pair for each drive.
+FAULTS = [("sg13g2_and2_1", "sg13g2_or2_1", "u_bridge.u_ack_sync.q "),
+          ("sg13g2_and2_2", "sg13g2_or2_2", "u_bridge.u_ack_sync.q ")]
 # Reference findings that an x of the RTL stands behind. They are printed, and the proof still
 # makes the netlist agree whatever value each x holds.
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
@@ -177,12 +180,18 @@ def prove(args, work):
     netlist = netlist_of(args, folder)
     command = [sys.executable, "scripts/netlist_copy.py", netlist, os.path.join(folder, "net.v")]
     command += [item for port in SCAN_OUTPUTS for item in ("--drop-output", port)]
+    fault_cell = None
     if args.selftest:
-        command += ["--swap", *FAULT]
-    copied = subprocess.run(command, check=True, capture_output=True, text=True)
-    fault_cell = copied.stdout.split(":")[0].strip().lstrip("\\") if args.selftest else None
-    if fault_cell:
-        print(f"equiv: fault injected, {copied.stdout.strip()}")
+        for fault in FAULTS:
+            copied = subprocess.run(command + ["--swap", *fault], capture_output=True, text=True)
+            if copied.returncode == 0:
+                fault_cell = copied.stdout.split(":")[0].strip().lstrip("\\")
+                print(f"equiv: fault injected, {copied.stdout.strip()}")
+                break
+        if not fault_cell:
+            sys.exit("equiv: self-test FAILED, no gate of the fault list in the netlist")
+    else:
+        subprocess.run(command, check=True, capture_output=True, text=True)
 
     found = findings(work)
     if any(kind == "stop" for kind, *_ in found):
@@ -203,13 +212,11 @@ def prove(args, work):
     print(f"equiv: {name}: exit {code}, {verdict}, {differences} differences, {seconds:.0f} s wall")
 
     if args.selftest:
-        # A fault deep in the labeler's state may end as "no answer" (exit 2) rather than a trace,
-        # so that counts only where the diagnosis names the changed cell. A refused job never counts.
-        suspects = [entry.get("cell") for entry in report.get("diagnosis", {}).get("suspects", [])]
-        if (code == 1 and differences > 0) or (code == 2 and fault_cell in suspects):
-            print(f"equiv: self-test passed, the changed cell {fault_cell} was found")
+        # Only a counterexample counts: "no answer" (exit 2) or a refused job is a failure.
+        if code == 1 and differences > 0:
+            print(f"equiv: self-test passed, a counterexample for the changed cell {fault_cell}")
             return 0
-        print(f"equiv: self-test FAILED, the changed cell {fault_cell} was not found")
+        print(f"equiv: self-test FAILED, no counterexample for the changed cell {fault_cell}")
         return 1
     return code
 
