@@ -182,8 +182,9 @@ signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 # CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
-# placed DEF, the floorplan and routed gates, and the gate-level checks of the routed netlist
-ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv
+# placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
+# equivalence proof with the proof's self-test
+ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -225,8 +226,8 @@ equiv-hints: $(NETLIST)
 equiv: equiv-hints $(EQUIV_NETLIST)
 	$(EQUIV) prove $(EQUIV_ARGS) --netlist $(EQUIV_NETLIST)
 
-# Passes only when the check rejects a copy with one AND of the labeler made an OR. It takes about
-# 17 minutes, so it runs outside CI.
+# Passes only when the proof ends in a counterexample for a copy in which the AND giving the
+# bridge's cmd_done is made an OR (about five minutes on the synthesized netlist, six on the routed).
 equiv-selftest: equiv-hints $(EQUIV_NETLIST)
 	$(EQUIV) prove --selftest $(EQUIV_ARGS) --netlist $(EQUIV_NETLIST)
 
