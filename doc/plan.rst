@@ -336,9 +336,13 @@ half waits two cycles before trusting the other's line, and the core half ignore
 req until it has seen it low. Each half is reset by either reset, each reset being
 synchronized to the half's own clock.
 
-A register access costs the address phase plus six fabric cycles of data phase,
-and back-to-back accesses take eight fabric cycles each. Memory windows add the
-owning unit's latency.
+A register access costs the address phase plus about seven fabric cycles of data
+phase, and back-to-back accesses take eight or nine fabric cycles each (the
+testbench's host run, 20 ns fabric and 8 ns core clocks). In the core the
+address is decoded into a registered select, the value is gathered into an answer
+register in the next cycle and the bridge takes it in the third, because the
+registers and the units that answer are spread over the die. Memory windows add the
+owning unit's latency and one cycle for the answer register.
 
 
 Memories
@@ -823,8 +827,10 @@ as they are at present.
   because the mapper orders reads after its writes.
 * The virus run prints the access rate of each memory group from its stimulus, not from
   counts inside the design.
-* Four mutants change only BIST or clock-gate pins of macros in cycles where nothing is
-  visible at the ports, and survive every run.
+* Four mutants change only BIST or clock-gate pins of macros and survive every run. Three
+  are unobservable at the ports with the kit's models. The fourth, the moment macro's
+  clock gate ignoring ``scan_en``, shows only in moment values computed with ``scan_en``
+  high in operation, which no check covers (run record "Surviving mutants").
 * The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
   sign-off is known to fit this machine's memory.
 * The routed block misses setup by 0.30 ns at the slow corner in 59 endpoints, the static
@@ -834,10 +840,6 @@ as they are at present.
 * The flow repairs timing on its own extraction at nominal RC, with margins, while
   sign-off reads the slow corner with about 11% more RC, so the flow's +0.22 ns of setup
   became -0.30 ns at sign-off.
-* The equivalence job's self-test ends with "no answer" rather than a counterexample on
-  its changed gate; it counts only because the diagnosis names that gate. The job also
-  treats the reference's unknown values as don't-care, since ``dwa_lane_feed`` reads past
-  the end of a word, and sign-off's rtl check leaves 979 of 88,011 compare points to
-  random simulation.
+* Sign-off's rtl check leaves 979 of 88,011 compare points to random simulation.
 * Sign-off's power over the virus window (330.8 mW) and the project's own power runs on
   the same netlist (274.4 mW) differ by a fifth; the cause has not been traced.
