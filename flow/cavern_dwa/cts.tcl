@@ -7,24 +7,45 @@ source flow/lib/clock_trunk.tcl
 source flow/lib/scan.tcl
 set block [ord::get_db_block]
 
-# Band taps
+# Band and quarter taps
 # Every core_clk sink goes to the band whose centre line is nearest, so the registers on the spine
-# and beside the macro rows join the band next to them. Each band gets its own tap on the spine.
+# and beside the macro rows join the band next to them. Each band is cut across its width into four
+# quarters, each with its own tap on the band's centre line. Trees that spanned a whole band had
+# wires of 1.5 to 2.3 mm at their top levels, which took 0.3 to 0.45 ns each once routed.
 set bands [band_centres]
 set spine [spine_x]
+set quarter [expr {[um [[core_box] dx]] / 4.0}]
 set root [[$block findBTerm core_clk] getNet]
-foreach band [dict keys $bands] {
-  set band_pins($band) {}
-}
 foreach sink [$root getITerms] {
   set inst [$sink getInst]
-  set box [$inst getBBox]
-  set band [nearest_band $bands [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  lappend band_pins($band) [get_pins [$inst getName]/[[$sink getMTerm] getName]]
+  lappend group_pins([inst_group $bands $inst]) [get_pins [$inst getName]/[[$sink getMTerm] getName]]
 }
+
+# In each half band an arm drives the inner quarter's tap through a pad buffer and the outer one's
+# through a relay, so both taps sit the same number of stages from the band tap on the spine.
+set quarter_taps {}
 foreach band [dict keys $bands] {
-  set tap($band) [trunk_buffer clock_tap_$band sg13g2_buf_16 $band_pins($band) $spine [dict get $bands $band]]
-  puts [format "core_clk band %s: tap at y %.1f um, %d sinks" $band [dict get $bands $band] [llength $band_pins($band)]]
+  set y [dict get $bands $band]
+  set arms {}
+  foreach side {W E} sign {-1 1} {
+    foreach ring {1 2} {
+      set group ${band}_$side$ring
+      if {![info exists group_pins($group)]} {
+        error "no core_clk sinks in quarter $group"
+      }
+      set x [expr {$spine + $sign * ($ring - 0.5) * $quarter}]
+      set tap($group) [trunk_buffer clock_tap_$group sg13g2_buf_16 $group_pins($group) $x $y]
+      lappend quarter_taps $group
+      puts [format "core_clk quarter %s: tap at %.1f %.1f um, %d sinks" $group $x $y [llength $group_pins($group)]]
+    }
+    set inner_x [expr {$spine + $sign * 0.5 * $quarter}]
+    set relay [trunk_buffer clock_relay_${band}_$side sg13g2_buf_16 [input_pin $tap(${band}_${side}2)] \
+      [expr {$spine + $sign * $quarter}] $y]
+    set pad [trunk_buffer clock_pad_${band}_$side sg13g2_buf_16 [input_pin $tap(${band}_${side}1)] $inner_x $y]
+    set arm [trunk_buffer clock_arm_${band}_$side sg13g2_buf_16 [list [input_pin $relay] [input_pin $pad]] $inner_x $y]
+    lappend arms [input_pin $arm]
+  }
+  set tap($band) [trunk_buffer clock_tap_$band sg13g2_buf_16 $arms $spine $y]
 }
 
 # Trunk up the spine
@@ -60,83 +81,85 @@ for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
 puts [format "core_clk trunk: %d stages from the pin to the hub at y %.1f um" $stages $hub_y]
 detailed_placement
 
-# Band trees
-# The tree builder builds below the taps only, and fab_clk from its pin. Leaves keep the cells'
-# fanout of eight within 100 um. The slew aim at the leaves is set for the slow corner so that the
-# typical corner stays under 150 ps. The bands are balanced below, so no tree may wait for another.
-# Nets behind the clock gates are listed too, because a gate's net gets a tree only if it is named.
-# A macro gate alone would drive its macro's clock pins with over 1 ns of slew.
-set tree_nets [list [[$block findBTerm fab_clk] getNet]]
-foreach band [dict keys $bands] {
-  lappend tree_nets [[$tap($band) findITerm X] getNet]
-}
+# Gated trees, then band trees
+# The tree builder builds below the quarter taps only, and fab_clk from its pin. The nets behind the clock
+# gates get their trees first, because a gate's net gets a tree only if it is named and a macro gate
+# alone would drive its clock pins with over 1 ns of slew. The band trees then see those trees as
+# the gates' insertion delay and put the gates early. Leaves keep the cells' fanout of eight within
+# 100 um. The slew aims are set for the slow corner, so that the typical corner stays well under
+# 150 ps. The bands are balanced below, so no tree may wait for another.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets $gated
+      lappend gated_nets [$gated getName]
     }
   }
 }
+set tree_nets [list fab_clk]
+foreach group $quarter_taps {
+  lappend tree_nets [[[$tap($group) findITerm X] getNet] getName]
+}
+set tree_options {
+  -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -sink_clustering_size 8
+  -sink_clustering_max_diameter 100
+  -max_skew 0.25
+  -no_tree_balance
+  -max_slew 0.15
+  -max_sink_slew 0.13
+}
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -clk_nets [lmap net $tree_nets {$net getName}] \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 \
-  -max_skew 0.25 \
-  -no_tree_balance \
-  -max_slew 0.2 \
-  -max_sink_slew 0.15
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 
 # Clock cells go into the rows before anything is timed on them.
 detailed_placement
 check_placement
 
-# Band balance
-# Each band tree has its own depth. An early band gets buffers in front of its tap until its mean
-# register arrival is within 60 ps of the latest band's, on the estimated wires. A buffer adds
-# about 100 ps, so a closer aim only moves the latest band.
+# Quarter balance
+# Each quarter's tree has its own depth. An early quarter gets buffers in front of its tap until its
+# mean register arrival is within 60 ps of the latest quarter's before balancing, on the estimated
+# wires. The aim stays fixed, because a buffer adds about 100 ps and a moving aim runs away.
 set ::clock_tree_built 1
-proc band_means {clock bands} {
+proc group_means {clock bands} {
   set block [ord::get_db_block]
-  foreach band [dict keys $bands] {
-    set sum($band) 0.0
-    set count($band) 0
-  }
   foreach pin [all_registers -clock_pins -clock $clock] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
+    if {[[$inst getMaster] isBlock] || $arrival eq ""} {
       continue
     }
-    set box [$inst getBBox]
-    set band [nearest_band $bands [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set sum($band) [expr {$sum($band) + $arrival}]
-    incr count($band)
+    set group [inst_group $bands $inst]
+    if {![info exists count($group)]} {
+      set count($group) 0
+      set sum($group) 0.0
+    }
+    incr count($group)
+    set sum($group) [expr {$sum($group) + $arrival}]
   }
   set means {}
-  foreach band [dict keys $bands] {
-    dict set means $band [expr {$sum($band) / max($count($band), 1)}]
+  foreach group [lsort [array names count]] {
+    dict set means $group [expr {$sum($group) / $count($group)}]
   }
   return $means
 }
 
 set balance_buffers 0
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[dict values [group_means core_clk $bands]]]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set means [band_means core_clk $bands]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  puts "core_clk band means, round $round: [lmap {band mean} $means {format {%s %.3f} $band $mean}]"
+  set means [group_means core_clk $bands]
+  puts "core_clk quarter means, round $round: [lmap {group mean} $means {format {%s %.3f} $group $mean}]"
   set added 0
-  foreach {band mean} $means {
+  foreach {group mean} $means {
     if {$latest - $mean > 0.06} {
-      lassign [$tap($band) getLocation] x y
-      trunk_buffer clock_balance_$band sg13g2_buf_8 [input_pin $tap($band)] [um $x] [um $y]
+      lassign [$tap($group) getLocation] x y
+      trunk_buffer clock_balance_$group sg13g2_buf_8 [input_pin $tap($group)] [um $x] [um $y]
       incr added
     }
   }
@@ -145,97 +168,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
   incr balance_buffers $added
 }
-puts "core_clk band balance buffers: $balance_buffers"
+puts "core_clk quarter balance buffers: $balance_buffers"
 detailed_placement
 check_placement
-
-# Clock gates pulled up
-# The tree below a clock gate is not balanced against its band, so the registers and macro behind a
-# gate come late by the gate and its own tree. Each such gate is moved up its branch to the node
-# whose arrival best makes up for that, never above its band's tap. A macro gate goes to the first
-# node that puts its macro at least 0.1 ns ahead, and the delay buffers below take up the rest.
-proc arrival_at {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq ""} {
-    return 0.0
-  }
-  return $arrival
-}
-
-proc gated_arrival {gate} {
-  set block [ord::get_db_block]
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  set sum 0.0
-  set count 0
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
-        continue
-      }
-      set sum [expr {$sum + [arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
-estimate_parasitics -placement
-set register_mean [tcl::mathfunc::max {*}[dict values [band_means core_clk $bands]]]
-set pulled 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $clock_gate_cell || [clock_root [[$gate findITerm CLK] getNet]] ne "core_clk"} {
-    continue
-  }
-  set clock_pin [get_pins [$gate getName]/CLK]
-  set gate_arrival [arrival_at $clock_pin]
-  set behind [expr {[gated_arrival $gate] - $gate_arrival}]
-  set target $register_mean
-  set macro [drives_macro [[$gate findITerm GCLK] getNet]]
-  if {$macro} {
-    set target [expr {$register_mean - 0.1}]
-  }
-  set required [expr {$target - $behind}]
-  if {$gate_arrival - $required < 0.05} {
-    continue
-  }
-  set net [[$gate findITerm CLK] getNet]
-  set best $net
-  set best_error [expr {abs($gate_arrival - $required)}]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match clock_tap_* [[$driver getInst] getName]]} {
-      break
-    }
-    set driver [$driver getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    set arrival [arrival_at [get_pins [$driver getName]/A]]
-    set error [expr {abs($arrival - $required)}]
-    if {$macro && $arrival - $required < 0.02} {
-      set best $net
-      break
-    }
-    if {!$macro && $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best ne [[$gate findITerm CLK] getNet]} {
-    set clock_iterm [$gate findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    incr pulled
-  }
-}
-puts "core_clk clock gates pulled up their branch: $pulled"
 
 # SRAM clock offset
 # Each SRAM clock gate sits near the top of its branch, so the tree clocks the macros some 0.35 ns

@@ -64,3 +64,19 @@ proc trunk_buffer {name cell pins x y} {
 proc input_pin {inst} {
   return [get_pins [$inst getName]/A]
 }
+
+# Band and quarter of a point: K_W2 is the west outer quarter of band K
+proc clock_group {bands x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set quarter [expr {[um [$core dx]] / 4.0}]
+  set offset [expr {$x - [spine_x]}]
+  set side [expr {$offset < 0 ? "W" : "E"}]
+  set ring [expr {abs($offset) < $quarter ? 1 : 2}]
+  return [nearest_band $bands $y]_$side$ring
+}
+
+proc inst_group {bands inst} {
+  set box [$inst getBBox]
+  return [clock_group $bands [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
