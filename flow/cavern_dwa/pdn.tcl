@@ -11,6 +11,11 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Top strap widths for the virus load, in place of the floorplan estimates. Most of the drop is
+# spread from the six taps through these two layers, and TopMetal1 also needs 25% density.
+set top1_strap_width 12.0
+set top2_strap_width 24.0
+
 # TopMetal1 straps come in pairs (VDD, then VSS) at a pitch that divides a sixth of the die, so one
 # pair is centred on each sixth. The supply pins sit on those pairs.
 set die [[ord::get_db_block] getDieArea]
@@ -27,19 +32,16 @@ set top1_spacing [expr {floor(($top1_pitch / 2.0 - $top1_strap_width) * 100.0) /
 set vdd_centre [expr {$sixth - ($top1_strap_width + $top1_spacing) / 2.0 - [um [$core xMin]]}]
 set top1_offset [on_grid [expr {fmod($vdd_centre - $top1_pitch / 2.0 + 10 * $top1_pitch, $top1_pitch)}]]
 
-# Core grid: rails, Metal5 over the rows, TopMetal1 north-south, TopMetal2 east-west
+# Core grid: rails, TopMetal1 north-south, TopMetal2 east-west
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# Metal5 straps run between two rails, never over one, or they would block the rails' via stacks.
-set row_pitch [expr {round($core_strap_pitch / (2 * $row_height)) * 2 * $row_height}]
-add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $row_pitch \
-  -offset [expr {($row_height - $core_strap_width) / 2.0}] -spacing [expr {$row_pitch / 2.0 - $core_strap_width}]
+# No Metal5 straps over the rows: lying between the rails, they joined only TopMetal1 straps to
+# each other and took Metal5 tracks.
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_strap_width -pitch $top1_pitch \
   -offset $top1_offset -spacing $top1_spacing -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_strap_width -pitch $top2_strap_pitch \
   -offset [expr {$top2_strap_pitch / 4.0}] -spacing [expr {$top2_strap_pitch / 2.0 - $top2_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 across each macro picks up its Metal4 supply pins
@@ -55,6 +57,7 @@ pdngen
 set block [ord::get_db_block]
 set top1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set pin_length [expr {min($supply_pin_length, $core_margin)}]
+set supply_pin_width 6.0
 foreach {rail shift} [list VDD -1 VSS 1] {
   set net [$block findNet $rail]
   # The grid step already made the rail's port, without shapes.
@@ -88,7 +91,11 @@ foreach {rail shift} [list VDD -1 VSS 1] {
     if {$best eq "" || [lindex $best 0] > [dbu 1.0]} {
       error "no full-height TopMetal1 strap of $rail at [format %.1f [expr {$fraction * 100}]]% of the width"
     }
+    # The taps keep the chip grid's width, whatever the strap's.
     lassign $best off x0 x1
+    set centre [expr {($x0 + $x1) / 2}]
+    set x0 [expr {$centre - [dbu $supply_pin_width] / 2}]
+    set x1 [expr {$centre + [dbu $supply_pin_width] / 2}]
     foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + [dbu $pin_length]}] [expr {[$die yMax] - [dbu $pin_length]}] [$die yMax]] {
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $top1 $x0 $y0 $x1 $y1
