@@ -245,6 +245,24 @@ power: $(POWER_DB)
 power-selftest:
 	$(PYTHON) scripts/power_runs.py --selftest $(POWER_ARGS)
 
+# Static drop estimate: the grid stage reruns on a copy of the routed layout stripped of its grid,
+# and every instance draws its power from sign-off's table. Sign-off's own IR run is the judge.
+IR_LAYOUT ?= $(BUILD_DIR)/6_final.odb
+IR_POWER ?= build/signoff/cavern_dwa/power/instances.tsv
+IR_DIR ?= build/ir_estimate
+
+.PHONY: ir-estimate
+ir-estimate: $(IR_LAYOUT)
+	@mkdir -p $(IR_DIR)
+	IR_FROM=$(IR_LAYOUT) IR_TO=$(IR_DIR)/2_4_scan.odb $(CHECK_RUN) scripts/ir_prepare.tcl > $(IR_DIR)/prepare.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/prepare.log; exit 1; }
+	BUILD_DIR=$(IR_DIR) $(CHECK_RUN) $(stage_script_2_5_pdn) > $(IR_DIR)/pdn.log 2>&1 || { tail -5 $(IR_DIR)/pdn.log; exit 1; }
+	IR_DB=$(IR_DIR)/2_5_pdn.odb IR_OUT=$(IR_DIR) IR_POWER=$(IR_POWER) $(CHECK_RUN) scripts/ir_estimate.tcl \
+	  > $(IR_DIR)/estimate.log 2>&1 || { tail -5 $(IR_DIR)/estimate.log; exit 1; }
+	@grep -E "^power:|^Net |^Worstcase IR|^Average IR|^Percentage" $(IR_DIR)/estimate.log
+	$(PYTHON) scripts/drop_map.py $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VDD.png
+	$(PYTHON) scripts/drop_map.py $(IR_DIR)/VSS.voltage.csv $(IR_DIR)/VSS.png --supply 0
+
 # Pictures of the floorplan, the placement and the routed block
 pictures: place $(BUILD_DIR)/6_final.odb
 	for stage in 2_5_pdn 3_3_place 6_final; do \
