@@ -41,7 +41,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top1_strap_width -pitch $top1
   -offset $top1_offset -spacing $top1_spacing -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_strap_width -pitch $top2_strap_pitch \
   -offset [expr {$top2_strap_pitch / 4.0}] -spacing [expr {$top2_strap_pitch / 2.0 - $top2_strap_width}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails' via stacks keep 14 cuts, as under the old 6 um straps. Spanning the whole strap, their
+# pads cut the vertical Metal2 and Metal4 tracks by a sixth and global routing overflow rose by 70%.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 across each macro picks up its Metal4 supply pins
