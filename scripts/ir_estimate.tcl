@@ -5,9 +5,6 @@ set out_dir $::env(IR_OUT)
 file mkdir $out_dir
 
 set block [ord::get_db_block]
-proc um {dbu} {
-  return [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]
-}
 set tech [ord::get_db_tech]
 set supply_volts 1.2
 
