@@ -143,7 +143,11 @@ set scan_fabric_chain 15
 set scan_first_stages {*.meta$* *.meta *.meta\[*}
 
 # Placement
-set place_density 0.68
+# The placer's target density stays two points above the utilization, so that no area packs to 68%
+# while the die averages 62%; dense spots of that kind overflowed Metal2 in global routing.
+set place_density_margin 0.02
+# Edge pockets beside the macro rows, in percent
+set pocket_density 50
 set place_padding 1
 set place_setup_margin 0.1
 set capture_gap_um 2.0

@@ -4,12 +4,13 @@ set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
 source flow/cavern_dwa/setup.tcl
 
-# Metal2 carries the cells' pin access and the macros' pins, so the router keeps a third of it free
-# for the detailed router. Larger reserves (0.65 on Metal2, 0.5 on Metal3) left 56,000 tracks of
-# overflow, mostly in the spine and along band T.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# Reserves for what the detailed router adds beyond the global routes. In a trial route the
+# detailed wires used about a tenth more of Metal2's and Metal3's capacity than the global routes
+# had planned there (pin access and short jogs), and less than planned on Metal4 and Metal5, while
+# each direction's total stayed within 4%. The reserves are those measured shares.
+set_global_routing_layer_adjustment Metal2 0.11
+set_global_routing_layer_adjustment Metal3 0.09
+set_global_routing_layer_adjustment Metal4-Metal5 0
 
 global_route \
   -guide_file [stage_file 5_1_grt guide] \
