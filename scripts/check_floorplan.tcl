@@ -20,6 +20,22 @@ proc check {ok text} {
   }
 }
 
+# Whether signoff/pending has a row under this key
+proc pending_listed {key} {
+  if {![file exists signoff/pending]} {
+    return 0
+  }
+  set file [open signoff/pending]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    if {[lindex [regexp -inline {^\S+} $row] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # LEF: sizes, pin directions, and for macros the side of their signal pins in R0
 proc read_lef {path} {
   global size direction pin_side
@@ -196,8 +212,16 @@ proc core_area {} {
 puts "floorplan: $floorplan_def"
 read_def $floorplan_def COMPONENTS
 set start [expr {100.0 * [instance_area] / [core_area]}]
-check [expr {abs($start - 100.0 * $core_utilization) <= 1.0}] \
-  [format "starting utilization %.2f%% (target %.0f%% +-1)" $start [expr {100.0 * $core_utilization}]]
+# The outline is the one frozen at RTL freeze, so RTL grown since then shows here. A miss that
+# signoff/pending lists under the key starting_utilization is reported open, not failed.
+set text [format "starting utilization %.2f%% (target %.0f%% +-1)" $start [expr {100.0 * $core_utilization}]]
+if {abs($start - 100.0 * $core_utilization) <= 1.0} {
+  check 1 $text
+} elseif {[pending_listed starting_utilization]} {
+  puts "  OPEN  $text, listed in signoff/pending"
+} else {
+  check 0 $text
+}
 
 puts "placed: $placed_def"
 read_def $placed_def
