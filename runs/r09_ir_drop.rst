@@ -186,5 +186,6 @@ The pass-through's first stage and the clock buffers were not spread. The hot sp
 the west edge of band T still stands 2 to 3 mV above its surroundings, and a VDD strap
 nearer that edge, or the input buffers spread along it, would take it down. Only the
 power and IR checks of sign-off ran on this layout. Slack, electrical, clocks, antenna,
-DRC and LVS were not rerun, and the grid's TopMetal density has not been checked by the
-kit's density deck.
+DRC and LVS were not rerun. The kit's density deck was started on the GDS but stopped at
+its 20 minute time-out while still on Metal5, so the TopMetal densities (30% and about 62%
+of the die by the strap sizes) have not been checked by it.
