@@ -824,11 +824,11 @@ and about 2,960 buffers, and later repairs leave these trees alone.
 Power plan
 ==========
 
-The grid has Metal1 rails along the cell rows, Metal5 stripes over the rows and
-across the macros to reach the macros' Metal4 supply straps, TopMetal1 straps
-running north-south and TopMetal2 straps running east-west. VDD and VSS each enter
-at exactly six TopMetal1 pins, three on the north edge and three on the south, at
-one sixth, one half and five sixths of the width (575, 1,726 and 2,876 µm).
+The grid has Metal1 rails along the cell rows, Metal5 stripes across the macros to
+reach the macros' Metal4 supply straps, TopMetal1 straps running north-south and
+TopMetal2 straps running east-west. VDD and VSS each enter at exactly six TopMetal1
+pins, three on the north edge and three on the south, near one sixth, one half and
+five sixths of the width (VDD at 620, 1,900 and 3,180 µm, VSS 40 µm east of each).
 
 The static drop limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the power
 virus's power. Static drop is linear in the load current, so the sign-off limit at
@@ -868,17 +868,15 @@ and fed at 30 µm wide pins.
      - 6.6
      - 34%
 
-We take straps 16 µm wide every 80 µm for each rail on both top layers, VDD and
-VSS interleaved 40 µm apart. This uses 40% of each top layer, which carries no
-signals. Below the top layers the drop is small: a Metal1 rail between two
-TopMetal1 straps 80 µm apart drops about 0.1 mV at the lanes' current density, and
-the via stack at each crossing (many cuts under a 16 µm strap) adds a similar
-amount. We budget 3 mV for the Metal5 stripes and the vias down to the macros, 2 mV
-for the rails and stacks, and keep the remaining 6 mV for hot spots and for the
-error in the power estimate. The IR analysis on the routed block replaces all of
-these figures, and hot spots are cleared with added straps and vias or by spreading
-clock buffers.
-
+We first took straps 16 µm wide every 80 µm for each rail on both top layers. The
+layout was built with 6 µm straps instead, and the first sign-off read 2.03% on VDD.
+The grid now has TopMetal1 straps 12 µm wide every 80 µm and TopMetal2 straps 24 µm
+wide every 75.6 µm per rail, VDD and VSS interleaved, and no Metal5 stripes over the
+rows, which lay between the rails and joined only the TopMetal1 straps. The rails join
+each TopMetal1 strap through a stack of 14 cuts a layer, so the stacks take few Metal2
+and Metal4 tracks. The IR record (Static IR drop at virus load) gives the passes and
+the drop that sign-off reads on this grid, and hot spots are cleared with added
+straps and vias or by spreading clock buffers.
 
 Test
 ====
