@@ -218,71 +218,6 @@ Second reading
        H − 1 has been taken.
      - ``framing``: ROWS ends the last frame. ``sweep``
 
-Throughput rework
-=================
-
-These cases came up while the row cost was brought to the lanes' rate. Each was seen on
-the simulator in the run named, before the fix and not after it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 8 34 30 22
-
-   * - Id
-     - Severity
-     - Failing case
-     - Fix
-     - Covered by
-   * - R3-1
-     - medium
-     - A row of 128 one-pixel streaks took 142 cycles, 14 of them at the row end: the
-       writer drained, the closure scan ran, and only then did the fetch start on the
-       finished row and refill the join.
-     - Two fetch units, one per line-buffer parity, the second reading the row being
-       written behind the writer. The writer takes a row-end token, and closures and
-       the table write-back run beside the next row.
-     - ``labels`` and ``streaks``: rows 8 to 31 of 128 one-pixel streaks take exactly
-       128 cycles each
-   * - R3-2
-     - medium
-     - In the sustained run the camera stalled for 911 cycles on sub-beats in which
-       two runs end, one extra cycle each.
-     - The run builder takes two items a sub-beat a cycle, each with its own lane mask
-       and sums, and writes both into the run queue.
-     - ``sustained``, ``labels`` (teeth two pixels apart)
-   * - R3-3
-     - medium
-     - Closures went out at the assigner's rate, so a burst of closures, or a
-       frame-end record waiting for its commit, held the labeler at the row end. The
-       sustained run's longest camera stall was 39 cycles.
-     - A 64-entry closed-label queue in the moment store, read out in free slots.
-       Labels stay held until the assigner accepts the record.
-     - ``sustained`` (longest stall 3 cycles), ``backpressure``, ``overflow``
-   * - R3-4
-     - high
-     - Comb with teeth up in ``labels``: a tooth's run took the label of the comb on
-       its left, and two blobs were reported as one. When old table entries left the
-       table, the event in stage C repeated its parent read, and that read landed after
-       the read of the event waiting in stage B and replaced it.
-     - Only stage A's reads are kept for a waiting event. Stage C uses its repeated
-       read in the cycle it lands.
-     - ``labels``
-   * - R3-5
-     - low
-     - Streak rows: one row in 24 took 129 cycles, because the unit reading a row saw
-       no settled beats in the cycle between the writer's token and its last write.
-     - In that cycle the unit may read every beat below the one still being written.
-     - ``labels``, ``streaks``
-
-Two more cases were found by reading, and no run was seen to fail on them. An old
-table entry could leave the table while an event in stage B or C held a parent read
-from before the entry's write-back, so old entries leave three cycles after their last
-write has landed and such a read is repeated. At a frame's last row the writer's final
-beat is written one cycle after its token, so clearing that parity's written flags on
-the token would have left the beat's flag set into the next frame, and the flags are
-cleared a cycle later. The ``labels``, ``framing`` and ``sustained`` runs pass with
-these fixes, but none of them is known to fail without them.
-
 Bench runs
 ==========
 
@@ -304,10 +239,7 @@ The testbench's runs are selected with ``+test=NAME``.
        bus, with the access rate of each memory group
    * - ``labels``
      - comb, W-shaped and branching blobs, bright centres, 128 streaks joined by a
-       full row, threshold 0, and the rate of rows of 128 one-pixel streaks
-   * - ``streaks``
-     - the rows of 128 one-pixel streaks alone (not in the sign-off's list, which takes
-       twelve runs)
+       full row, threshold 0
    * - ``overflow``
      - 513 open blobs
    * - ``backpressure``

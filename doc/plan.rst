@@ -78,7 +78,7 @@ Units
        one chord per label per row, closures
    * - moment accumulator
      - ``dwa_moment_acc``
-     - read-add-write of moment records with forwarding, merges, queue of closed labels and their read-out
+     - read-add-write of moment records with forwarding, merges, read-out of closed labels
    * - drop assigner
      - ``dwa_drop_assigner``
      - centroid, nozzle, drop and frame-end records, one closed blob every 4 cycles
@@ -193,10 +193,6 @@ largest of these counts, in core cycles:
    * - lanes
      - 2,048/``LANES``
      - one pixel per lane per cycle
-   * - run builder
-     - 2,048/``LANES``, and a sub-beat with three or more run ends takes one cycle
-       for every two
-     - two runs a cycle into the run queue
    * - labeler
      - runs + merges
      - one run a cycle, and a merge needs its own parent read and write
@@ -204,23 +200,16 @@ largest of these counts, in core cycles:
      - runs + 2 x merges + closures
      - one record slot a cycle, a merge reads and writes two records, a closure is one read-out
    * - assigner
-     - 4 x closures, averaged over the closed-label queue
+     - 4 x closures
      - one closed blob every four cycles
 
 With ``LANES`` = 16 a drop image costs 128 cycles a row. For example, a row that
 crosses 40 drops with 2 merges and 8 closures costs max(128, 42, 52, 32) = 128. The
 moment loop becomes the bound on dense rows: 128 runs with 32 closures cost 160
-cycles, so the lanes run at 80%. A merge takes a cycle of its own in the labeler and
-two in the moment loop, so rows with merges take longer than one cycle per run, and
-we accept that.
-
-The assigner's bound is not charged row by row. Closed labels wait in a queue in
-the moment store, and the assigner drains it while the following rows stream, so a
-row that closes many blobs costs the camera nothing as long as the queue has room.
-A frame of the sustained run closes about 140 blobs, which is 560 assigner cycles
-against the frame's 4,096. Only a long stretch of rows that closes more than one
-blob every four cycles, such as a noise row of 128 runs that closes 103 blobs, fills
-the queue and then runs at the assigner's rate.
+cycles, so the lanes run at 80%. A noise row of 128 runs that closes 103 blobs costs
+412 cycles in the assigner. A merge takes a cycle of its own in the labeler and two
+in the moment loop, so rows with merges take longer than one cycle per run, and we
+accept that.
 
 The labeler's exact cost per row, including the cycles it spends when its merge
 table fills, is stated in the labeling section.
@@ -280,58 +269,14 @@ closed blobs await read-out, the labeler waits. Otherwise the run is unlabeled: 
 frame's count rises, its pixels are written with the overflow bit, and every run
 that later touches overflow pixels sends MOM_FLAG to its root, which sets ovf.
 
-Row ends overlap the next row. Three pieces of work used to sit between a row's last
-run and the next row's first one, and all three now run beside the next row.
-
-* The fetch of the finished row. There are two fetch units, and unit u reads the rows
-  written with line-buffer parity u. While the join takes segments from one unit, the
-  other one reads the row that is being written, behind the writer. The writer reports
-  a settled beat below which every beat of its row is final, and a unit reads only
-  beats below it, so a beat that is still being assembled or written is never skipped
-  as empty. The join's unit reads first and the other unit uses the free read cycles.
-  When the row-end token passes the join, the join moves to the other unit, whose
-  first segments are already queued, and the unit it leaves starts on the next row.
-  The token waits at the join until the writer has finished the row that the join's
-  unit holds, which only happens after rows with almost no runs.
-* The writer. The row-end token enters the writer's queue behind the row's last run.
-  It flushes the last beat and turns the parity over in one cycle, so the next row's
-  runs follow it at once. The unit that holds the row counts it as finished one cycle
-  later, when that last beat has been written.
-* The merge table. At the row end every entry is marked old. Old entries are written
-  back to the equivalence macro in cycles in which stage D does not write it, and they
-  stay in the table, so they still apply to every parent read, until three cycles
-  after the last write has landed. A parent read still held in stage B or C at that
-  point may predate the write, and it is repeated. An old entry that a merge of the
-  new row redirects is written again. The next row end waits until the old entries
-  are gone, so an absorbed label is never freed while an entry names it.
-* Closures. When a row's vectors turn over, the roots that had a run in the previous
-  row and none in this one are copied into a 512-bit closing register. Its labels are
-  sent as MOM_CLOSE, one a cycle, in every cycle in which stage D sends no command of
-  its own, while the next row's runs go on. A row end waits only if the closing
-  register still holds labels of the row before. A closing label is counted as
-  awaiting read-out, so a run that finds no free label waits for it rather than going
-  unlabeled. In the cycle after the turn-over, stage D takes a merged root's bits
-  from the turned-over vectors.
-
-The frame's last row ends as before. The join stops, the writer and the table are
-drained, every open root is copied into the closing register with last_row taken from
-the current-row vector, and MOM_FRAME_END follows the closures. Both fetch units then
-start on the first row of the next frame.
-
-A repeated parent read in stage C lands after the read of the event waiting in stage
-B. The register that keeps a landed read for a waiting event is therefore loaded only
-by stage A's reads, and stage C uses its own repeated read in the cycle it lands.
-
 The labeler's cost for a row, measured with a moment store and assigner that never
-stall, is then E + P + 2M + F + 1 cycles. E counts run-segment contacts and runs that
-touch nothing, P previous-row segments that no run touches, M merges and F runs that
-touched overflow pixels, and the row-end token takes one cycle. The fetch reads one
-beat a cycle, so a row also takes at least the previous row's written beats. A row of
-128 one-pixel streaks takes 129 labeler cycles, and the run queue absorbs the token's
-cycle over a frame, so the lanes' 128 cycles set the rate. The ``labels`` and
-``streaks`` bench runs send 32-row frames of such rows and check that rows 8 to 31
-each take exactly 128 cycles. On the simulator both give 128.00 cycles a row, where
-the labeler before this change gave 142.
+stall, is 14 + E + P + 2M + F + 4K cycles. E counts run-segment contacts and runs
+that touch nothing, P previous-row segments that no run touches, M merges, F runs
+that touched overflow pixels and K closures (four cycles each, the assigner's
+rate). The fetch reads one beat a cycle, so a row also takes at least the previous
+row's written beats plus about 9 cycles. The fixed 14 cycles are the cost of a row
+end, so a row of 128 one-pixel streaks takes 142 cycles and the labeler then holds
+the lanes to about 90% of their rate. This overhead stands as a known weakness.
 
 The moment store keeps one 192-bit record per label over six 512x32 macros, in the
 field order of the record, so that each field spans at most two macros. Every
@@ -343,42 +288,26 @@ two records that both reached the current row combines their chords, and when th
 two records end in different rows the chord of the later row is kept. A chord of
 512 pixels or more always saturates sum_w2.
 
-MOM_CLOSE and MOM_FRAME_END do not take a slot when they arrive. They are written,
-one a cycle, into the closed-label queue of 64 entries in flip-flops (the label and
-last_row, or a frame-end mark), and the frame's count of unlabeled runs goes into a
-side queue of four entries. The head of the queue enters the read-modify-write as a
-read-out in any cycle in which no labeler command issues and the two-entry output
-buffer to the assigner has room. When the queue is full a closure at the command
-input waits, and the read-out then takes the slot, so the queue always drains. A
-queued label gets no further command, because its blob has closed, and its record
-stays in place because the label is held until the assigner accepts it (DR-3). Reads
-of records still being written use the forwarding of every other command. The queue
-keeps the order of arrival, so a frame-end mark still follows the frame's closures.
-
 
 Run builder
 ===========
 
 The run builder cuts each sub-beat's foreground into runs and sends them to the
 labeler left to right. Each row is followed by one row-end token, which carries the
-row's index and marks the frame's last row. Every cycle the builder takes up to two
-items from the sub-beat in the lanes' last stage (the completion of the partial run
-or the lowest segment, and the next segment above it) and sums each over its own
-lane mask. A sub-beat stays in the last stage until every run ending in it has left,
-so it costs max(1, ceil(ends / 2)) cycles, where ends counts the runs ending in it.
-A sub-beat with one or two run ends therefore costs one cycle, and a row at most
-2,048/LANES + runs/2. A run that reaches the right edge of a sub-beat is kept as a
-partial sum and finished in the sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
+row's index and marks the frame's last row. A sub-beat stays in the lanes' last
+stage until every run ending in it has left, one run per cycle, so a sub-beat costs
+max(1, runs ending in it) cycles and a row at most 2,048/LANES + runs. A run that
+reaches the right edge of a sub-beat is kept as a partial sum and finished in the
+sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
 sub-beat, which supplies the edge fraction of the following pixel.
 
 A run starting at column 0 gets l16 = 0. A run ending at column 2047, or on the
 last pixel of a short row, gets r16 = 16 * (x1 + 1), which is 32,768 at column
 2047.
 
-Runs pass through a queue of 64 entries in flip-flops, which is written with up to
-two entries a cycle and read with one. Space is reserved when a run is chosen, so
-when the labeler stops the lanes stop too, back-pressure reaches ``cam_ready`` and
-no run is lost. An entry stores x0, x1, both edge fractions,
+Runs pass through a queue of 64 entries in flip-flops. Space is reserved when a run
+is chosen, so when the labeler stops the lanes stop too, back-pressure reaches
+``cam_ready`` and no run is lost. An entry stores x0, x1, both edge fractions,
 sum_w and sum_wx. The area, l16, r16 and y are rebuilt at the queue output, y by
 counting row-end tokens from each frame's start. With an empty pipeline a run
 appears 14 cycles after the beat (one of them in the register slice in
@@ -387,24 +316,6 @@ front of the labeler) holding its last pixel is accepted.
 Because a frame can end early on a tag change, the last beat of a row that is not
 the frame's last waits in the camera interface until the next row's first beat
 shows whether the frame goes on.
-
-
-Read-out and records
-====================
-
-The drop assigner takes one closed blob every four cycles from the moment store's
-output buffer. Blobs pass its eight 4-cycle slots in order: capture, four slots of
-centroid division, offset, nozzle division, and the slot that sends the 3-beat record
-and the trajectory candidate. A frame-end mark takes the same path, so a frame's end
-record always follows its drop records, and it frees no label.
-
-During a sweep the frame-end record waits for its frame's commit, which takes one
-4-cycle trajectory slot per nozzle of the window, up to 640 cycles with the host's
-reads in between. We keep this wait, because it is what makes a frame whose end
-record has left the block a committed frame (*CAVERN-DWA interface*, section Frame
-commit). The closed-label queue absorbs it. The labeler goes on closing the next
-frame's blobs into the queue while the assigner waits. In the sustained run on the
-simulator the queue never held more than 22 labels.
 
 
 Host bridge
@@ -896,23 +807,11 @@ Known weaknesses
 These were found by the unit tests, the bench, the layout runs and the sign-off, and stand
 as they are at present.
 
-* The sustained run gives 128.5 cycles a row in the sign-off's bench and 128.8 on the
-  simulator (RTL of commit a775739), against the goal of 128.
-  Every previous-row segment that no run touches, and every segment that a run has
-  passed, costs the join a cycle of its own (P in the labeler's cost). Rows 9 to 14 of
-  the late frames have 120 to 136 runs and up to 50 such segments, so they cost the
-  labeler 149 to 171 cycles, and the 64-entry run queue does not hold the difference.
-  The join would have to drop such a segment in the cycle of an event.
-* A sub-beat with three or more run ends still costs the run builder more than one
-  cycle.
-* The rework adds about 17,600 cells (161,705 to 179,280 synthesized, 10.9%) and
-  0.269 mm² of standard cells before scan (10.6%), with about 2,800 more flip-flops in
-  the second fetch unit, the closing register, the closed-label queue and the run
-  builder's second item. That is more than the few percent that the locked outline
-  leaves, and it raises the starting utilization from 62% to about 65%.
-* More than 64 closures waiting for the assigner, for example on noise rows that close
-  a blob every cycle, fill the closed-label queue and then stall the camera at the
-  assigner's rate of one closure every four cycles.
+* The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
+  142 cycles and the power-virus rows run the lanes at about 90% of their rate.
+* The labeler issues closures at the assigner's rate of one every four cycles, and the
+  run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
+  camera, so the sustained run gives 133.3 cycles a row against the goal of 128.
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for
@@ -920,8 +819,7 @@ as they are at present.
   and a BIST request cannot close the frame meanwhile. With the BIST frame gate raised,
   up to two beats of the next frame can wait in the input buffer until BIST ends.
 * During a sweep a frame-end record waits until its commit is done, which stalls the
-  assigner for up to 640 cycles a frame. The closed-label queue hides the wait unless
-  the next frame closes more than the queue holds in that time.
+  assigner for up to 640 cycles a frame.
 * STATUS fit busy and the fit-done interrupt change about five cycles before the mapper
   writes the last compensation entry. The host cannot read the table in that window,
   because the mapper orders reads after its writes.

@@ -2,8 +2,6 @@
 // the label line buffer in order and cuts them into segments (maximal stretches of
 // foreground carrying one label), joining stretches that continue across a beat edge.
 // One segment leaves per cycle at most; done rises once the last one has been handed over.
-// Only beats below limit are read, so a row can be fetched while it is still being written,
-// and a read goes out only in a cycle with grant, which may depend on want but not on rd_en.
 module dwa_label_fetch
   import dwa_pkg::*;
 (
@@ -13,9 +11,6 @@ module dwa_label_fetch
   input  logic start,
   input  logic abort,
   input  logic [ROW_BEATS-1:0] beat_written,
-  input  logic [BEAT_BITS:0] limit,
-  input  logic grant,
-  output logic want,
 
   output logic rd_en,
   output logic [BEAT_BITS-1:0] rd_beat,
@@ -47,7 +42,7 @@ module dwa_label_fetch
   logic [BEAT_PIXELS*12-1:0] rdq;
 
   always_comb begin
-    for (int b = 0; b < ROW_BEATS; b++) ahead[b] = beat_written[b] && (b >= int'(next_beat)) && (b < int'(limit));
+    for (int b = 0; b < ROW_BEATS; b++) ahead[b] = beat_written[b] && (b >= int'(next_beat));
   end
 
   dwa_label_first #(.GROUPS(ROW_BEATS / 16)) u_next (
@@ -58,8 +53,7 @@ module dwa_label_fetch
 
   // The read enable counts no credit returned in the same cycle, so the macro's enable does not
   // wait for the segment cutting. Four credits still cover the loop, one beat a cycle.
-  assign want = active && more && credit_used < 3'(DEPTH);
-  assign rd_en = want && grant;
+  assign rd_en = active && more && credit_used < 3'(DEPTH);
   assign rd_beat = found_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,7 +134,7 @@ module dwa_label_fetch
   assign head = bq_data[bq_rd];
   assign hb = bq_beat[bq_rd];
   assign have_beat = bq_count != 3'd0;
-  assign fetch_over = !more && credit_used == 3'd0 && active && limit == (BEAT_BITS+1)'(ROW_BEATS);
+  assign fetch_over = !more && credit_used == 3'd0 && active;
 
   always_comb begin
     for (int i = 0; i < 16; i++) fg[i] = head[12*i + 11];

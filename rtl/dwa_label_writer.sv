@@ -1,6 +1,4 @@
-// Writes the current row's labels into the label line buffer, one beat per cycle at most.
-// A row-end token in the queue flushes the last beat and turns the parity over, so the next
-// row's runs can follow it at once. Every beat below settled is final in the row being written.
+// Writes the current row's labels into the label line buffer, one beat per cycle at most
 module dwa_label_writer
   import dwa_pkg::*;
 (
@@ -12,19 +10,13 @@ module dwa_label_writer
   input  logic [X_BITS-1:0] push_x1,
   input  logic [LABEL_BITS-1:0] push_label,
   input  logic push_ovf,
-  input  logic push_token,
-  input  logic push_frame_last,
   output logic room,
 
+  input  logic row_close,
   output logic row_idle,
-  output logic par,
-  output logic [BEAT_BITS:0] settled,
-  output logic row_done,
-  output logic row_done_last,
 
   input  logic hold,
   output logic wr_en,
-  output logic wr_par,
   output logic [BEAT_BITS-1:0] wr_beat,
   output logic [BEAT_PIXELS*12-1:0] wr_data
 );
@@ -36,7 +28,6 @@ module dwa_label_writer
   logic [X_BITS-1:0] q_x1 [DEPTH];
   logic [LABEL_BITS-1:0] q_label [DEPTH];
   logic q_ovf [DEPTH];
-  logic q_token [DEPTH];
   logic [1:0] q_rd;
   logic [1:0] q_wr;
   logic [2:0] q_count;
@@ -61,8 +52,7 @@ module dwa_label_writer
       q_x0[q_wr] <= push_x0;
       q_x1[q_wr] <= push_x1;
       q_label[q_wr] <= push_label;
-      q_ovf[q_wr] <= push_token ? push_frame_last : push_ovf;
-      q_token[q_wr] <= push_token;
+      q_ovf[q_wr] <= push_ovf;
     end
   end
 
@@ -75,14 +65,9 @@ module dwa_label_writer
   logic [BEAT_BITS-1:0] cur;
   logic [BEAT_PIXELS*12-1:0] piece;
   logic have;
-  logic have_run;
-  logic have_token;
   logic spill;
-  logic [BEAT_BITS-1:0] last_beat;
 
   assign have = q_count != 3'd0 && !hold;
-  assign have_token = have && q_token[q_rd];
-  assign have_run = have && !q_token[q_rd];
   assign cur = started ? beat : q_x0[q_rd][X_BITS-1:4];
 
   always_comb begin
@@ -94,41 +79,23 @@ module dwa_label_writer
     end
   end
 
-  assign spill = dirty && (have_token || (have_run && buffer_beat != cur));
-  assign pop = have_token || (have_run && cur == q_x1[q_rd][X_BITS-1:4]);
+  assign spill = dirty && (have ? buffer_beat != cur : row_close && !hold);
+  assign pop = have && cur == q_x1[q_rd][X_BITS-1:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty <= 1'b0;
       started <= 1'b0;
-      par <= 1'b0;
-      last_beat <= '0;
     end else begin
-      if (have_run) dirty <= 1'b1;
+      if (have) dirty <= 1'b1;
       else if (spill) dirty <= 1'b0;
       if (pop) started <= 1'b0;
-      else if (have_run) started <= 1'b1;
-      if (pop && have_token) par <= !par;
-      if (push) last_beat <= push_token ? '0 : push_x1[X_BITS-1:4];
+      else if (have) started <= 1'b1;
     end
   end
 
-  // The token leaves in the cycle that spills the row's last beat, and the parity turns over
-  // with it, so the reader never sees the new parity with the old row's flags. The last write
-  // lands a cycle later, which the reader allows for.
-  assign row_done = pop && have_token;
-  assign row_done_last = row_done && q_ovf[q_rd];
-
-  // settled beats of the row being written
-  always_comb begin
-    if (wr_en && wr_par == par) settled = {1'b0, wr_beat};
-    else if (dirty) settled = {1'b0, buffer_beat};
-    else if (q_count != 3'd0) settled = q_token[q_rd] ? (BEAT_BITS+1)'(ROW_BEATS) : {1'b0, q_x0[q_rd][X_BITS-1:4]};
-    else settled = {1'b0, last_beat};
-  end
-
   always_ff @(posedge clk) begin
-    if (have_run) begin
+    if (have) begin
       beat <= cur + 1'b1;
       buffer_beat <= cur;
       buffer <= (spill || !dirty) ? piece : (buffer | piece);
@@ -145,7 +112,6 @@ module dwa_label_writer
 
   always_ff @(posedge clk) begin
     if (spill) begin
-      wr_par <= par;
       wr_beat <= buffer_beat;
       wr_data <= buffer;
     end

@@ -4,9 +4,6 @@
 // the equivalence macro; the merges of the current row are kept in a table of flip-flops
 // that is applied after every parent read and written back at row end, so every row starts
 // with chains of depth one. Row end also closes every blob that got no run in the row.
-// Row ends overlap the next row: two fetch units, one per line-buffer parity, take turns, so
-// the finished row is already being read behind the writer when its row-end token passes, the
-// table is written back in spare cycles, and closures go out from a snapshot in free slots.
 module dwa_labeler
   import dwa_pkg::*;
 (
@@ -54,11 +51,11 @@ module dwa_labeler
   } event_t;
 
   // line buffer
+  logic cur_par;
+  logic lb_par;
   logic [ROW_BEATS-1:0] written [2];
   logic lb_rd_en;
-  logic lb_rd_par;
   logic [BEAT_BITS-1:0] lb_rd_beat;
-  logic lb_wr_par;
   logic [6*32-1:0] lb_rd_data;
   logic lb_wr_en;
   logic [BEAT_BITS-1:0] lb_wr_beat;
@@ -69,10 +66,10 @@ module dwa_labeler
       .clk(clk),
       .scan_en(scan_en),
       .rd_en(lb_rd_en && !bist_hold),
-      .rd_addr({lb_rd_par, lb_rd_beat}),
+      .rd_addr({!lb_par, lb_rd_beat}),
       .rd_data(lb_rd_data[32*m +: 32]),
       .wr_en(lb_wr_en && !bist_hold),
-      .wr_addr({lb_wr_par, lb_wr_beat}),
+      .wr_addr({lb_par, lb_wr_beat}),
       .wr_data(lb_wr_data[32*m +: 32]),
       .bist_req(bist_req_lb)
     );
@@ -102,30 +99,9 @@ module dwa_labeler
 
   assign bist_dout_eq = eq_rd_data;
 
-  logic join_emit;
-  event_t join_ev;
-
   // previous-row segments
-  // Fetch unit u reads the rows written with parity u. The join takes segments from unit
-  // join_unit and the other one reads the row being written, behind the writer.
   logic fetch_start;
   logic fetch_abort;
-  logic join_unit;
-  logic turn_start;
-  logic [1:0] unit_start;
-  logic [1:0] unit_abort;
-  logic [1:0] unit_grant;
-  logic [1:0] unit_rd_en;
-  logic [1:0] unit_want;
-  logic [BEAT_BITS-1:0] unit_rd_beat [2];
-  logic [BEAT_BITS:0] unit_limit [2];
-  logic [1:0] unit_finished;
-  logic [1:0] unit_seg_count [2];
-  logic [1:0][X_BITS-1:0] unit_seg_start [2];
-  logic [X_BITS-1:0] unit_seg_end [2];
-  logic [LABEL_BITS-1:0] unit_seg_label [2];
-  logic [1:0] unit_seg_ovf;
-  logic [1:0] unit_seg_done;
   logic [1:0] seg_count;
   logic [1:0][X_BITS-1:0] seg_start;
   logic [X_BITS-1:0] seg_end;
@@ -133,56 +109,24 @@ module dwa_labeler
   logic seg_ovf;
   logic seg_pop;
   logic seg_done;
-  logic wb_par;
-  logic [BEAT_BITS:0] wb_settled;
-  logic wb_row_done;
-  logic wb_row_done_last;
-  logic row_written;
-  logic row_written_par;
-  logic row_written_last;
 
-  for (genvar u = 0; u < 2; u++) begin : g_fetch
-    assign unit_limit[u] = unit_finished[u] ? (BEAT_BITS+1)'(ROW_BEATS) :
-                           (wb_par == 1'(u)) ? wb_settled :
-                           (row_written && row_written_par == 1'(u)) ? {1'b0, lb_wr_beat} : '0;
-    assign unit_start[u] = fetch_start || (turn_start && join_unit != 1'(u));
-    assign unit_abort[u] = fetch_abort && (join_unit == 1'(u) || join_ev.frame_last);
-
-    dwa_label_fetch u_fetch (
-      .clk(clk),
-      .rst_n(rst_n),
-      .start(unit_start[u]),
-      .abort(unit_abort[u]),
-      .beat_written(written[u]),
-      .limit(unit_limit[u]),
-      .grant(unit_grant[u]),
-      .want(unit_want[u]),
-      .rd_en(unit_rd_en[u]),
-      .rd_beat(unit_rd_beat[u]),
-      .rd_data(lb_rd_data),
-      .seg_count(unit_seg_count[u]),
-      .seg_start(unit_seg_start[u]),
-      .seg_end(unit_seg_end[u]),
-      .seg_label(unit_seg_label[u]),
-      .seg_ovf(unit_seg_ovf[u]),
-      .seg_pop(seg_pop && join_unit == 1'(u)),
-      .done(unit_seg_done[u])
-    );
-  end
-
-  // the join's unit reads first
-  assign unit_grant[0] = !join_unit || !unit_want[1];
-  assign unit_grant[1] = join_unit || !unit_want[0];
-  assign lb_rd_en = |unit_rd_en;
-  assign lb_rd_par = unit_rd_en[1] && !unit_rd_en[0];
-  assign lb_rd_beat = unit_rd_en[0] ? unit_rd_beat[0] : unit_rd_beat[1];
-
-  assign seg_count = unit_seg_count[join_unit];
-  assign seg_start = unit_seg_start[join_unit];
-  assign seg_end = unit_seg_end[join_unit];
-  assign seg_label = unit_seg_label[join_unit];
-  assign seg_ovf = unit_seg_ovf[join_unit];
-  assign seg_done = unit_seg_done[join_unit];
+  dwa_label_fetch u_fetch (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(fetch_start),
+    .abort(fetch_abort),
+    .beat_written(written[!cur_par]),
+    .rd_en(lb_rd_en),
+    .rd_beat(lb_rd_beat),
+    .rd_data(lb_rd_data),
+    .seg_count(seg_count),
+    .seg_start(seg_start),
+    .seg_end(seg_end),
+    .seg_label(seg_label),
+    .seg_ovf(seg_ovf),
+    .seg_pop(seg_pop),
+    .done(seg_done)
+  );
 
   // pipeline state
   logic a_valid;
@@ -211,17 +155,13 @@ module dwa_labeler
   logic d_reads_blocked;
   logic e_set;
   logic e_merge;
-  logic e_turn;
-  logic c_rereading;
-  logic table_retire;
-  logic row_done;
 
   // current-row writer
   logic wb_push;
-  logic wb_token;
   logic [LABEL_BITS-1:0] wb_label;
   logic wb_ovf;
   logic wb_room;
+  logic wb_close;
   logic wb_idle;
 
   dwa_label_writer u_writer (
@@ -232,17 +172,11 @@ module dwa_labeler
     .push_x1(d_ev.x1),
     .push_label(wb_label),
     .push_ovf(wb_ovf),
-    .push_token(wb_token),
-    .push_frame_last(d_ev.frame_last),
     .room(wb_room),
+    .row_close(wb_close),
     .row_idle(wb_idle),
-    .par(wb_par),
-    .settled(wb_settled),
-    .row_done(wb_row_done),
-    .row_done_last(wb_row_done_last),
     .hold(bist_hold),
     .wr_en(lb_wr_en),
-    .wr_par(lb_wr_par),
     .wr_beat(lb_wr_beat),
     .wr_data(lb_wr_data)
   );
@@ -252,6 +186,8 @@ module dwa_labeler
   // join: runs against previous-row segments
   logic row_active;
   logic has_event;
+  logic join_emit;
+  event_t join_ev;
   logic run_pop;
 
   always_comb begin
@@ -289,11 +225,9 @@ module dwa_labeler
     next_out = p1 ? ({1'b0, seg_start[1]} > win_hi) : seg_done;
     if (run_valid && a_free && row_active && !bist_hold) begin
       if (run.row_end) begin
-        if (unit_finished[join_unit]) begin
-          join_emit = 1'b1;
-          run_pop = 1'b1;
-          fetch_abort = 1'b1;
-        end
+        join_emit = 1'b1;
+        run_pop = 1'b1;
+        fetch_abort = 1'b1;
       end else if (left) begin
         seg_pop = 1'b1;
       end else if (p0 && !right) begin
@@ -315,42 +249,13 @@ module dwa_labeler
 
   assign run_ready = run_pop;
 
-  // At a row end that is not the frame's last, the join moves to the unit that has been
-  // reading the finished row, and the unit it leaves starts on the next row a cycle later.
-  // A unit counts its row as finished a cycle after the writer's token, once the last beat
-  // has been written.
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      join_unit <= 1'b1;
-      turn_start <= 1'b0;
-      unit_finished <= 2'b10;
-      row_written <= 1'b0;
-      row_written_par <= 1'b0;
-      row_written_last <= 1'b0;
-    end else begin
-      row_written <= wb_row_done;
-      row_written_par <= wb_par;
-      row_written_last <= wb_row_done_last;
-      turn_start <= join_emit && join_ev.row_end && !join_ev.frame_last;
-      if (fetch_start) join_unit <= !wb_par;
-      else if (join_emit && join_ev.row_end && !join_ev.frame_last) join_unit <= !join_unit;
-      if (fetch_start) begin
-        unit_finished[!wb_par] <= 1'b1;
-        unit_finished[wb_par] <= 1'b0;
-      end
-      if (turn_start) unit_finished[!join_unit] <= 1'b0;
-      if (row_written) unit_finished[row_written_par] <= 1'b1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_active <= 1'b0;
       has_event <= 1'b0;
     end else begin
       if (fetch_start) row_active <= 1'b1;
-      else if (join_emit && join_ev.row_end && join_ev.frame_last) row_active <= 1'b0;
+      else if (join_emit && join_ev.row_end) row_active <= 1'b0;
       if (run_pop) has_event <= 1'b0;
       else if (join_emit) has_event <= 1'b1;
     end
@@ -360,8 +265,7 @@ module dwa_labeler
   logic a_read;
 
   assign a_read = a_ev.seg && !a_ev.seg_ovf && !a_ev.row_end;
-  assign a_go = a_valid && b_free && !d_reads_blocked && !bist_hold && !c_rereading &&
-                (!deep || (!b_valid && !c_valid && !d_valid));
+  assign a_go = a_valid && b_free && !d_reads_blocked && !bist_hold && (!deep || (!b_valid && !c_valid && !d_valid));
   assign a_free = !a_valid || a_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,7 +289,7 @@ module dwa_labeler
       if (b_free) begin
         b_valid <= a_go;
         b_stale <= d_flush_start;
-      end else if (d_flush_start || table_retire) begin
+      end else if (d_flush_start) begin
         b_stale <= 1'b1;
       end
     end
@@ -398,12 +302,8 @@ module dwa_labeler
   // read data goes straight into a register
   // The macro's access time leaves little for the wire to the capture register, so eq_raw
   // samples every cycle with no enable and eq_keep holds the value until the next read lands.
-  // Only stage A's reads are kept, because a repeated read in stage C lands after the read of
-  // the event waiting in stage B and would overwrite it.
   logic eq_rd_pending;
   logic eq_fresh;
-  logic eq_a_pending;
-  logic eq_a_fresh;
   logic [LABEL_BITS-1:0] eq_raw;
   logic [LABEL_BITS-1:0] eq_keep;
   logic [LABEL_BITS-1:0] eq_q;
@@ -412,19 +312,15 @@ module dwa_labeler
     if (!rst_n) begin
       eq_rd_pending <= 1'b0;
       eq_fresh <= 1'b0;
-      eq_a_pending <= 1'b0;
-      eq_a_fresh <= 1'b0;
     end else begin
       eq_rd_pending <= eq_rd_en && !bist_hold;
       eq_fresh <= eq_rd_pending;
-      eq_a_pending <= a_go && a_read && !bist_hold;
-      eq_a_fresh <= eq_a_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     eq_raw <= eq_rd_data[LABEL_BITS-1:0];
-    if (eq_a_fresh) eq_keep <= eq_raw;
+    if (eq_fresh) eq_keep <= eq_raw;
   end
 
   assign eq_q = eq_fresh ? eq_raw : eq_keep;
@@ -478,7 +374,6 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] run_x;
 
   assign c_parent = (c_state == C_LAND) ? eq_q : c_p;
-  assign c_rereading = c_valid && c_state == C_ISSUE;
 
   always_comb begin
     logic [LABEL_BITS-1:0] r;
@@ -514,9 +409,9 @@ module dwa_labeler
     end else if (c_free) begin
       c_valid <= b_go;
       if (!b_ev.seg || b_ev.seg_ovf || b_ev.row_end) c_state <= C_NONE;
-      else if (b_stale || d_flush_start || table_retire) c_state <= C_ISSUE;
+      else if (b_stale || d_flush_start) c_state <= C_ISSUE;
       else c_state <= C_LAND;
-    end else if ((d_flush_start || table_retire) && c_state != C_NONE) begin
+    end else if (d_flush_start && c_state != C_NONE) begin
       c_state <= C_ISSUE;
     end else if (c_chase || c_reread) begin
       c_state <= C_WAIT;
@@ -584,8 +479,6 @@ module dwa_labeler
     end
   end
 
-  assign bulk_free = e_turn || row_done;
-
   always_ff @(posedge clk) begin
     cand_lo <= lo_index;
     cand_hi <= ~hi_index;
@@ -613,10 +506,9 @@ module dwa_labeler
     D_FLAG,
     D_FLUSH,
     D_GAP,
-    R_TURN,
     R_WAIT,
-    R_DRAIN,
     R_LOAD,
+    R_SEND,
     R_DONE
   } d_state_e;
 
@@ -630,8 +522,8 @@ module dwa_labeler
   logic [9:0] closed_pending;
   logic [15:0] unlabeled;
   logic count_unlabeled_q;
-  logic row_turn;
-  logic frame_snapshot;
+  logic row_done;
+  logic row_written;
 
   logic mom_free;
   logic cmd_send;
@@ -643,17 +535,9 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] set_label;
   logic count_unlabeled;
   logic close_send;
-  mom_cmd_t close_cmd;
   logic [3:0] entry;
   logic entry_found;
   logic table_clear_entry;
-  logic [3:0] old_entry;
-  logic old_found;
-  logic table_write_old;
-  logic [TABLE_DEPTH-1:0] t_old;
-  logic [TABLE_DEPTH-1:0] t_done;
-  logic [1:0] retire_wait;
-  logic prev_clear;
   logic [LABEL_BITS-1:0] next_x;
   logic next_has_x;
   logic next_ovf;
@@ -662,14 +546,11 @@ module dwa_labeler
 
   assign mom_free = !mom_valid || mom_ready;
 
-  // closure scan
-  // At a row end the closing roots are copied into closing and sent as MOM_CLOSE, one group of
-  // 32 labels at a time, in cycles in which stage D sends nothing. At frame end every open
-  // root is copied and last_row comes from the current-row bits, which stay put until R_DONE.
+  // closure scan: one group of 32 labels is copied out and worked through at a time
   localparam int SCAN_GROUPS = LABELS / 32;
   localparam int SCAN_BITS = $clog2(SCAN_GROUPS);
 
-  logic [LABELS-1:0] closing;
+  logic [SCAN_GROUPS-1:0] scan_ahead;
   logic [SCAN_GROUPS-1:0] scan_groups;
   logic [SCAN_BITS-1:0] scan_next;
   logic [SCAN_BITS-1:0] scan_group;
@@ -679,11 +560,12 @@ module dwa_labeler
   logic [4:0] scan_low;
   logic scan_load;
   logic scan_any;
-  logic scan_busy;
-  logic frame_mode;
 
   always_comb begin
-    for (int g = 0; g < SCAN_GROUPS; g++) scan_groups[g] = |closing[32*g +: 32];
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      if (d_ev.frame_last) scan_ahead[g] = |(alive_prev[32*g +: 32] | alive_cur[32*g +: 32]);
+      else scan_ahead[g] = |(alive_prev[32*g +: 32] & ~alive_cur[32*g +: 32]);
+    end
   end
 
   always_comb begin
@@ -704,38 +586,17 @@ module dwa_labeler
     scan_rest[scan_low] = 1'b0;
   end
 
-  assign scan_busy = scan_any || (|scan_groups);
-  assign scan_load = !scan_any && (|scan_groups);
-
-  always_comb begin
-    close_cmd = '0;
-    close_cmd.op = MOM_CLOSE;
-    close_cmd.dst = {scan_group, scan_low};
-    close_cmd.last_row = frame_mode && scan_cur[scan_low];
-  end
-
-  assign close_send = scan_any && !cmd_send && mom_free;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      closing <= '0;
-      scan_word <= '0;
-      scan_group <= '0;
-      scan_cur <= '0;
-      frame_mode <= 1'b0;
-    end else begin
-      if (e_turn) closing <= alive_prev & ~alive_cur;
-      else if (frame_snapshot) closing <= alive_prev | alive_cur;
-      else if (scan_load) closing[32*scan_next +: 32] <= '0;
-      if (scan_load) begin
-        scan_group <= scan_next;
-        scan_word <= closing[32*scan_next +: 32];
-        scan_cur <= alive_cur[32*scan_next +: 32];
-      end else if (close_send) begin
-        scan_word <= scan_rest;
-      end
-      if (frame_snapshot) frame_mode <= 1'b1;
-      else if (row_done) frame_mode <= 1'b0;
+  // The groups are sampled on every cycle of R_WAIT, so they hold the candidates of the
+  // cycle that writes the row, and alive_prev stays as it is until the row is done.
+  always_ff @(posedge clk) begin
+    if (d_state == R_WAIT) scan_groups <= scan_ahead;
+    else if (scan_load) scan_groups[scan_next] <= 1'b0;
+    if (scan_load) begin
+      scan_group <= scan_next;
+      scan_word <= alive_prev[32*scan_next +: 32];
+      scan_cur <= alive_cur[32*scan_next +: 32];
+    end else if (close_send) begin
+      scan_word <= scan_rest;
     end
   end
 
@@ -749,19 +610,6 @@ module dwa_labeler
       end
     end
   end
-
-  always_comb begin
-    old_entry = '0;
-    old_found = 1'b0;
-    for (int i = TABLE_DEPTH - 1; i >= 0; i--) begin
-      if (t_old[i]) begin
-        old_entry = 4'(i);
-        old_found = 1'b1;
-      end
-    end
-  end
-
-  assign prev_clear = t_old == '0 && t_done == '0;
 
   always_comb begin
     logic has_x;
@@ -791,13 +639,15 @@ module dwa_labeler
     alloc = 1'b0;
     count_unlabeled = 1'b0;
     wb_push = 1'b0;
-    wb_token = 1'b0;
     wb_label = run_x;
     wb_ovf = 1'b0;
+    wb_close = 1'b0;
+    close_send = 1'b0;
     table_clear_entry = 1'b0;
+    scan_load = 1'b0;
+    bulk_free = 1'b0;
     row_done = 1'b0;
-    row_turn = 1'b0;
-    frame_snapshot = 1'b0;
+    row_written = 1'b0;
     has_x = d_ev.first ? 1'b0 : run_has_x;
     x = run_x;
     next_x = run_x;
@@ -833,7 +683,7 @@ module dwa_labeler
               next_has_x = 1'b1;
               set_cur = 1'b1;
               set_label = alloc_label;
-            end else if (cand_fresh && !cand_any && closed_pending == '0 && !scan_busy && !e_turn) begin
+            end else if (cand_fresh && !cand_any && closed_pending == '0) begin
               unlab = 1'b1;
             end else begin
               blocked = 1'b1;
@@ -884,42 +734,43 @@ module dwa_labeler
           end
         end
         D_GAP: d_next = D_MAIN;
-        R_TURN: begin
-          // The next row follows at once. Its merges go into the table beside this row's,
-          // which are written back in spare cycles, and the closures go out from a snapshot.
-          if (prev_clear && !scan_busy && wb_room) begin
-            wb_push = 1'b1;
-            wb_token = 1'b1;
-            row_turn = 1'b1;
-            d_done = 1'b1;
-            d_next = D_MAIN;
-          end
-        end
         R_WAIT: begin
-          if (prev_clear && !scan_busy && wb_room) begin
-            wb_push = 1'b1;
-            wb_token = 1'b1;
-            d_next = R_DRAIN;
-          end
-        end
-        R_DRAIN: begin
+          // write the merges back while the writer drains; the next row may start once both are done
+          wb_close = 1'b1;
           if (entry_found) begin
             eq_write = 1'b1;
             table_clear_entry = 1'b1;
           end else if (wb_idle && !eq_wr_en && !e_set && !e_merge) begin
-            frame_snapshot = 1'b1;
+            row_written = 1'b1;
             d_next = R_LOAD;
           end
         end
         R_LOAD: begin
-          cmd.op = MOM_FRAME_END;
-          cmd.unlabeled = unlabeled;
-          if (!scan_busy && mom_free) begin
+          if (scan_groups != '0) begin
+            scan_load = 1'b1;
+            d_next = R_SEND;
+          end else begin
+            cmd.op = MOM_FRAME_END;
+            cmd.unlabeled = unlabeled;
+            if (!d_ev.frame_last || mom_free) begin
+              cmd_send = d_ev.frame_last;
+              d_next = R_DONE;
+            end
+          end
+        end
+        R_SEND: begin
+          cmd.op = MOM_CLOSE;
+          cmd.dst = {scan_group, scan_low};
+          cmd.last_row = d_ev.frame_last && scan_cur[scan_low];
+          if (mom_free) begin
             cmd_send = 1'b1;
-            d_next = R_DONE;
+            close_send = 1'b1;
+            if (scan_rest == '0) d_next = R_LOAD;
           end
         end
         R_DONE: begin
+          // the row's vectors turn over from a registered state, away from the scan
+          bulk_free = 1'b1;
           row_done = 1'b1;
           d_done = 1'b1;
           d_next = D_MAIN;
@@ -941,8 +792,7 @@ module dwa_labeler
     end else begin
       if (d_free) begin
         d_valid <= c_go;
-        if (c_go && c_ev.row_end) d_state <= c_ev.frame_last ? R_WAIT : R_TURN;
-        else d_state <= D_MAIN;
+        d_state <= (c_go && c_ev.row_end) ? R_WAIT : D_MAIN;
       end else begin
         d_state <= d_next;
       end
@@ -963,45 +813,12 @@ module dwa_labeler
   end
 
   // table updates
-  // A row's entries are written back during the next row, in cycles in which stage D does
-  // not write the macro. They stay in the table until three cycles after the last write has
-  // landed, and a parent read still held in stage B or C at that point is repeated, because
-  // it may predate the write. An entry redirected after its write-back is written again.
-  assign table_write_old = !eq_write && old_found;
-  assign table_retire = t_old == '0 && t_done != '0 && retire_wait == '0 && !d_merge;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_valid <= '0;
-      t_old <= '0;
-      t_done <= '0;
-      retire_wait <= '0;
     end else begin
-      if (table_write_old) retire_wait <= 2'd3;
-      else if (retire_wait != '0) retire_wait <= retire_wait - 1'b1;
-      if (row_turn) t_old <= t_valid;
-      if (table_write_old) begin
-        t_old[old_entry] <= 1'b0;
-        t_done[old_entry] <= 1'b1;
-      end
-      if (table_retire) begin
-        t_valid <= t_valid & ~t_done;
-        t_done <= '0;
-      end
-      if (table_clear_entry) begin
-        t_valid[entry] <= 1'b0;
-        t_old[entry] <= 1'b0;
-        t_done[entry] <= 1'b0;
-      end
-      if (d_merge) begin
-        t_valid[free_entry] <= 1'b1;
-        for (int i = 0; i < TABLE_DEPTH; i++) begin
-          if ((t_old[i] || t_done[i]) && t_val[i] == d_root) begin
-            t_old[i] <= 1'b1;
-            t_done[i] <= 1'b0;
-          end
-        end
-      end
+      if (table_clear_entry) t_valid[entry] <= 1'b0;
+      if (d_merge) t_valid[free_entry] <= 1'b1;
     end
   end
 
@@ -1025,16 +842,13 @@ module dwa_labeler
   // equivalence writes leave from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) eq_wr_en <= 1'b0;
-    else eq_wr_en <= eq_write || table_write_old;
+    else eq_wr_en <= eq_write;
   end
 
   always_ff @(posedge clk) begin
     if (eq_write) begin
       eq_wr_addr <= eq_write_addr;
       eq_wr_parent <= eq_write_parent;
-    end else if (table_write_old) begin
-      eq_wr_addr <= t_key[old_entry];
-      eq_wr_parent <= t_val[old_entry];
     end
   end
 
@@ -1051,10 +865,7 @@ module dwa_labeler
   always_comb begin
     pick_cur = alive_cur[d_pick];
     pick_prev = alive_prev[d_pick];
-    if (e_turn) begin
-      pick_cur = 1'b0;
-      pick_prev = alive_cur[d_pick];
-    end else if (e_merge) begin
+    if (e_merge) begin
       if (d_pick == e_y) begin
         pick_cur = 1'b0;
         pick_prev = 1'b0;
@@ -1071,11 +882,9 @@ module dwa_labeler
     if (!rst_n) begin
       e_set <= 1'b0;
       e_merge <= 1'b0;
-      e_turn <= 1'b0;
     end else begin
       e_set <= set_cur && d_commit;
       e_merge <= d_merge;
-      e_turn <= row_turn;
     end
   end
 
@@ -1109,16 +918,13 @@ module dwa_labeler
         alive_prev <= (alive_prev & ~onehot_y) | (prev_y ? onehot_x : '0);
         absorbed_cur <= absorbed_cur | onehot_y;
       end
-      if (e_turn) begin
-        alive_prev <= alive_cur;
-        alive_cur <= '0;
-        absorbed_prev <= absorbed_cur;
-        absorbed_cur <= '0;
+      if (row_written) begin
+        alive_prev <= d_ev.frame_last ? (alive_prev | alive_cur) : (alive_prev & ~alive_cur);
       end
       if (row_done) begin
-        alive_prev <= '0;
+        alive_prev <= d_ev.frame_last ? '0 : alive_cur;
         alive_cur <= '0;
-        absorbed_prev <= '0;
+        absorbed_prev <= d_ev.frame_last ? '0 : absorbed_cur;
         absorbed_cur <= '0;
       end
     end
@@ -1131,7 +937,7 @@ module dwa_labeler
     end else begin
       logic [LABELS-1:0] next;
       next = in_use;
-      if (bulk_free) next = next & ~absorbed_prev & ~(row_done ? absorbed_cur : '0);
+      if (bulk_free) next = next & ~absorbed_prev & ~(d_ev.frame_last ? absorbed_cur : '0);
       if (free_valid) next[free_label] = 1'b0;
       if (alloc) next[alloc_label] = 1'b1;
       in_use <= next;
@@ -1146,7 +952,7 @@ module dwa_labeler
     end else begin
       closed_pending <= closed_pending + {9'd0, close_send} - {9'd0, free_valid};
       count_unlabeled_q <= count_unlabeled;
-      if (row_done) unlabeled <= '0;
+      if (row_done && d_ev.frame_last) unlabeled <= '0;
       else if (count_unlabeled_q && unlabeled != '1) unlabeled <= unlabeled + 1'b1;
     end
   end
@@ -1158,19 +964,25 @@ module dwa_labeler
     if (!rst_n) begin
       started <= 1'b0;
       fetch_start <= 1'b0;
+      cur_par <= 1'b0;
+      lb_par <= 1'b0;
       written[0] <= '0;
       written[1] <= '0;
       deep_row <= 1'b0;
       flushed_row <= 1'b0;
     end else begin
       started <= 1'b1;
-      fetch_start <= row_done || !started;
-      if (lb_wr_en && !bist_hold) written[lb_wr_par][lb_wr_beat] <= 1'b1;
-      if (wb_row_done) written[!wb_par] <= '0;
-      if (row_written && row_written_last) written[row_written_par] <= '0;
+      fetch_start <= row_written || !started;
+      if (lb_wr_en && !bist_hold) written[cur_par][lb_wr_beat] <= 1'b1;
       if (d_flush_start) flushed_row <= 1'b1;
-      if (row_turn || row_done) begin
-        deep_row <= flushed_row && row_turn;
+      if (row_written) begin
+        cur_par <= !cur_par;
+        lb_par <= !cur_par;
+        written[!cur_par] <= '0;
+        if (d_ev.frame_last) written[cur_par] <= '0;
+      end
+      if (row_done) begin
+        deep_row <= flushed_row && !d_ev.frame_last;
         flushed_row <= 1'b0;
       end
     end
@@ -1179,13 +991,12 @@ module dwa_labeler
   // moment commands leave from a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) mom_valid <= 1'b0;
-    else if (cmd_send || close_send) mom_valid <= 1'b1;
+    else if (cmd_send) mom_valid <= 1'b1;
     else if (mom_ready) mom_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (cmd_send) mom <= cmd;
-    else if (close_send) mom <= close_cmd;
   end
 
   // idle once no blob is open and nothing is in flight
@@ -1196,8 +1007,8 @@ module dwa_labeler
     else blobs_open <= |alive_prev || |alive_cur || |in_use;
   end
 
-  assign idle = !a_valid && !b_valid && !c_valid && !d_valid && !e_set && !e_merge && !e_turn && wb_idle &&
-                !mom_valid && !has_event && !blobs_open && !eq_wr_en && !scan_busy && t_valid == '0;
+  assign idle = !a_valid && !b_valid && !c_valid && !d_valid && !e_set && !e_merge && wb_idle &&
+                !mom_valid && !has_event && !blobs_open && !eq_wr_en;
 
   // checks
   /* verilator lint_off SYNCASYNCNET */

@@ -132,88 +132,24 @@ module dwa_moment_acc
     if (in_push) in_q[in_wr] <= cmd;
   end
 
-  // closed-label queue
-  // Closures and frame ends wait here for their read-out, so the labeler never waits for
-  // the assigner while the queue has room. The frame's unlabeled count rides in a side
-  // queue, which is read in the same order.
-  localparam int CLOSE_DEPTH = 64;
-  localparam int CLOSE_BITS = $clog2(CLOSE_DEPTH);
-  localparam int FEND_DEPTH = 4;
-
-  typedef struct packed {
-    logic frame_end;
-    logic last_row;
-    logic [LABEL_BITS-1:0] label;
-  } closed_t;
-
-  mom_cmd_t head;
-  logic head_closes;
-  logic close_push;
-  logic close_room;
-  closed_t close_q [CLOSE_DEPTH];
-  logic [CLOSE_BITS-1:0] close_wr;
-  logic [CLOSE_BITS-1:0] close_rd;
-  logic [CLOSE_BITS:0] close_count;
-  logic [15:0] fend_q [FEND_DEPTH];
-  logic [1:0] fend_wr;
-  logic [1:0] fend_rd;
-  logic [2:0] fend_count;
-  logic ro_valid;
-  closed_t ro_entry;
-  logic ro_load;
-  logic ro_issue;
-
-  assign head = in_q[in_rd];
-  assign head_closes = head.op == MOM_CLOSE || head.op == MOM_FRAME_END;
-  assign close_room = close_count != (CLOSE_BITS+1)'(CLOSE_DEPTH) &&
-                      (head.op != MOM_FRAME_END || fend_count != 3'(FEND_DEPTH));
-  assign close_push = in_count != 2'd0 && !bist_hold && head_closes && close_room;
-  assign ro_load = close_count != '0 && (!ro_valid || ro_issue);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      close_wr <= '0;
-      close_rd <= '0;
-      close_count <= '0;
-      fend_wr <= '0;
-      fend_rd <= '0;
-      fend_count <= '0;
-      ro_valid <= 1'b0;
-    end else begin
-      close_count <= close_count + (CLOSE_BITS+1)'(close_push) - (CLOSE_BITS+1)'(ro_load);
-      if (close_push) close_wr <= close_wr + 1'b1;
-      if (ro_load) close_rd <= close_rd + 1'b1;
-      fend_count <= fend_count + 3'(close_push && head.op == MOM_FRAME_END) -
-                    3'(ro_issue && ro_entry.frame_end);
-      if (close_push && head.op == MOM_FRAME_END) fend_wr <= fend_wr + 1'b1;
-      if (ro_issue && ro_entry.frame_end) fend_rd <= fend_rd + 1'b1;
-      if (ro_load) ro_valid <= 1'b1;
-      else if (ro_issue) ro_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (close_push) begin
-      close_q[close_wr] <= '{frame_end: head.op == MOM_FRAME_END, last_row: head.last_row, label: head.dst};
-      if (head.op == MOM_FRAME_END) fend_q[fend_wr] <= head.unlabeled;
-    end
-    if (ro_load) ro_entry <= close_q[close_rd];
-  end
-
   // stage 0: issue
-  // A labeler command takes the slot first. A read-out takes any slot left free while the
-  // output buffer has room, which includes every cycle in which a closure waits for queue
-  // space, so the queue always drains.
+  mom_cmd_t head;
   logic merge_second;
   logic out_credit;
-  logic cmd_issue;
   logic issue;
   slot_t s0;
 
-  assign cmd_issue = in_count != 2'd0 && !bist_hold && !head_closes;
-  assign ro_issue = !cmd_issue && ro_valid && out_credit && !bist_hold;
-  assign issue = cmd_issue || ro_issue;
-  assign in_pop = close_push || (cmd_issue && (head.op != MOM_MERGE || merge_second));
+  assign head = in_q[in_rd];
+
+  always_comb begin
+    issue = 1'b0;
+    if (in_count != 2'd0 && !bist_hold) begin
+      if (head.op == MOM_CLOSE || head.op == MOM_FRAME_END) issue = out_credit;
+      else issue = 1'b1;
+    end
+  end
+
+  assign in_pop = issue && (head.op != MOM_MERGE || merge_second);
 
   always_comb begin
     s0.writes = 1'b1;
@@ -223,33 +159,28 @@ module dwa_moment_acc
       MOM_NEW: s0.kind = K_NEW;
       MOM_ADD: s0.kind = K_ADD;
       MOM_FLAG: s0.kind = K_FLAG;
+      MOM_CLOSE: s0.kind = K_CLOSE;
+      MOM_FRAME_END: s0.kind = K_FEND;
       default: s0.kind = merge_second ? K_MDST : K_MSRC;
     endcase
     if (head.op == MOM_MERGE && !merge_second) s0.addr = head.src;
-    if (s0.kind == K_MSRC) s0.writes = 1'b0;
+    if (s0.kind == K_MSRC || s0.kind == K_CLOSE || s0.kind == K_FEND) s0.writes = 1'b0;
     s0.y = head.y;
-    s0.last_row = 1'b0;
+    s0.last_row = head.last_row;
     s0.l16 = head.l16;
     s0.r16 = head.r16;
     s0.area = head.area;
     s0.sum_w = head.sum_w;
     s0.sum_wx = head.sum_wx;
-    s0.unlabeled = '0;
-    if (!cmd_issue) begin
-      s0.writes = 1'b0;
-      s0.addr = ro_entry.label;
-      s0.kind = ro_entry.frame_end ? K_FEND : K_CLOSE;
-      s0.last_row = ro_entry.last_row;
-      s0.unlabeled = fend_q[fend_rd];
-    end
+    s0.unlabeled = head.unlabeled;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) merge_second <= 1'b0;
-    else if (cmd_issue && head.op == MOM_MERGE) merge_second <= !merge_second;
+    else if (issue && head.op == MOM_MERGE) merge_second <= !merge_second;
   end
 
-  assign rd_en = cmd_issue ? head.op != MOM_NEW : (ro_issue && !ro_entry.frame_end);
+  assign rd_en = issue && head.op != MOM_NEW && head.op != MOM_FRAME_END;
   assign rd_addr = s0.addr;
 
   // pipeline registers
@@ -653,7 +584,7 @@ module dwa_moment_acc
       out_inflight <= '0;
     end else begin
       out_count <= out_count + {1'b0, out_push} - {1'b0, out_pop};
-      out_inflight <= out_inflight + {2'b0, ro_issue} - {2'b0, out_push};
+      out_inflight <= out_inflight + {2'b0, issue && (head.op == MOM_CLOSE || head.op == MOM_FRAME_END)} - {2'b0, out_push};
     end
   end
 
@@ -665,12 +596,11 @@ module dwa_moment_acc
     end
   end
 
-  assign idle = in_count == 2'd0 && v == '0 && out_count == 2'd0 && close_count == '0 && !ro_valid;
+  assign idle = in_count == 2'd0 && v == '0 && out_count == 2'd0;
 
   // checks
   /* verilator lint_off SYNCASYNCNET */
   a_bist_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bist_hold) |-> idle);
-  a_fend_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ro_issue && ro_entry.frame_end) |-> fend_count != '0);
   a_out_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_push |-> (out_count != 2'd2 || out_pop));
   /* verilator lint_on SYNCASYNCNET */
 

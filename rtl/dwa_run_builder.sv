@@ -1,9 +1,8 @@
 // Run builder: cuts the lanes' foreground into runs, sums each run's weights and intensity
 // products, and queues the runs and one row-end token per row for the labeler. A sub-beat
-// stays in the lanes' last stage until every run that ends in it has been sent, two runs a
-// cycle (item A and item B, B being the next one to the right), so a sub-beat takes
-// max(1, ceil(ends / 2)) cycles. A run still open at the right edge of a sub-beat is kept as
-// a partial sum and completed by a later sub-beat.
+// stays in the lanes' last stage until every run that ends in it has been sent, one run a
+// cycle, so a sub-beat takes max(1, runs ending in it) cycles. A run still open at the right
+// edge of a sub-beat is kept as a partial sum and completed by a later sub-beat.
 module dwa_run_builder #(
   parameter int LANES = 16,
   parameter int DEPTH = 64
@@ -90,10 +89,6 @@ module dwa_run_builder #(
   logic [LANES-1:0] remaining;
   logic [LANES-1:0] lowest;
   logic [LANES-1:0] segment;
-  logic [LANES-1:0] remaining_b;
-  logic [LANES-1:0] lowest_b;
-  logic [LANES-1:0] segment_b;
-  logic emit_b;
   logic completion_done;
   logic completion;
   logic emit_segment;
@@ -105,8 +100,6 @@ module dwa_run_builder #(
   logic space_ok;
   logic [INDEX_BITS-1:0] segment_low;
   logic [INDEX_BITS-1:0] segment_high;
-  logic [INDEX_BITS-1:0] segment_b_low;
-  logic [INDEX_BITS-1:0] segment_b_high;
   logic [INDEX_BITS-1:0] top_low;
   logic at_row_start;
 
@@ -132,35 +125,6 @@ module dwa_run_builder #(
   logic [SEG_WX_BITS-1:0] segment_wx;
   logic [SEG_W_BITS-1:0] top_w;
   logic [SEG_WX_BITS-1:0] top_wx;
-
-  // item B through stages 1 to 2
-  logic s1_b_entry;
-  logic s1_b_then_end;
-  logic [X_BITS-1:0] s1_b_x0;
-  logic [X_BITS-1:0] s1_b_x1;
-  logic [3:0] s1_b_left_e;
-  logic [3:0] s1_b_right_e;
-  logic [LANES-1:0] s1_b_segment;
-  logic [SEG_W_BITS-1:0] quarter_b_w [4];
-  logic [SEG_WX_BITS-1:0] quarter_b_wx [4];
-  logic q_b_entry;
-  logic q_b_then_end;
-  logic [X_BITS-1:0] q_b_x0;
-  logic [X_BITS-1:0] q_b_x1;
-  logic [3:0] q_b_left_e;
-  logic [3:0] q_b_right_e;
-  logic [SEG_W_BITS-1:0] q_b_w [4];
-  logic [SEG_WX_BITS-1:0] q_b_wx [4];
-  logic [SEG_W_BITS-1:0] segment_b_w;
-  logic [SEG_WX_BITS-1:0] segment_b_wx;
-  logic s2_b_entry;
-  logic s2_b_then_end;
-  logic [X_BITS-1:0] s2_b_x0;
-  logic [X_BITS-1:0] s2_b_x1;
-  logic [3:0] s2_b_left_e;
-  logic [3:0] s2_b_right_e;
-  logic [SEG_W_BITS-1:0] s2_b_w;
-  logic [SEG_WX_BITS-1:0] s2_b_wx;
 
   // stage 1b: quarter sums
   logic q_entry;
@@ -213,12 +177,8 @@ module dwa_run_builder #(
   // queue
   entry_t entries [DEPTH];
   entry_t new_entry;
-  entry_t new_b_entry;
   entry_t write_entry;
-  entry_t write_b_entry;
   logic write_valid;
-  logic write_b_valid;
-  entry_t bank_entry [2];
   entry_t head;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
@@ -226,7 +186,6 @@ module dwa_run_builder #(
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] reserved_next;
   logic reserve;
-  logic reserve_b;
   logic take;
   logic out_fire;
   run_t out_run;
@@ -261,16 +220,14 @@ module dwa_run_builder #(
       cycles_left <= CYCLE_BITS'(1);
       open_run <= 1'b0;
     end else if (advance) begin
-      cycles_left <= (early_items == '0) ? CYCLE_BITS'(1) : CYCLE_BITS'((early_items + 1'b1) >> 1);
+      cycles_left <= (early_items == '0) ? CYCLE_BITS'(1) : early_items;
       open_run <= open_next;
     end else if (step) begin
       cycles_left <= cycles_left - 1'b1;
     end
   end
 
-  // Item A is a completion of the partial run, else the lowest remaining segment. Item B is
-  // the lowest segment left after A. B never continues the partial run, because a completion
-  // needs fg[0] low and a segment from lane 0 can only be A.
+  // item of this cycle: a completion of the partial run, else the lowest remaining segment
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       fg[i] = lane_pixels[i].fg;
@@ -290,22 +247,15 @@ module dwa_run_builder #(
   assign segment = remaining & ~(remaining + lowest);
   assign emit_segment = ~completion & (|remaining);
   assign emit = completion | emit_segment;
-  assign remaining_b = completion ? remaining : (remaining & ~segment);
-  assign lowest_b = remaining_b & (~remaining_b + 1'b1);
-  assign segment_b = remaining_b & ~(remaining_b + lowest_b);
-  assign emit_b = emit & (|remaining_b);
   assign last = (cycles_left == CYCLE_BITS'(1));
   assign token_only = last & lane_row_last & ~emit;
   assign top = last & (|top_mask);
   assign step = lane_valid & space_ok;
   assign advance = ~lane_valid | (last & space_ok);
   assign reserve = step & (emit | token_only);
-  assign reserve_b = step & emit_b;
 
   assign segment_low = lowest_index(segment);
   assign segment_high = highest_index(segment);
-  assign segment_b_low = lowest_index(segment_b);
-  assign segment_b_high = highest_index(segment_b);
   assign top_low = lowest_index(top_mask);
   assign at_row_start = (lane_x == '0);
 
@@ -322,7 +272,6 @@ module dwa_run_builder #(
       end else begin
         taken <= taken | segment;
       end
-      if (emit_b) taken <= taken | segment | segment_b;
     end
   end
 
@@ -349,7 +298,7 @@ module dwa_run_builder #(
       s1_top <= step & top;
       if (step) begin
         s1_token <= token_only;
-        s1_then_end <= last & lane_row_last & ~emit_b;
+        s1_then_end <= last & lane_row_last;
         s1_frame_last <= lane_frame_last;
         s1_from_carry <= completion | (open_run & segment[0]);
         s1_x0 <= lane_x | X_BITS'(segment_low);
@@ -366,28 +315,6 @@ module dwa_run_builder #(
         s1_top_extend <= open_run & top_mask[0];
         s1_top_x0 <= lane_x | X_BITS'(top_low);
         s1_top_left_e <= (at_row_start && top_low == '0) ? 4'd8 : lane_pixels[top_low].e;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_b_entry <= 1'b0;
-      s1_b_then_end <= 1'b0;
-      s1_b_x0 <= '0;
-      s1_b_x1 <= '0;
-      s1_b_left_e <= '0;
-      s1_b_right_e <= '0;
-      s1_b_segment <= '0;
-    end else begin
-      s1_b_entry <= reserve_b;
-      if (reserve_b) begin
-        s1_b_then_end <= last & lane_row_last;
-        s1_b_x0 <= lane_x | X_BITS'(segment_b_low);
-        s1_b_left_e <= lane_pixels[segment_b_low].e;
-        s1_b_x1 <= lane_x | X_BITS'(segment_b_high);
-        s1_b_right_e <= (segment_b_high == INDEX_BITS'(LANES - 1)) ? 4'd8 : lane_pixels[segment_b_high + 1'b1].e;
-        s1_b_segment <= segment_b;
       end
     end
   end
@@ -414,11 +341,7 @@ module dwa_run_builder #(
       quarter_wx[q] = '0;
       quarter_top_w[q] = '0;
       quarter_top_wx[q] = '0;
-      quarter_b_w[q] = '0;
-      quarter_b_wx[q] = '0;
       for (int i = q * LANES / 4; i < (q + 1) * LANES / 4; i++) begin
-        quarter_b_w[q] = quarter_b_w[q] + (s1_b_segment[i] ? SEG_W_BITS'(s1_lane_w[i]) : '0);
-        quarter_b_wx[q] = quarter_b_wx[q] + (s1_b_segment[i] ? SEG_WX_BITS'(s1_lane_wx[i]) : '0);
         quarter_w[q] = quarter_w[q] + (s1_segment[i] ? SEG_W_BITS'(s1_lane_w[i]) : '0);
         quarter_wx[q] = quarter_wx[q] + (s1_segment[i] ? SEG_WX_BITS'(s1_lane_wx[i]) : '0);
         quarter_top_w[q] = quarter_top_w[q] + (s1_top_mask[i] ? SEG_W_BITS'(s1_lane_w[i]) : '0);
@@ -470,63 +393,6 @@ module dwa_run_builder #(
           q_top_w[q] <= quarter_top_w[q];
           q_top_wx[q] <= quarter_top_wx[q];
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      q_b_entry <= 1'b0;
-      q_b_then_end <= 1'b0;
-      q_b_x0 <= '0;
-      q_b_x1 <= '0;
-      q_b_left_e <= '0;
-      q_b_right_e <= '0;
-      for (int q = 0; q < 4; q++) begin
-        q_b_w[q] <= '0;
-        q_b_wx[q] <= '0;
-      end
-    end else begin
-      q_b_entry <= s1_b_entry;
-      if (s1_b_entry) begin
-        q_b_then_end <= s1_b_then_end;
-        q_b_x0 <= s1_b_x0;
-        q_b_x1 <= s1_b_x1;
-        q_b_left_e <= s1_b_left_e;
-        q_b_right_e <= s1_b_right_e;
-        for (int q = 0; q < 4; q++) begin
-          q_b_w[q] <= quarter_b_w[q];
-          q_b_wx[q] <= quarter_b_wx[q];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    segment_b_w = q_b_w[0] + q_b_w[1] + q_b_w[2] + q_b_w[3];
-    segment_b_wx = q_b_wx[0] + q_b_wx[1] + q_b_wx[2] + q_b_wx[3];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_b_entry <= 1'b0;
-      s2_b_then_end <= 1'b0;
-      s2_b_x0 <= '0;
-      s2_b_x1 <= '0;
-      s2_b_left_e <= '0;
-      s2_b_right_e <= '0;
-      s2_b_w <= '0;
-      s2_b_wx <= '0;
-    end else begin
-      s2_b_entry <= q_b_entry;
-      if (q_b_entry) begin
-        s2_b_then_end <= q_b_then_end;
-        s2_b_x0 <= q_b_x0;
-        s2_b_x1 <= q_b_x1;
-        s2_b_left_e <= q_b_left_e;
-        s2_b_right_e <= q_b_right_e;
-        s2_b_w <= segment_b_w;
-        s2_b_wx <= segment_b_wx;
       end
     end
   end
@@ -592,15 +458,6 @@ module dwa_run_builder #(
     new_entry.right_e = s2_right_e;
     new_entry.sum_w = (s2_from_carry ? carry_w : '0) + RUN_SUM_W_BITS'(s2_w);
     new_entry.sum_wx = (s2_from_carry ? carry_wx : '0) + RUN_SUM_WX_BITS'(s2_wx);
-    new_b_entry.token = 1'b0;
-    new_b_entry.then_end = s2_b_then_end;
-    new_b_entry.frame_last = s2_frame_last;
-    new_b_entry.x0 = s2_b_x0;
-    new_b_entry.x1 = s2_b_x1;
-    new_b_entry.left_e = s2_b_left_e;
-    new_b_entry.right_e = s2_b_right_e;
-    new_b_entry.sum_w = RUN_SUM_W_BITS'(s2_b_w);
-    new_b_entry.sum_wx = RUN_SUM_WX_BITS'(s2_b_wx);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -623,40 +480,28 @@ module dwa_run_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_b_valid <= 1'b0;
       write_entry <= '0;
-      write_b_entry <= '0;
     end else begin
       write_valid <= s2_entry;
-      write_b_valid <= s2_b_entry;
       if (s2_entry) begin
         write_entry <= new_entry;
       end
-      if (s2_b_entry) begin
-        write_b_entry <= new_b_entry;
-      end
     end
   end
-
-  // B goes to the slot after A, so the even and odd slots each take one of the two entries
-  // by the pointer's parity, and no slot needs a multiplexer of its own.
-  assign bank_entry[0] = write_ptr[0] ? write_b_entry : write_entry;
-  assign bank_entry[1] = write_ptr[0] ? write_entry : write_b_entry;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entries[i] <= '0;
-      end else if ((write_valid && write_ptr == PTR_BITS'(i)) ||
-                   (write_b_valid && write_ptr + 1'b1 == PTR_BITS'(i))) begin
-        entries[i] <= bank_entry[i % 2];
+      end else if (write_valid && write_ptr == PTR_BITS'(i)) begin
+        entries[i] <= write_entry;
       end
     end
   end
 
   // Space is counted from the moment an item is chosen, so the stages after it never wait.
   assign take = (count != '0) & (~run_valid | (run_ready & ~token_next));
-  assign reserved_next = reserved + COUNT_BITS'(reserve) + COUNT_BITS'(reserve_b) - COUNT_BITS'(take);
+  assign reserved_next = reserved + COUNT_BITS'(reserve) - COUNT_BITS'(take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -666,13 +511,15 @@ module dwa_run_builder #(
       reserved <= '0;
       space_ok <= 1'b1;
     end else begin
-      write_ptr <= write_ptr + PTR_BITS'(write_valid) + PTR_BITS'(write_b_valid);
+      if (write_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
       if (take) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + COUNT_BITS'(write_valid) + COUNT_BITS'(write_b_valid) - COUNT_BITS'(take);
+      count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(take);
       reserved <= reserved_next;
-      space_ok <= (reserved_next < COUNT_BITS'(DEPTH - 1));
+      space_ok <= (reserved_next < COUNT_BITS'(DEPTH));
     end
   end
 
@@ -733,13 +580,11 @@ module dwa_run_builder #(
     end
   end
 
-  assign idle = ~s1_entry & ~s1_top & ~q_entry & ~q_top & ~s2_entry & ~s2_top & ~write_valid &
-                ~s1_b_entry & ~q_b_entry & ~s2_b_entry & ~write_b_valid & (count == '0) & ~run_valid;
+  assign idle = ~s1_entry & ~s1_top & ~q_entry & ~q_top & ~s2_entry & ~s2_top & ~write_valid & (count == '0) & ~run_valid;
 
   // the precomputed cycle count and the items found in the sub-beat agree
-  a_last_empties: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && last) || ((remaining_b & ~segment_b) == '0));
+  a_last_empties: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && last) || (completion ? (remaining == '0) : ((remaining & ~segment) == '0)));
   a_step_emits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && !last) || emit);
-  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + COUNT_BITS'(write_valid) + COUNT_BITS'(write_b_valid) <= COUNT_BITS'(DEPTH));
-  a_b_follows_a: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_b_valid |-> write_valid);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || count != COUNT_BITS'(DEPTH));
 
 endmodule

@@ -1,4 +1,4 @@
-# Clock latency, skew and clock-pin slew over every sink of core_clk and fab_clk
+# Clock latency and skew over every sink of core_clk and fab_clk, with the SRAM offset
 
 set stage_start [file rootname [file tail $::env(DB)]]
 set ::env(BUILD_DIR) [file dirname $::env(DB)]
@@ -6,11 +6,7 @@ if {![info exists ::env(SDC)]} {
   set ::env(SDC) constraints/func.sdc
 }
 set ::clock_tree_built 1
-# Skew is judged at the slow and fast corners; the typical corner is loaded for the clock-pin slew.
-set timing_corners {slow fast typ}
 source flow/cavern_dwa/setup.tcl
-source flow/lib/clock_trunk.tcl
-set skew_corners {slow fast}
 
 set skew_limit 0.6
 if {[info exists ::env(SKEW_LIMIT)]} {
@@ -19,10 +15,6 @@ if {[info exists ::env(SKEW_LIMIT)]} {
 set offset_limit 0.2
 if {[info exists ::env(SRAM_OFFSET_LIMIT)]} {
   set offset_limit $::env(SRAM_OFFSET_LIMIT)
-}
-set slew_limit 0.150
-if {[info exists ::env(SLEW_LIMIT)]} {
-  set slew_limit $::env(SLEW_LIMIT)
 }
 
 set failures 0
@@ -49,17 +41,7 @@ if {!$clock_nets} {
 }
 
 # Planted fault for a failing run: a delay cell in front of one SRAM clock pin, in memory only
-# or a leaf buffer of eight flops swapped to the weakest buffer, for the slew check
-if {[info exists ::env(FAULT)] && $::env(FAULT) eq "weak_leaf"} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 8} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
-    puts "NOTE  fault                [[$driver getInst] getName] swapped to sg13g2_buf_1"
-    break
-  }
-} elseif {[info exists ::env(FAULT)]} {
+if {[info exists ::env(FAULT)]} {
   if {$::env(FAULT) ne "sram_delay"} {
     check 0 fault "unknown fault $::env(FAULT)"
     exit 1
@@ -81,10 +63,6 @@ foreach net [$block getNets] {
 }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF_SLOW)] || [info exists ::env(SPEF_FAST)]} {
-  # The flow extracts one nominal model, so the typical corner reads the slow file unless given its own.
-  if {![info exists ::env(SPEF_TYP)] && [info exists ::env(SPEF_SLOW)]} {
-    set ::env(SPEF_TYP) $::env(SPEF_SLOW)
-  }
   foreach corner $timing_corners {
     set variable SPEF_[string toupper $corner]
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
@@ -93,7 +71,7 @@ if {[info exists ::env(SPEF_SLOW)] || [info exists ::env(SPEF_FAST)]} {
     }
     read_spef -corner $corner $::env($variable)
   }
-  set parasitics "read from $::env(SPEF_SLOW) (slow, typical) and $::env(SPEF_FAST) (fast)"
+  set parasitics "read from $::env(SPEF_SLOW) (slow) and $::env(SPEF_FAST) (fast)"
 } elseif {$routed} {
   # Estimates from the global routes put the tree far from its routed latency, so routed wires are
   # extracted. The rules hold one model, which serves both corners.
@@ -181,61 +159,10 @@ foreach clock {core_clk fab_clk} {
 }
 puts ""
 
-# Clock-pin slew
-proc pin_slew {pin corner} {
-  with_output_to_variable text {report_slews -scene $corner $pin}
-  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-    error "no slew at [get_full_name $pin]"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
-set core_sinks [sinks core_clk]
-set leaf_pins [concat [dict get $core_sinks flops] [dict get $core_sinks srams] [dict get $core_sinks gates] \
-  [dict get [sinks fab_clk] flops]]
-foreach corner $timing_corners {
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  foreach pin $leaf_pins {
-    set slew [pin_slew $pin $corner]
-    if {$slew > $slew_limit} {
-      incr over
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  set slew_worst($corner) [list $worst $worst_pin $over]
-}
-
-# Latency per band
-# Each flop goes to the band whose centre line is nearest, as the clock trunk assigns its taps.
-set centres [band_centres]
-puts [format "%-8s %-6s %-7s %6s %8s %8s %8s %8s" clock corner band count min max mean spread]
-foreach corner $skew_corners {
-  foreach band [dict keys $centres] {
-    set band_values($band) {}
-  }
-  foreach pin [dict get $core_sinks flops] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    set box [$inst getBBox]
-    set band [nearest_band $centres [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    lappend band_values($band) [latency $pin core_clk $corner]
-  }
-  foreach band [dict keys $centres] {
-    lassign [summary $band_values($band)] minimum maximum mean spread
-    puts [format "%-8s %-6s %-7s %6d %8.3f %8.3f %8.3f %8.3f" core_clk $corner $band [llength $band_values($band)] \
-      $minimum $maximum $mean $spread]
-  }
-}
-puts ""
-
 # Limits on core_clk; fab_clk is reported for information
 # The sinks are the registers' and the SRAMs' clock pins. A clock gate's clock pin is a node inside
 # the tree, which its own branch follows, so the gates are shown but not judged.
-foreach corner $skew_corners {
+foreach corner $timing_corners {
   lassign $stats(core_clk,$corner,leaves) - - - skew
   check [expr {$skew <= $skew_limit}] skew/$corner [format "%.3f ns over every core_clk register and SRAM clock pin (limit %.3f)" $skew $skew_limit]
   lassign $stats(core_clk,$corner,flops) - - flop_mean flop_skew
@@ -247,14 +174,6 @@ foreach corner $skew_corners {
   lassign $stats(core_clk,$corner,all) - - - all_skew
   puts [format "NOTE  gate_skew/%-10s %.3f ns with the clock gates' clock pins as well" $corner $all_skew]
 }
-
-foreach corner $timing_corners {
-  lassign $slew_worst($corner) worst pin over
-  check [expr {$over == 0}] slew/$corner [format "%.0f ps worst clock-pin slew (limit %.0f), %d pins over, at %s" \
-    [expr {$worst * 1000}] [expr {$slew_limit * 1000}] $over $pin]
-}
-lassign $stats(core_clk,typ,leaves) - - - typical_skew
-puts [format "NOTE  skew/typ             %.3f ns over every core_clk register and SRAM clock pin" $typical_skew]
 
 # Cells of the clock trees and of hold repair
 proc tree_cells {port} {

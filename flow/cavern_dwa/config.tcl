@@ -74,8 +74,7 @@ set clock_layers Metal2-Metal5
 # Macro rows, north to south
 # Each row lists the macros west of the spine and east of it, both counted outward from the spine,
 # as {master instance-pattern pins-face}. A band of logic lies below a row unless its weight is 0,
-# and the weights share out the height that the rows leave. Band K, which holds the labeler, gets as
-# much as band L, since the labeler's wide row vectors crowded its global routes most.
+# and the weights share out the height that the rows leave.
 set macro_spacing 10.0
 set macro_edge_margin 20.0
 set macro_keepout 10.0
@@ -88,12 +87,12 @@ set macro_rows {
     spine 160.0
     west {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
     east {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
-    band {L 300}
+    band {L 360}
   }
   R2 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
     east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* north}}
-    band {K 300}
+    band {K 240}
   }
   R3 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
