@@ -88,5 +88,10 @@ violations in 268 s, with no antenna violation left after the repair. The rework
 last two rows did not route: after 110 minutes the detailed router still had 10,303
 violations, and the rework was taken out of the design.
 
-The overflow of the final layout is in the runs table. It is not zero: the 150 tracks
-left sit in single gcell edges near the spine and band T, and no further fix was tried.
+On the final netlist (the host read path registered at its sources, 162,539 cells,
+starting utilization 62.12%) the same flow ends global routing at 348 tracks on 332
+gcell edges, the tightest at (1,684.8, 964.8) um in the spine beside band T at 130% of
+what detailed routing can fill, and the detailed router and the routed repair then
+finish in about nine minutes with no antenna violation left. The overflow is not zero:
+what is left sits in single gcell edges near the spine and band T, and no further fix
+was tried.

@@ -2,6 +2,8 @@
 set stage_start 5_3_fill
 set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
+# The typical corner too, for the parasitics that power is read with
+set timing_corners {slow fast typ}
 source flow/cavern_dwa/setup.tcl
 source flow/lib/extraction.tcl
 
