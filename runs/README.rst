@@ -109,3 +109,58 @@ in tracks, and DRC counts the detailed router's violations left.
      - 161,682
      - 3,243,520 (cells)
      - r07_full_signoff.rst
+   * - r09
+     - fdc4f68
+     - routed from the grid stage; sign-off power and IR
+     - +0.30 (nominal RC)
+     -
+     - +0.12
+     - 10,339
+     - 0
+     - 161,705
+     - 5,990,000
+     - r09_ir_drop.rst
+   * - r11
+     - a02862e
+     - the routed block of r07 read again with each corner's capacitance
+     - -0.36 (sign-off -0.30)
+     -
+     - +0.088 (fast)
+     - 14,240
+     - 0
+     - 161,682
+     -
+     - r11_extraction.rst
+   * - r12a
+     - working tree of c867d79
+     - global route trials on the frozen netlist (grid, pockets, density, reserves)
+     -
+     -
+     -
+     - 20,228 to 150
+     - 0 (one trial routed)
+     - 161,705
+     - 5,948,783
+     - r12_global_routing.rst
+   * - r12b
+     - working tree of c867d79 with a throughput rework
+     - detailed routing stopped after 110 minutes
+     -
+     -
+     -
+     - 6,872
+     - 10,303
+     - 179,280
+     - 6,295,517
+     - r12_global_routing.rst
+   * - r13
+     - 6970d52
+     - GDS; partial sign-off (structure, antenna, routing, timing)
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 348
+     - 0
+     - 162,539
+     - 5,960,751
+     - r11_extraction.rst, r12_global_routing.rst

@@ -119,4 +119,42 @@ hold margin is therefore 0.08 ns, in place of 0.12 ns.
 A first trial route of the old global routes with the new extraction ended the repair
 at +0.069 ns setup, with no antenna violation left after the repair's reroutes.
 
-Not run here: sign-off on a layout repaired this way; that is the next full run.
+On the final layout, repaired this way, a partial sign-off run (slack, clocks,
+electrical and the other timing checks, structure, antenna, routing) and the flow's
+routed gate read, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - sign-off
+     - flow
+   * - func, slow
+     - setup
+     - +0.049
+     - +0.040
+   * - func, fast
+     - setup
+     - +2.296
+     - +2.272
+   * - func, fast
+     - hold
+     - +0.027
+     - +0.025
+   * - func, slow
+     - hold
+     - +0.156
+     - +0.160
+   * - shift, slow
+     - setup
+     - +5.300
+     - +5.288
+   * - shift, fast
+     - hold
+     - +0.077
+     - +0.083
+
+Every figure agrees within 24 ps, and slack passes at every corner in both modes
+(sign-off's typical corner: +1.549 ns setup and +0.128 ns hold in func). The full
+sign-off was not run on this layout.
