@@ -229,11 +229,17 @@ its fourth row. Frame 8 ends short with two rows when the frame 9 row arrives, a
 frame 9 starts with that row. A fifth row tagged frame 7 after frame 7 had ended
 would have started a new frame with tag 7.
 
-These registers are sampled when a frame starts, when its first beat is accepted,
-and hold for the whole frame: CTRL.POL, CTRL.BANK, THRESHOLD, ROWS, NOZZLE_BASE,
-ORIGIN16, PITCH16, Y_ORIGIN and FIRST_DELAY. A write whose AHB transfer has ended
-before a frame's first beat is accepted applies to that frame. A write in mid-frame
-applies from the next frame.
+These registers are sampled once for each frame, as its first beat passes into the
+block, and hold for the whole frame: CTRL.POL, CTRL.BANK, THRESHOLD, ROWS,
+NOZZLE_BASE, ORIGIN16, PITCH16, Y_ORIGIN and FIRST_DELAY. The first four are taken
+when the beat leaves the two-beat input buffer, and the other five at least one
+cycle later, when it leaves the camera interface. Under back-pressure both points
+can come well after the port accepted the beat. A write whose AHB transfer has
+ended before a frame's first beat is accepted applies to that frame. A write whose
+address phase starts after three more beats have been accepted behind that first
+beat does not apply to it, and neither does a write in mid-frame. A write in
+between can apply to the frame or not, each register on its own, so the host
+changes the configuration between frames.
 
 Irregular rows
 --------------
@@ -259,7 +265,7 @@ Irregular rows
 
 One row can be both mistagged and short or long, and then both counts increment.
 Each count is kept per frame (in the frame-end record) and as a total (ERRORS).
-A frame with any such row sets IRQ_STATUS.error when its frame-end record is sent.
+A frame with any such row sets IRQ_STATUS.error with its frame-end record.
 
 
 Pixels, runs and blobs
@@ -359,7 +365,8 @@ Label exhaustion
 ----------------
 
 The block has 512 labels, and a label is held from a blob's first run until its
-record has been read out after closure. When every label is held, the block waits
+moments have been read out of the moment store after closure, which can be before
+its drop record leaves the block. When every label is held, the block waits
 if a closed blob is waiting for read-out. Otherwise every label belongs to an open
 blob and the run goes unlabeled: the frame's unlabeled-run count increments, and
 every blob that the run's pixels touch (8-connected, in this row or the next) gets
@@ -614,8 +621,9 @@ Ssat += satellites
 
 where x = xoff16, y and v = v_px2 are the main drop's. N stops at 255 and further
 frames are then ignored for that nozzle. Every sum saturates. The candidate is
-cleared at every frame end, committed or not. A frame whose frame-end record has
-left the block has been committed.
+cleared at every frame end, committed or not. A frame has been committed before
+beat 0 of its frame-end record is offered at ``rec_data``, so it is in the sums by
+the time FRAMES counts it.
 
 Trajectory word
 ---------------
@@ -803,11 +811,58 @@ request crosses to the core, the core does the access and the answer crosses
 back. In the core a register access takes three ``core_clk`` cycles, because the
 address is first decoded into a registered select and the value is then gathered
 into an answer register before the bridge takes it. A memory window answers one
-cycle after its unit does. With two synchronizer stages each way a register access
-takes about six ``fab_clk`` cycles of wait states (six or seven with the 20 ns and
-8 ns clocks of the testbench), and a memory window takes seven to nine. There is
-no fixed latency and the bench must accept any number of wait states. Read data
+cycle after its unit does, and the trajectory unit first finishes the table access
+it is making, so a TRAJ read waits longer while a sweep updates the table. There
+is no fixed latency and the bench must accept any number of wait states. Read data
 is valid in the cycle in which ``ahb_hreadyout`` rises with OKAY.
+
+The table gives the wait states (cycles with ``ahb_hreadyout`` low before the
+response) seen in simulation with ``fab_clk`` periods from 19.95 to 20.1 ns, over
+every phase between the two clocks. A transfer whose address phase overlaps the
+last cycle of the previous data phase waits one or two cycles more than one that
+follows an idle cycle, because the bridge's request and acknowledge must both
+return to low first. In silicon a synchronizer can add a cycle each way.
+
+.. list-table:: Wait states with ``core_clk`` at 8 ns and ``fab_clk`` near 20 ns
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Transfer
+     - After an idle cycle
+     - Back to back
+   * - register read or write
+     - 6 to 7
+     - 7 to 8
+   * - refused in the core (unmapped address, refused command or START, window
+       under a fit, a clear or a BIST), followed by the two ERROR cycles
+     - 5 to 6
+     - 6 to 7
+   * - DARK_GAIN read
+     - 7 to 9
+     - 8 to 10
+   * - DARK_GAIN write
+     - 8 to 9
+     - 9 to 10
+   * - TRAJ or COMP read
+     - 8 to 9
+     - 9 to 10
+   * - TRAJ read while a sweep updates the table
+     - 8 to 11
+     - 9 to 12
+   * - TRAJ or COMP write
+     - 7 to 8
+     - 8 to 9
+   * - other size, unaligned address, core in reset, followed by the two ERROR
+       cycles
+     - 0
+     - 0
+
+A register write takes effect in the core before its transfer ends, and so does a
+command. A STATUS read that follows a write of SWEEP_START, FIT or a BIST START
+sees the command's busy bit set (unless the command has already finished), and
+sweep active set by SWEEP_START or cleared by FIT. A read returns the register as
+it stood at one ``core_clk`` edge during the transfer, so an event that lands
+while a read waits may or may not be seen.
 
 Register map
 ------------
@@ -925,12 +980,12 @@ reset.
      - FRAMES
      - RO
      - 0
-     - frame-end records sent, 32 bits, wrapping
+     - frame-end records, 32 bits, wrapping
    * - 0x0050
      - DROPS
      - RO
      - 0
-     - drop records sent, 32 bits, wrapping
+     - drop records, 32 bits, wrapping
    * - 0x0054
      - ERRORS
      - RO
@@ -938,7 +993,11 @@ reset.
      - [7:0] short rows, [15:8] long rows, [23:16] mistagged rows, [31:24] unlabeled
        runs, each a saturating total
 
-A record counts as sent when its last beat has been taken by the sink.
+DROPS counts a drop record once the sink has taken its beat 0. FRAMES and ERRORS
+count a frame-end record, and the frame end and error bits of IRQ_STATUS are set,
+once the sink has taken its beat 1. Each changes in the ``core_clk`` cycle after
+that beat moved, so the count and the interrupt can come before the rest of the
+record has left.
 
 .. list-table:: Status and interrupt bits
    :header-rows: 1
@@ -947,29 +1006,32 @@ A record counts as sent when its last beat has been taken by the sink.
    * - Bit
      - Meaning
    * - STATUS frame active
-     - a frame has started at the camera and not yet ended
+     - a frame has started and not yet ended (see Frames), as seen by beats leaving
+       the two-beat input buffer rather than at the port
    * - STATUS sweep active
-     - from SWEEP_START until FIT or a core reset
+     - from SWEEP_START until FIT, a BIST of group 4 or a core reset
    * - STATUS fit busy
-     - a fit and its compensation writes are in progress
+     - a fit is in progress. A TRAJ or COMP read made after it reads 0 returns the
+       fit's results.
    * - STATUS clear busy
-     - SWEEP_START is clearing the 512 trajectory words (2,048 cycles)
+     - SWEEP_START is clearing the 512 trajectory words (2,049 cycles, longer if a
+       frame commit is under way, because the commit finishes first)
    * - STATUS BIST busy, fail, done
      - see Memory BIST
    * - IRQ_STATUS frame end
-     - set when a frame-end record has been sent
+     - set when the sink has taken beat 1 of a frame-end record
    * - IRQ_STATUS fit done
-     - set when the last compensation entry of a fit has been written
+     - set when a fit ends, in the cycle after STATUS fit busy falls
    * - IRQ_STATUS BIST done
      - set when a BIST run ends
    * - IRQ_STATUS error
-     - set when the frame-end record of a frame with a short, long or mistagged row
-       has been sent
+     - set together with frame end, for a frame with a short, long or mistagged row
 
 IRQ_STATUS bits are set whatever IRQ_ENABLE holds, and an event in the same cycle
 as a write of 1 to clear its bit leaves the bit set. ``irq`` is high when any
-IRQ_STATUS bit is set together with its IRQ_ENABLE bit, and follows them two to
-three ``fab_clk`` cycles later.
+IRQ_STATUS bit is set together with its IRQ_ENABLE bit. It follows them at the
+second or third ``fab_clk`` edge after they change, so after a write to IRQ_STATUS
+or IRQ_ENABLE it has its new level before the write's transfer ends.
 
 COMMAND writes with both bits set end with ERROR and do nothing, and a write of 0
 does nothing. SWEEP_START clears every trajectory word and starts a sweep. FIT
@@ -1002,7 +1064,8 @@ Memory windows
      - compensation entry of nozzle n
 
 The windows span 0x4000 to 0x7FFF, 0x8000 to 0xBFFF and 0xC000 to 0xC7FF.
-Addresses from 0x0058 to 0x3FFF and from 0xC800 up are unmapped. The memories are
+Addresses from 0x0058 to 0x3FFF and from 0xC800 up are unmapped. Writes to TRAJ
+and COMP end with OKAY and change nothing. The memories are
 not cleared by any reset. After power-up they are undefined, and after a BIST of
 their group they read 0, so the host loads both dark and gain banks before
 streaming and starts every sweep with SWEEP_START.
@@ -1018,53 +1081,61 @@ Collisions
    * - Requests
      - Outcome
    * - DARK_GAIN access while frames stream
-     - The access uses the store in cycles in which no beat is read, and a write
-       rewrites the whole 320-bit word of its beat, so ``cam_ready`` can fall for a
-       cycle or two per access. A frame
-       that uses the written bank sees the old or the new entry for that column,
-       depending on whether its beat was read before or after the write. The bench
-       writes only the bank that CTRL.BANK does not select while frames stream.
+     - The access takes the store for one cycle (read) or two (write), and the
+       lanes read no beat in those cycles. A write rewrites the whole 320-bit word
+       of its beat and also holds ``cam_ready`` low for a cycle, so ``cam_ready``
+       can fall for a cycle or two per access. A frame that uses the written bank
+       sees the old or the new entry for that column, depending on whether its
+       beat was read before or after the write. The bench writes only the bank
+       that CTRL.BANK does not select while frames stream.
    * - TRAJ or COMP read during a sweep
      - Returns the current word (sums and the candidate so far).
-   * - TRAJ or COMP read during a fit or a clear
-     - ERROR, no effect.
+   * - TRAJ or COMP read or write during a fit or a clear
+     - ERROR, no effect. COMP is refused during a clear too, although the clear
+       leaves it as it is.
    * - FIT during a fit or a clear, SWEEP_START during a fit or a clear
      - ERROR, ignored.
    * - FIT while frames stream
      - Allowed. Closed blobs that reach the trajectory unit during the fit wait
        until it ends (this back-pressure can reach ``cam_ready``), and are then
        outside the sweep, so they change no word. Drop records are unaffected. A
-       frame whose frame-end record has left the block before FIT is written is
-       included in the fit.
+       frame whose frame-end record is offered before the FIT write starts is
+       included in the fit. A frame whose record is offered later may or may not
+       be included.
    * - SWEEP_START while frames stream
      - Allowed. Closed blobs wait while the table is cleared. Blobs of a frame in
        flight that closed before the clear are lost to the sweep, so the bench
        starts a sweep between frames.
-   * - configuration write in mid-frame
-     - Applies from the next frame start (see Frames).
+   * - configuration write near a frame's first beat or in mid-frame
+     - As given under Frames. In mid-frame it applies from the next frame.
    * - BIST of group 0 to 3 requested while frames stream
      - From the next frame boundary ``cam_ready`` stays low. BIST starts once every
        blob of the ended frame has been read out and ends with ``cam_ready``
        released. The frames before the boundary are processed completely. A frame
        that never ends holds the BIST off.
    * - BIST of group 4 requested during a sweep, or while frames stream
-     - Runs at once. Candidate updates and commits wait until it ends, so closed
-       blobs queue and the back-pressure can reach ``cam_ready``. The table reads 0
-       afterwards and a sweep in progress goes on from there, so the bench runs
-       this BIST outside a sweep. A request during a fit or a clear ends with
-       ERROR.
-   * - COMMAND while a BIST of group 4 is pending or running
+     - Runs at once and ends the sweep, so STATUS sweep active reads 0 once the
+       START write has ended.
+       Candidate updates and frame commits that reach the trajectory unit from then
+       on are dropped, and frames and records go on without waiting for the BIST.
+       The table reads 0 afterwards, and only SWEEP_START starts a new sweep. A
+       request during a fit or a clear ends with ERROR.
+   * - SWEEP_START or FIT while a BIST of group 4 is pending or running
      - ERROR, ignored.
    * - host access to a memory window whose group has a BIST pending or running
      - ERROR, no effect, from START until STATUS.BIST busy falls.
    * - BIST START while BIST is busy, or with group 5 to 7
      - ERROR, ignored.
+   * - BIST_CTRL write without START while BIST is busy
+     - OKAY. The group field takes the new value, and the running BIST keeps the
+       group it started with.
    * - host access while the core is in reset
      - ERROR, no effect, nothing reaches the core.
    * - W1C write and a new event on the same IRQ_STATUS bit
      - The bit stays set.
-   * - read of FRAMES, DROPS or ERRORS while they count
-     - Returns the value before or after the event.
+   * - read of a register that changes while the read waits (FRAMES, DROPS,
+       ERRORS, STATUS, IRQ_STATUS)
+     - Returns the value before or after the change.
 
 
 Resets
@@ -1094,8 +1165,10 @@ pin changes. The pass-through bus ignores both resets.
        compensation tables are then partly updated, and a group under BIST is
        undefined. Host transfers end with ERROR and have no effect while the
        fabric sees the core in reset, up to three ``fab_clk`` cycles after
-       ``core_rst_n`` rises. A memory window write in progress at the reset may or
-       may not have been made, but a word is never written in part. After the
+       ``core_rst_n`` rises. A transfer in flight when the core enters reset also
+       ends with ERROR, unless its answer has already crossed to the fabric. A
+       memory window write in progress at the reset may or may not have been
+       made, but a word is never written in part. After the
        reset the first beat accepted is beat 0 of row 0 of a new frame, so a camera
        that resumes in mid-row gives a short row.
    * - fabric reset alone
@@ -1144,15 +1217,16 @@ BIST port at ``core_clk``, and every word reads 0 afterwards.
      - at a frame boundary
    * - 4
      - trajectory and compensation
-     - at once, with trajectory updates held
+     - at once, and a sweep in progress ends (see Collisions)
 
 STATUS.BIST busy is high from START until the run ends. At the end BIST done is
 set in STATUS and IRQ_STATUS, and BIST fail is set if any word read back wrong. Both
-STATUS bits stay until the next START. March C- makes 10 accesses per word, and
-the run takes about 5,600 cycles for a group of 512-word macros and 2,800 for the
-line buffer and the calibration store, plus the wait for entry. After a BIST of group 1 the host
-must reload both dark and gain banks. Frames after a BIST of group 0, 2 or 3 are
-processed normally.
+STATUS bits stay until the next START. March C- makes 10 accesses a word in 11
+cycles. For a group that is idle at START, BIST busy stays high for 5,654 cycles
+with 512-word macros and 2,838 with the line buffer and the calibration store, and
+any wait for entry adds to that. After a BIST of group 1 the host must reload both
+dark and gain banks. Frames after a BIST of group 0, 2 or 3 are processed
+normally.
 
 
 Pass-through bus
