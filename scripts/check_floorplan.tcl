@@ -490,7 +490,9 @@ proc trace_back {net} {
     }
     lassign $entry inst pin
     set master $::master_of($inst)
-    if {[string match sg13g2_buf_* $master]} {
+    # Buffers and the delay cells of hold repair pass the signal unchanged; placement's repair may
+    # put a delay cell on a register output that also feeds the next scan input.
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [net_of $inst A]
     } elseif {[string match sg13g2_slgcp_* $master] || [string match sg13g2_inv_* $master]} {
       set net [net_of $inst [expr {[string match sg13g2_inv_* $master] ? "A" : "CLK"}]]
