@@ -27,7 +27,7 @@ NETLIST := $(BUILD_DIR)/synth.v
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn
 PLACE_STAGES := 3_1_place_global 3_2_scan_chains 3_3_place
 CTS_STAGES := 4_1_cts 4_2_cts_repair
-ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fill
+ROUTE_STAGES := 5_1_grt 5_2_route 5_3_eco 5_4_fill
 FINAL_STAGES := 6_final
 
 export NETLIST
@@ -42,7 +42,7 @@ synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_5_pdn.odb
 place: $(BUILD_DIR)/3_3_place.odb
 cts: $(BUILD_DIR)/4_2_cts_repair.odb
-route: $(BUILD_DIR)/5_3_fill.odb
+route: $(BUILD_DIR)/5_4_fill.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
 # stamp NAME, inputs: rewritten only when the hashes change
@@ -78,7 +78,8 @@ stage_script_4_1_cts := flow/cavern_dwa/cts.tcl constraints/flow.sdc
 stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
 stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl flow/lib/extraction.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
-stage_script_5_3_fill := flow/cavern_dwa/fill.tcl
+stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl
+stage_script_5_4_fill := flow/cavern_dwa/fill.tcl
 stage_script_6_final := flow/cavern_dwa/final.tcl flow/lib/extraction.tcl constraints/flow.sdc
 
 stage_before_2_1_floorplan := $(NETLIST)
@@ -93,8 +94,9 @@ stage_before_4_1_cts := $(STAMPS)/3_3_place
 stage_before_4_2_cts_repair := $(STAMPS)/4_1_cts
 stage_before_5_1_grt := $(STAMPS)/4_2_cts_repair
 stage_before_5_2_route := $(STAMPS)/5_1_grt
-stage_before_5_3_fill := $(STAMPS)/5_2_route
-stage_before_6_final := $(STAMPS)/5_3_fill
+stage_before_5_3_eco := $(STAMPS)/5_2_route
+stage_before_5_4_fill := $(STAMPS)/5_3_eco
+stage_before_6_final := $(STAMPS)/5_4_fill
 
 odb_before_2_1_floorplan := $(NETLIST)
 odb_before_2_2_macros := $(BUILD_DIR)/2_1_floorplan.odb
@@ -108,8 +110,9 @@ odb_before_4_1_cts := $(BUILD_DIR)/3_3_place.odb
 odb_before_4_2_cts_repair := $(BUILD_DIR)/4_1_cts.odb
 odb_before_5_1_grt := $(BUILD_DIR)/4_2_cts_repair.odb
 odb_before_5_2_route := $(BUILD_DIR)/5_1_grt.odb
-odb_before_5_3_fill := $(BUILD_DIR)/5_2_route.odb
-odb_before_6_final := $(BUILD_DIR)/5_3_fill.odb
+odb_before_5_3_eco := $(BUILD_DIR)/5_2_route.odb
+odb_before_5_4_fill := $(BUILD_DIR)/5_3_eco.odb
+odb_before_6_final := $(BUILD_DIR)/5_4_fill.odb
 
 define pnr_stage
 $(STAMPS)/$(1): $$(stage_before_$(1)) FORCE

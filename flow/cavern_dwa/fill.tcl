@@ -1,5 +1,5 @@
 # Filler cells and the supply connections of every cell
-set stage_start 5_2_route
+set stage_start 5_3_eco
 set timing_corners slow
 source flow/cavern_dwa/setup.tcl
 
@@ -8,4 +8,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-stage_save 5_3_fill
+stage_save 5_4_fill

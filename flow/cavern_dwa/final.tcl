@@ -1,5 +1,5 @@
 # Final database, netlist and parasitics of the routed block
-set stage_start 5_3_fill
+set stage_start 5_4_fill
 set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
 # The typical corner too, for the parasitics that power is read with

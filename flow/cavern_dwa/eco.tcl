@@ -1,0 +1,151 @@
+# ECO on the routed block: split the reset trees' top nets
+set stage_start 5_2_route
+set ::env(SDC) constraints/flow.sdc
+set ::clock_tree_built 1
+source flow/cavern_dwa/setup.tcl
+source flow/lib/extraction.tcl
+
+puts "cut layers with the LEF's resistance: [use_lef_via_resistance $tech_lef]"
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# The root of a reset tree sits at the middle of its top buffers, which lie across the die. Alone it
+# drove some 7 mm of wire to six of them, and the far inputs saw 3.05 ns of slew at the slow corner
+# against the cells' 2.507 (sign-off's electrical check). Top buffers more than a quarter of the
+# core's width west or east of the root are moved behind a new buffer for each side, placed halfway
+# between the root and the middle of its group. The rest of the routed block stays as it is.
+set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
+
+set_global_routing_layer_adjustment Metal2 0.11
+set_global_routing_layer_adjustment Metal3 0.09
+set_global_routing_layer_adjustment Metal4-Metal5 0
+global_route -start_incremental
+
+set added {}
+set changed_nets {}
+foreach root_net [$block getNets] {
+  if {![string match reset_tree_*_root_out [$root_net getName]]} continue
+  set driver [$root_net getFirstOutput]
+  lassign [[$driver getInst] getLocation] root_x root_y
+  set groups [dict create west {} east {}]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < $root_x - $reach} {
+      dict lappend groups west $iterm
+    } elseif {$x > $root_x + $reach} {
+      dict lappend groups east $iterm
+    }
+  }
+  set prefix [string range [$root_net getName] 0 end-[string length _root_out]]
+  $root_net setDoNotTouch 0
+  dict for {side loads} $groups {
+    if {![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($root_x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($root_y + $sum_y / [llength $loads]) / 2}]
+    set name ${prefix}_$side
+    set net [odb::dbNet_create $block ${name}_out]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    # The tree's buffers are kept from repair, and are freed for the reconnection alone.
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $load setDoNotTouch 1
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $root_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    lappend added $buffer
+    lappend changed_nets $net
+    puts [format "%s: %d top buffers behind %s at (%.1f, %.1f) um" [$root_net getName] [llength $loads] \
+      $name [um $x] [um $y]]
+  }
+  $root_net setDoNotTouch 1
+  if {[lsearch -exact $changed_nets $root_net] < 0} {
+    lappend changed_nets $root_net
+  }
+}
+if {![llength $added]} {
+  error "no reset tree root net with top buffers beyond [um $reach] um"
+}
+
+# Legal sites for the new buffers alone: every other cell is locked while the placer runs.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  dict set statuses $inst [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+foreach buffer $added {
+  lassign [$buffer getLocation] x y
+  puts [format "%s legalized at (%.1f, %.1f) um" [$buffer getName] [um $x] [um $y]]
+}
+check_placement
+
+# Routes of the changed nets are dropped and routed anew.
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route \
+  -output_drc [report_file eco_drc.rpt] \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -verbose 1
+
+set antenna_nets [check_antennas]
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < 3} {
+  incr antenna_round
+  puts "antenna round $antenna_round: $antenna_nets nets"
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -verbose 1
+  set antenna_nets [check_antennas]
+}
+check_antennas -verbose -report_file [report_file antenna.rpt]
+puts "antenna violations after the ECO: $antenna_nets"
+detailed_route -check_only -output_drc [report_file route_drc.rpt]
+
+stage_save 5_3_eco
+
+# Timing and the limits on the changed nets, each corner with its own capacitance
+extract_corners $rc_rules $timing_corners
+set report [report_file eco_timing.rpt]
+set heading [open $report w]
+puts $heading "after the ECO, slow and fast corners, layout constraints, extracted wires with each corner's capacitance"
+close $heading
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns -max >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach net $changed_nets {
+  report_net -digits 3 [$net getName] >> $report
+}
+report_worst_slack -max
+report_worst_slack -min
