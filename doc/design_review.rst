@@ -266,3 +266,49 @@ runs/, the scan shift and four-state reset simulations run in CI on the routed n
 (``make gatesim``), and sign-off repeats the bench on the synthesized and the routed
 netlist. Where a run shows a miss, such as the skew of DR-12, the miss stands in
 signoff/pending.
+
+Interface against the frozen RTL
+================================
+
+After the RTL freeze the interface specification was read against the RTL, point by
+point, wherever two requests can meet on one address or resource. A short simulation of
+the RTL with the kit's SRAM models, at ``fab_clk`` periods from 19.95 to 20.1 ns, settled
+the wait states and the cycle in which counters move; it is not part of the bench. The
+specification was corrected where it differed from the RTL, and the RTL was left as it
+is:
+
+* DROPS counts a drop record when the sink takes its beat 0, and FRAMES, ERRORS and the
+  frame-end and error interrupts move when it takes beat 1 of a frame-end record, not
+  after the last beat.
+* A BIST of the trajectory group during a sweep ends the sweep, and candidate updates
+  and commits are dropped, rather than waiting for the BIST.
+* The frame configuration is sampled when the first beat leaves the input buffer (four
+  registers) and the camera interface (five), which can be some cycles after the port
+  took the beat.
+* Wait states are now given in a table by target; a TRAJ read during a sweep waits up
+  to 11 cycles, and back-to-back transfers wait one or two more.
+* Fit done is set with the last result word, about four cycles before the last
+  compensation entry lands. A COMP read still returns the new entries, since the mapper
+  orders reads behind its writes.
+* The table clear takes 2,049 cycles, and BIST from an idle group 5,654 and 2,838 cycles.
+* During a trajectory-group BIST only SWEEP_START and FIT are refused, not a write of 0.
+
+The arithmetic of pixels, runs, moments, drop assignment, fit and compensation was not
+checked against the RTL in this reading. DARK_GAIN reads took 9 wait states in a few
+phases at ``fab_clk`` periods below 19.98 ns, one more than the reading of the RTL
+predicts; the cause was not found, and the table gives the wider range.
+
+These ordering rules of the specification have no bench run that checks them:
+
+* counters and interrupts moving at beat 0 or beat 1 of a record (the bench compares
+  counts only after a frame has ended);
+* a frame committed before beat 0 of its frame-end record is offered (the bench waits
+  3,000 cycles before it compares the table), and FIT including exactly the frames
+  whose records were offered before it;
+* a write-1-to-clear of IRQ_STATUS in the cycle of a new event, and irq taking its new
+  level before such a write ends (the bench waits 20 cycles);
+* a trajectory-group BIST ending a sweep (the ``bist`` run requests it outside a sweep);
+* a configuration write in the window around a frame's first beat;
+* the clear-busy bit read right after SWEEP_START;
+* refusals never exercised: COMMAND with both bits set, a BIST group of 5 to 7, and
+  SWEEP_START or FIT during a trajectory-group BIST.
