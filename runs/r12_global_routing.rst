@@ -95,3 +95,37 @@ what detailed routing can fill, and the detailed router and the routed repair th
 finish in about nine minutes with no antenna violation left. The overflow is not zero:
 what is left sits in single gcell edges near the spine and band T, and no further fix
 was tried.
+
+Final layout: what is left
+--------------------------
+
+The layout of f5ac94d (the final layout with the reset tree ECO, which changes no route
+before detailed routing) has the same 348 tracks on 332 gcell edges. The router reports
+that all 481 edges over their adjusted capacity still have free tracks, so the overflow
+lies within the measured reserves rather than past the layers' capacity. The congestion
+report puts the worst edges in band T just west of the spine (x = 1,610 to 1,700 um,
+y = 760 to 970 um), on horizontal edges, with the trajectory unit's update and write
+nets, the moment store's input queue and the core reset tree's lower nets; three quarters
+of the cells in that window belong to the trajectory unit. Band T also carries the
+pass-through bus on Metal3 between its two stages.
+
+Two readings of the same database, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow
+   * - as built, 30 congestion iterations
+     - 348 tracks on 332 edges
+   * - 100 congestion iterations
+     - 162 tracks on 148 edges, level from about iteration 60 on
+
+More iterations do not clear it, so the cause is in the placement. The placer's log
+shows why the density margin did not act: the target of 0.641 (utilization plus 0.02)
+lies below the minimum that the free area allows, 0.654 once the macros, halos and
+pocket blockages are taken out, and the placer raised it to a uniform 0.66. The planned
+two points of room were therefore never there, and dense spots such as the trajectory
+unit's beside the spine fill to that figure. Clearing the rest needs room the locked
+outline does not give, or less logic in band T; neither was tried, and the overflow
+stays open.
