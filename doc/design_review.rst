@@ -308,7 +308,11 @@ These ordering rules of the specification have no bench run that checks them:
 * a write-1-to-clear of IRQ_STATUS in the cycle of a new event, and irq taking its new
   level before such a write ends (the bench waits 20 cycles);
 * a trajectory-group BIST ending a sweep (the ``bist`` run requests it outside a sweep);
-* a configuration write in the window around a frame's first beat;
-* the clear-busy bit read right after SWEEP_START;
-* refusals never exercised: COMMAND with both bits set, a BIST group of 5 to 7, and
-  SWEEP_START or FIT during a trajectory-group BIST.
+* a configuration write in the window around a frame's first beat.
+
+The ``host`` run now checks the rest of that list: COMMAND with both command bits set
+is refused and starts nothing, a BIST START of groups 5 to 7 is refused and changes no
+BIST state, SWEEP_START and FIT are refused during a trajectory-group BIST while a
+write of 0 is answered OKAY, and the first STATUS read after SWEEP_START shows clear
+busy and sweep active. Each of these checks was seen to fail with its expectation
+inverted.
