@@ -811,7 +811,7 @@ as they are at present.
   142 cycles and the power-virus rows run the lanes at about 90% of their rate.
 * The labeler issues closures at the assigner's rate of one every four cycles, and the
   run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
-  camera, so the sustained run gives 133.3 cycles a row against the goal of 128.
+  camera, so the sustained run gives 133.7 cycles a row against the goal of 128.
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for
@@ -820,24 +820,23 @@ as they are at present.
   up to two beats of the next frame can wait in the input buffer until BIST ends.
 * During a sweep a frame-end record waits until its commit is done, which stalls the
   assigner for up to 640 cycles a frame.
-* STATUS fit busy and the fit-done interrupt change about five cycles before the mapper
+* STATUS fit busy and the fit-done interrupt change about four cycles before the mapper
   writes the last compensation entry. The host cannot read the table in that window,
   because the mapper orders reads after its writes.
-* The virus run prints the access rate of each memory group from its stimulus, not from
-  counts inside the design.
 * Four mutants change only BIST or clock-gate pins of macros and survive every run. Three
   are unobservable at the ports with the kit's models. The fourth, the moment macro's
   clock gate ignoring ``scan_en``, shows only in moment values computed with ``scan_en``
   high in operation, which no check covers (run record "Surviving mutants").
 * The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
-  sign-off is known to fit this machine's memory.
-* The routed block misses setup by 0.30 ns at the slow corner in 59 endpoints, the static
-  drop on VDD (2.03% against 1.6% at the virus's power), the clock skew (0.61 ns against
-  0.6), the clock slew at five pins (164 ps against 150), 13 slew and load limits and one
-  antenna ratio (202.5 against 200). Each is listed with its figure in signoff/pending.
-* The flow repairs timing on its own extraction at nominal RC, with margins, while
-  sign-off reads the slow corner with about 11% more RC, so the flow's +0.22 ns of setup
-  became -0.30 ns at sign-off.
-* Sign-off's rtl check leaves 979 of 88,011 compare points to random simulation.
-* Sign-off's power over the virus window (330.8 mW) and the project's own power runs on
-  the same netlist (274.4 mW) differ by a fifth; the cause has not been traced.
+  sign-off is known to fit this machine's memory. The full sign-off of the final layout
+  ran in 51 minutes.
+* Global routing ends with 348 tracks of overflow on 332 gcell edges, in band T beside
+  the spine, within the measured layer reserves. The placer cannot spread below the
+  minimum density that the free area allows (0.654), so the planned density margin never
+  acted. The detailed router ends with no violation.
+* The virus run of the bench prints the memory access rates that its stimulus implies.
+  The measured rates, counted at the macros' enables, come from the power runs on the
+  netlist (run record "Power of the virus and sustained runs, traced to sign-off").
+* Sign-off's rtl check leaves 275 of 88,110 compare points to random simulation.
+* Several ordering rules of the interface specification have no bench run that checks
+  them (design review, "Interface against the frozen RTL").
