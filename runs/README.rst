@@ -164,3 +164,25 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 5,960,751
      - r11_extraction.rst, r12_global_routing.rst
+   * - r14
+     - f5ac94d
+     - ECO on the routed block (reset tree); partial sign-off
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 348
+     - 0
+     - 162,539
+     - 5,970,250
+     - r14_reset_tree_eco.rst
+   * - r15
+     - f5ac94d
+     - GDS, full sign-off: SIGNOFF OPEN (throughput goal)
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 348
+     - 0
+     - 162,539
+     - 3,254,235 (cells)
+     - r15_final_signoff.rst

@@ -189,3 +189,24 @@ power and IR checks of sign-off ran on this layout. Slack, electrical, clocks, a
 DRC and LVS were not rerun. The kit's density deck was started on the GDS but stopped at
 its 20 minute time-out while still on Metal5, so the TopMetal densities (30% and about 62%
 of the die by the strap sizes) have not been checked by it.
+
+Final layout
+------------
+
+The full sign-off of the final layout (run r15, layout of commit f5ac94d, same grid) gives
+328.8 mW over the virus window and::
+
+    pass drop/VDD: 1.252 % (at most 1.6), 15 mV at input175589 (11.111, 869.122)
+    pass drop/VSS: 0.75042 % (at most 1.6), 9.01 mV at input175473 (32.605, 918.327)
+
+Both worst points are again at the west edge of band T, among the pass-through bus's
+input buffers. VDD drops 3.8 mV more than on the layout of fdc4f68, on the same grid and
+at about the same power; the placement of those buffers differs between the two layouts,
+and we did not trace the difference further. The limit keeps 22% of its margin on VDD.
+The maps of both rails at virus load, drawn as above from this run's voltage files:
+
+.. image:: ../doc/images/ir_vdd_final.png
+   :alt: VDD drop at virus load on the final layout: cyan to green, 15.0 mV worst at the west edge of band T
+
+.. image:: ../doc/images/ir_vss_final.png
+   :alt: VSS rise at virus load on the final layout: cyan to green, 9.0 mV worst
