@@ -11,8 +11,8 @@ the twelve supply taps on TopMetal1, and drives the two clocks, the two resets a
 pins as described below. What the ports mean and how the block behaves at them is given in
 *CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
 
-Figures in this document come from the routed layout of commit a02862e, the layout of the
-first full sign-off (runs table, run r07), unless a section names another source.
+Figures in this document come from the routed layout of commit f5ac94d, the final layout,
+and its full sign-off (runs table, run r15), unless a section names another source.
 
 
 Pins
@@ -49,10 +49,23 @@ this whole budget is spent inside it, from the taps to the cells. The chip must 
 hold every tap at the nominal voltage, and its own grid, bumps and package are budgeted
 outside these figures.
 
-For sizing the chip's feed, the first full sign-off gives 330.8 mW over the virus window at
-the typical corner, that is 276 mA per rail, or 345 mA at 1.25 times that power. The drop it
-measured on ``VDD`` is 2.03% (24.4 mV) at the virus's power, which misses the limit (see
-Known limitations). ``VSS`` is within it.
+For sizing the chip's feed, sign-off gives 328.8 mW over the virus window at the typical
+corner. Its activity comes from a simulation without cell delays, so glitch power is not
+included. Both rails are within the drop limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - current per rail at 1.2 V and the virus's power
+     - 274 mA
+   * - current per rail at 1.25 times that power
+     - 342 mA
+   * - static drop on ``VDD`` at the virus's power
+     - 1.25% (15.0 mV)
+   * - static drop on ``VSS`` at the virus's power
+     - 0.75% (9.0 mV)
 
 
 Clocks
@@ -84,9 +97,9 @@ In scan shift the tester drives both clocks at 25 MHz. No scan chain changes clo
 phase between the two clocks does not matter while shifting.
 
 The block's clock trees start at the ``core_clk`` and ``fab_clk`` pins. Their insertion
-delay, as the timing models of `Hand-off views`_ give it for an ideal edge at the pin, is
-below. The chip balances its own registers against these figures where it talks to the
-block.
+delay, as the timing models of `Hand-off views`_ give it for an ideal rising edge at the
+pin, is below. The chip balances its own registers against these figures where it talks to
+the block.
 
 .. list-table:: Clock insertion delay in ns, from the timing models
    :header-rows: 1
@@ -97,15 +110,15 @@ block.
      - Fast, earliest
      - Fast, latest
    * - ``core_clk``
-     - 1.54
-     - 2.15
-     - 0.75
-     - 1.14
+     - 1.68
+     - 2.26
+     - 0.72
+     - 1.11
    * - ``fab_clk``
-     - 0.69
-     - 0.86
-     - 0.35
-     - 0.42
+     - 1.15
+     - 1.21
+     - 0.48
+     - 0.51
 
 
 Resets
@@ -329,8 +342,8 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/cavern_dwa/handoff/`` from the routed
 database, and builds the layout first if it is not up to date. The views are generated and
-not committed, and their generator is ``scripts/handoff.tcl``. On the routed layout of commit
-a02862e it took 22 to 30 s with ``make -j3 handoff``.
+not committed, and their generator is ``scripts/handoff.tcl``. The sizes below are those of
+the views of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +353,10 @@ a02862e it took 22 to 30 s with ``make -j3 handoff``.
      - Size
      - Content
    * - ``cavern_dwa.gds``
-     - 299 MB
+     - 290 MB
      - the flow's final GDS, with the cells' and SRAMs' layouts merged in
    * - ``cavern_dwa.lef``
-     - 456 kB
+     - 475 kB
      - LEF abstract: 923 signal pins on their layers at the die edge, ``VDD`` and ``VSS``
        with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to
        TopMetal2
@@ -358,19 +371,20 @@ a02862e it took 22 to 30 s with ``make -j3 handoff``.
      - timing models of the functional mode at 1.08 V, 125 °C and 1.32 V, −40 °C
        (libraries ``cavern_dwa_slow`` and ``cavern_dwa_fast``, cell ``cavern_dwa``)
    * - ``cavern_dwa_slow.spef``, ``cavern_dwa_fast.spef``
-     - 472 MB each
-     - parasitics of the routed wires, extracted with the kit's rules
+     - 474 MB, 445 MB
+     - parasitics of the routed wires, extracted with the kit's rules and the corner's
+       capacitance scale (1.12 slow, 0.88 fast)
    * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
-     - 409 kB, 393 kB
+     - 399 kB, 402 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
-Each timing model is written by a router run that loads its own corner alone, because with
-several corners loaded the fast model would carry the slow corner's clock-to-output delays.
-The models are written from the functional constraints without their ``set_driving_cell``
-line, so an arc from an input holds no delay of an assumed driver and the chip counts its own
-driver once. The constraints of each mode are written with the slow corner's parasitics
-loaded, since the reference register of the port budgets is chosen from the extracted clock
-arrivals.
+Each timing model is written by a router run that loads its own corner and that corner's
+parasitics alone, because with several corners loaded the fast model would carry the slow
+corner's clock-to-output delays. The models are written from the functional constraints
+without their ``set_driving_cell`` line, so an arc from an input holds no delay of an
+assumed driver and the chip counts its own driver once. The constraints of each mode are
+written with the slow corner's parasitics loaded, since the reference register of the port
+budgets is chosen from the extracted clock arrivals.
 
 ``make check-handoff`` reads the views back in the router and holds them against the routed
 database: the abstract's size, pins, directions, supply shapes and obstructions, every port
@@ -381,60 +395,59 @@ ports of the two netlists and the clock periods of each mode's constraints.
 delays, an output without arcs and a netlist without supplies in copies of the views, and
 passes only when each turns its check from pass to fail.
 
-On the routed layout of commit a02862e both pass. The LEF gives one block of 3,840.00 x
-2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and 514 on
-Metal3) and six shapes for each supply, each Liberty file gives the cell with the same
-ports, and the ``core_clk`` insertion delay is 2.15 ns in the slow model against 1.14 ns in
-the fast one. The netlist without supplies is identical to the flow's final netlist.
+On the views of the final layout ``make check-handoff`` passes. The LEF gives one block of
+3,840.00 x 2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and
+514 on Metal3) and six shapes for each supply, each Liberty file gives the cell with the
+same 923 ports, and the ``core_clk`` insertion delay is 2.26 ns in the slow model against
+1.11 ns in the fast one. The netlist without supplies is identical to the flow's final
+netlist. The self-test was not run on these views.
 
 
 Known limitations
 =================
 
-The open items of the block stand in the sign-off's pending list (``signoff/pending``) with
-their figures and causes. As of the first full sign-off they are:
+The full sign-off of the final layout leaves one item open, the throughput goal, which
+stands in sign-off's pending list with its cause. Global routing also ends with some
+overflow, although sign-off's routing check passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 28 44 28
 
    * - Item
      - Measured
      - Limit or goal
-   * - setup, functional mode, slow corner
-     - −0.299 ns at 59 of 56,841 endpoints, worst in the host read multiplexer
-     - 0
-   * - slew and load, slow corner, both modes
-     - 3 pins over the slew limit, 10 pins over the load limit (worst 311 fF)
-     - the library's limits (2.507 ns, 300 fF)
-   * - clock slew, typical corner
-     - 164 ps at 5 of 26,971 clock pins
-     - 150 ps
-   * - antenna
-     - one net at a ratio of 202.5
-     - 200
-   * - static drop on ``VDD`` at the virus's power
-     - 2.03% (24.4 mV)
-     - 1.6%
-   * - core clock skew, slow corner
-     - 0.614 ns
-     - 0.6 ns
    * - sustained throughput
-     - 133.3 cycles a row
-     - 128
-   * - unread AHB-Lite inputs
-     - 14 inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[31:26]``)
-     - listed as allowed since, not yet rerun
+     - 133.7 cycles a row. The labeler spends 14 cycles at every row end and issues
+       closures at one every four cycles, and the run builder loses a cycle on a sub-beat
+       in which two runs end. Each of these stalls the camera.
+     - 128 cycles a row
+   * - global routing overflow
+     - 348 tracks on 332 gcell edges, in band T beside the spine and within the measured
+       layer reserves, and the detailed router ends with 0 violations
+     - no sign-off limit
+
+*CAVERN-DWA design plan*, section Known weaknesses, also lists these, which the chip can see
+at the block's ports:
+
+* The last beat of a row that is not the frame's last waits in the camera interface until
+  the next row's first beat arrives. If the camera pauses in mid-frame, that row's runs
+  wait too, and a BIST request cannot close the frame meanwhile. With the BIST frame gate
+  raised, up to two beats of the next frame can wait in the input buffer until BIST ends.
+* During a sweep a frame-end record is held until its commit is done, which stalls the
+  assigner for up to 640 cycles a frame.
+* Several ordering rules of *CAVERN-DWA interface* have no bench run that checks them.
+  They are listed in *CAVERN-DWA design review*, section Interface against the frozen RTL.
 
 The hand-off views add limitations of their own:
 
-* The kit gives one set of extraction rules, and the flow and sign-off both use it, so the
-  slow and fast SPEF files hold the same nominal wires. Sign-off reads the slow corner with
-  12% more and the fast corner with 12% less wire capacitance, so timing at the chip from
-  these files is somewhat optimistic for setup at the slow corner and for hold at the fast
-  one.
-* The timing models come from those nominal wires. The slow model's minimum period for
-  ``core_clk`` is 7.78 ns, while sign-off misses 8 ns by 0.30 ns at its slow RC.
+* Each SPEF file is extracted with its corner's capacitance scale, the one sign-off uses,
+  and the scale is written into the values. Both headers give ``*C_UNIT 1 PF``, while
+  sign-off's own parasitics carry the scale in ``*C_UNIT`` instead, so a tool must not
+  scale these files again. Their total capacitance is 3,663 pF (slow) and 2,878 pF (fast),
+  2.3% more than sign-off reports as wire capacitance at the same corners.
+* The slow model gives ``core_clk`` a minimum period of 7.96 ns, so the block leaves about
+  40 ps at 8 ns. Sign-off's worst setup slack at the slow corner is +0.049 ns.
 * The router's model writer leaves out path exceptions that have ``-to`` or ``-through``,
   so the crossing bounds and the BIST multicycle paths inside the block are not in the
   models. Such paths do not reach a port, but the models' internal minimum periods can be
@@ -443,5 +456,7 @@ The hand-off views add limitations of their own:
 * The hand-off constraints choose the reference register of the port budgets with the slow
   corner loaded alone, and sign-off with its three corners, so the two name different
   registers near the mean clock arrival.
+* Sign-off's DRC of the GDS ran the kit's main rules only, without its extra rules and with
+  the SRAMs as black boxes, and did not check density.
 * The LEF abstract has not been placed and routed in a chip. Its obstructions cover the pin
   shapes, which a router may or may not accept as pin access.
