@@ -238,8 +238,9 @@ The functional budgets apply unchanged in scan shift, where the period is 40 ns.
 Scan and test pins
 ==================
 
-Every register is a scan flop, 26,971 in all, stitched by location after placement into 16
-chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+Every register is a scan flop, 27,024 in all, stitched by location after placement into 16
+chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those
+that ``make check-floorplan`` traces on the placed block.
 
 .. list-table::
    :header-rows: 1
@@ -247,17 +248,17 @@ chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``core_clk``
-     - 1,790
-   * - 1 to 14
+     - 1,794
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``core_clk``
-     - 1,791
+     - 1,795
    * - 15
      - ``fab_clk``
      - 107
 
-A full load takes 1,791 shift cycles, 71.6 µs at 25 MHz. The test pins are set as follows:
+A full load takes 1,795 shift cycles, 71.8 µs at 25 MHz. The test pins are set as follows:
 
 .. list-table::
    :header-rows: 1
