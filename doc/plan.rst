@@ -811,7 +811,9 @@ as they are at present.
   142 cycles and the power-virus rows run the lanes at about 90% of their rate.
 * The labeler issues closures at the assigner's rate of one every four cycles, and the
   run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
-  camera, so the sustained run gives 133.7 cycles a row against the goal of 128.
+  camera, so the sustained run gives 133.7 cycles a row against the goal of 128. The run
+  builder's extra cycle accounts for 86% of the stall cycles (run record "Sustained
+  throughput: where the extra cycles go").
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for
