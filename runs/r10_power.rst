@@ -246,3 +246,23 @@ more than the sustained run. The access counts come from the power runs on the n
 because the testbench that sign-off runs must not reach inside the design.
 ``make power-selftest`` was run on this result and refuses an empty activity file, activity
 on the ports alone, the two runs swapped and a group lost from the split.
+
+Final layout
+------------
+
+``make power`` in the clean-checkout run of ``make signoff`` at commit 8d65e61 (run r16,
+the same routed layout as the full sign-off of run r15), typical corner::
+
+    run              window ns  internal switching   leakage  total mW  ratio annotated
+    sustained    430492-635740    209.03     68.15     0.046    277.23   1.00    100.0%
+    virus        413740-570088    244.94     86.33     0.046    331.31   1.20    100.0%
+
+Sign-off gives 328.8 mW over its own virus window on the same layout, 0.8% below our
+331.3 mW. By group the virus again loads the moment SRAMs (22.9 against 1.9 mW), the
+line buffer SRAMs (17.3 against 0.9 mW) and the pass-through bus (23.5 against 12.8 mW)
+far harder than the sustained run, while the lanes draw about the same (43.9 against
+46.1 mW). The SRAM access rates counted at the macros' enables over the virus window
+are 0.81 for the line buffers and the moment store (1.37 with both ports counted), 0.84
+for dark and gain, 0.66 for the equivalence memory and 0.26 for the trajectory and
+compensation memories, against the specification's aim of every SRAM accessed in every
+cycle; the reasons why each group falls short stand above.
