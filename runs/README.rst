@@ -186,3 +186,26 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 3,254,235 (cells)
      - r15_final_signoff.rst
+   * - r16
+     - 8d65e61, clean checkout
+     - ``make signoff``: GDS, hand-off views, own checks, full sign-off: SIGNOFF OPEN
+       (throughput goal)
+     - +0.049 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 348
+     - 0
+     - 162,539
+     - 3,254,235 (cells)
+     - r15_final_signoff.rst, r10_power.rst
+   * - r17
+     - 8d65e61 with a probe in the bench
+     - the sustained run's stall cycles by cause
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17_throughput.rst
