@@ -421,7 +421,9 @@ overflow, although sign-off's routing check passes.
    * - sustained throughput
      - 133.7 cycles a row. The labeler spends 14 cycles at every row end and issues
        closures at one every four cycles, and the run builder loses a cycle on a sub-beat
-       in which two runs end. Each of these stalls the camera.
+       in which two runs end. Each of these stalls the camera, the run builder's extra
+       cycle for 86% of the stall cycles (run record "Sustained throughput: where the
+       extra cycles go").
      - 128 cycles a row
    * - global routing overflow
      - 348 tracks on 332 gcell edges, in band T beside the spine and within the measured
