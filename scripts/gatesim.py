@@ -307,7 +307,7 @@ CHAIN_RESULT = re.compile(r"^chain (\d+) length (\d+) frames \d+ (pass|FAIL) flo
                           r"scan_out_errors (\d+) first_scan_out (-?\d+)$", re.M)
 
 
-def run_scan(args, netlist_path, work):
+def run_scan(args, netlist_path, work, label="scan shift"):
     work = prepare_work(work)
     netlist = Netlist(netlist_path)
     chains = read_chains(args.chains)
@@ -321,7 +321,7 @@ def run_scan(args, netlist_path, work):
             print(f"  {problem}")
         if len(problems) > 20:
             print(f"  ... {len(problems) - 20} more")
-        print("scan shift: FAIL, the chain list does not match the netlist")
+        print(f"{label}: FAIL, the chain list does not match the netlist")
         return 1, {}
     write_chain_map(chains, netlist, fabric, work / "scan_chain_map.svh")
     files = write_file_list(work, netlist, BENCHES / "scan_shift_tb.sv")
@@ -349,7 +349,7 @@ def run_scan(args, netlist_path, work):
     passed = (status == 0 and len(results) == len(chains) and pulses is not None
               and int(pulses.group(1)) == 0
               and all(result[2] == "pass" for result in results.values()))
-    print(f"scan shift: {'pass' if passed else 'FAIL'}")
+    print(f"{label}: {'pass' if passed else 'FAIL'}")
     return (0 if passed else 1), results
 
 
@@ -388,7 +388,7 @@ def scan_selftest(args):
           f"chain {cut_chain} SCD of position {cut} open, chain {exchange_chain} positions {exchange} and "
           f"{exchange + 1} exchanged")
 
-    status, results = run_scan(args, bad, work / "sim")
+    status, results = run_scan(args, bad, work / "sim", "scan shift of the corrupted copy")
     expected = {swap_chain: min(first, second), cut_chain: cut, exchange_chain: exchange}
     found = {index: int(result[4]) for index, result in results.items() if result[2] != "pass"}
     print(f"expected failures (chain: first position) {expected}, found {found}")
@@ -404,12 +404,12 @@ def scan_selftest(args):
 OUTPUT_RESULT = re.compile(r"^output (\w+) checks (\d+) unknown (\d+) first_unknown (-?[\d.]+) values (\S+)$", re.M)
 
 
-def run_reset(args, netlist_path, work):
+def run_reset(args, netlist_path, work, label="reset"):
     work = prepare_work(work)
     netlist = Netlist(netlist_path)
     missing = [name for name in CONTROL_OUTPUTS if netlist.ports.get(name, ("",))[0] != "output"]
     if missing:
-        print(f"reset: FAIL, the netlist has no output {', '.join(missing)}")
+        print(f"{label}: FAIL, the netlist has no output {', '.join(missing)}")
         return 1, {}
     print(f"netlist {netlist_path}: {len(netlist.cells)} cells")
     files = write_file_list(work, netlist, BENCHES / "reset_tb.sv")
@@ -429,7 +429,7 @@ def run_reset(args, netlist_path, work):
     passed = (status == 0 and summary is not None and summary.groups() == ("0", "0")
               and set(results) == set(CONTROL_OUTPUTS)
               and all(int(result[1]) > 0 and result[2] == "0" for result in results.values()))
-    print(f"reset: {'pass' if passed else 'FAIL'}")
+    print(f"{label}: {'pass' if passed else 'FAIL'}")
     return (0 if passed else 1), results
 
 
@@ -467,7 +467,7 @@ def reset_selftest(args):
     bad.write_text(text)
     print(f"corrupted copy {bad}: RESET_B of {flop} (drives {args.output}) tied to {high}")
 
-    status, results = run_reset(args, bad, work / "sim")
+    status, results = run_reset(args, bad, work / "sim", "reset of the corrupted copy")
     unknown = int(results[args.output][2]) if args.output in results else 0
     if status != 0 and unknown > 0:
         print(f"reset self-test: pass (the check fails on the corrupted netlist, {unknown} unknown samples of "
