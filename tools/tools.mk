@@ -45,5 +45,9 @@ CHECK_RUN = $(LAYPNR) -exit -no_init -no_splash -threads 2
 # gate-level simulation: four states from X, no timing, the kit's SRAM models
 GATESIM_RUN = $(POPPY) sim -f tools/gatesim_options.f
 
+# RTL scan window run with the kit's cell and SRAM models
+SCAN_WINDOW_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
+export SCAN_WINDOW_RUN
+
 # equivalence: the synthesizer's reference and hints, the checker's job, for a netlist or a database
 EQUIV = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py
