@@ -216,6 +216,13 @@ reset-sim-selftest: $(GATE_BUILT)
 
 gatesim: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
+# The testbench's scan_window run on the RTL, with a checker bound into every SRAM clock gate:
+# no macro clock may pulse while scan_en is high. It needs only the sources.
+SCAN_WINDOW_DIR ?= build/scan_window
+.PHONY: scan-window-sim
+scan-window-sim:
+	$(PYTHON) scripts/scan_window_sim.py --design $(DESIGN) --work $(SCAN_WINDOW_DIR)
+
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
