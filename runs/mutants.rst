@@ -9,6 +9,11 @@ and sign-off's proof that sets such mutants aside does not finish on a design of
 size, so they are listed as survivors. We looked at each against the macros' simulation
 models and the BIST sequence.
 
+After the scan window run (below) was added, the same front-end command with ``-j 3`` gave
+the same result. All twelve bench runs pass, coverage passes, and 26 of 30 drawn and 20 of
+20 control mutants are caught, with 3, 15, 19 and 24 surviving. The lock check of that run
+had no locked copy to compare with and reported N/A.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -43,11 +48,52 @@ models and the BIST sequence.
        leaves undefined. A BIST of the moment group with ``scan_en`` raised cannot tell
        either, because all six macros share one fail flag and the five other gates stop
        their macros in the same cycles. Every label's record is written before it is
-       read, so contents kept across a scan shift never reach a port either.
+       read, so contents kept across a scan shift never reach a port either. The scan
+       window run below watches the gate itself and fails on this mutant.
 
 The clock-gate mutant is number 20 in the full sign-off run and 19 in the front-end run,
 because the draw moved with the changed lines of the core registers and the lane feed.
 
-No new bench run was added for these four. The first three are unobservable at the ports
-with the kit's models and the fixed BIST sequence. The fourth could be observed only by a
-check of moment values in an undefined mode of operation, which we did not write.
+The first three are unobservable at the ports with the kit's models and the fixed BIST
+sequence, and no run was added for them.
+
+Scan window run
+---------------
+
+For the clock-gate mutant we check the gate directly. The testbench's ``scan_window`` run
+streams 8-row frames with 30 objects each, stops the record sink, and raises ``scan_en``
+(``test_mode`` low) for 400 cycles while the calibration store, the labeler and the moment
+store are busy. A core reset follows, and the run then checks two more frames against the
+model. Nothing the block computes with ``scan_en`` high is compared, because the interface
+leaves it undefined. ``make scan-window-sim`` runs it on the RTL with the kit's cell and SRAM
+models and binds a checker into every ``dwa_sram_clock_gate``. At each ``core_clk`` edge
+with ``scan_en`` high the checker looks 1 ns into the high phase, and any gated clock that is
+not low ends the run. The run also fails unless every moment macro's enable was high in
+some cycle of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - RTL
+     - result
+     - from the log
+   * - as committed
+     - pass
+     - 23 gates, enable high in 400 (calibration), 49 (line buffers), 20 (equivalence
+       macro) and 34 (moment) cycles of the window, 0 clock pulses
+   * - copy with ``en & ~scan_en`` reduced to ``en`` in the gate of
+       ``u_moment.g_mem[2]`` alone
+     - FAIL
+     - ``SRAM GATE FAIL dwa_tb.dut.u_moment.g_mem[2]...u_gate.u_check: gated clock 1 at
+       200413.0 ns with scan_en high (enable 1)``, the first cycle of the window with the
+       moment store enabled
+
+The trajectory and compensation gates are watched too, but their macros are idle in this
+run (no sweep and no fit), so for them the run shows only that nothing pulses.
+
+The run is not among the sign-off's bench runs. The sign-off allows twelve runs and the
+bench has twelve, and its bench may not reach inside the design, which the bound checker
+does. The sign-off's mutant check therefore still counts this mutant as a survivor, and
+``make scan-window-sim`` is the test that answers it. The RTL copy with the mutant is not
+kept in the repository.
