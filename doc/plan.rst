@@ -813,7 +813,10 @@ as they are at present.
   run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
   camera, so the sustained run gives 133.7 cycles a row against the goal of 128. The run
   builder's extra cycle accounts for 86% of the stall cycles (run record "Sustained
-  throughput: where the extra cycles go").
+  throughput: where the extra cycles go"). Two runs a cycle in the run builder and a
+  closure queue in the moment store gave 130.0 in the bench, with the labeler's join at
+  one contact a cycle as the next bound, and are not in this design (run record
+  "Sustained throughput: two runs a cycle and a closure queue").
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for
@@ -828,7 +831,9 @@ as they are at present.
 * Four mutants change only BIST or clock-gate pins of macros and survive every run. Three
   are unobservable at the ports with the kit's models. The fourth, the moment macro's
   clock gate ignoring ``scan_en``, shows only in moment values computed with ``scan_en``
-  high in operation, which no check covers (run record "Surviving mutants").
+  high in operation. The sign-off's bench sees only the ports and does not catch it. The
+  scan window run with a checker bound into every SRAM clock gate does (run record
+  "Surviving mutants").
 * The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
   sign-off is known to fit this machine's memory. The full sign-off of the final layout
   ran in 51 minutes.

@@ -209,3 +209,14 @@ in tracks, and DRC counts the detailed router's violations left.
      -
      -
      - r17_throughput.rst
+   * - r18
+     - 6547a03, 0377a2c (branch throughput-attempt)
+     - the throughput change routed, ECO trials, not released
+     - +0.00 (flow, slow)
+     - 0
+     - +0.02 (flow, fast)
+     - 273
+     - 0
+     - 170,294
+     -
+     - r18_throughput_change.rst
