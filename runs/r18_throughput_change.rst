@@ -131,8 +131,19 @@ stage to stop short of the target for that macro, and a new run from the tree.
 A full sign-off was started on the first layout (80fb3c2) and stopped when the project's
 checks showed the skew and the floorplan misses. Its lock, design, size, placement,
 bench, structure, grid, antenna, coverage, crossings and equivalence checks had passed.
-DRC, LVS, IR, power, gate-level simulation, slack and clocks were not run on either
-layout of the change.
+On the last layout (0377a2c) we ran only the timing checks
+(``signoff run signoff/cavern_dwa.toml --only slack,clocks``)::
+
+    PASS  slack        36 of 36 items passed, 592 s
+    FAIL  clocks       14 of 16 items passed, 1345 s
+            fail slew/func/typ_1p20V_25C: 280.28 ps (at most 150), u_rec.skid_data[19]$_DFFE_PP0P_/CLK; 1 of 27998 pins over
+    figures: period_ns=8 setup_slack_ns=0.007655 hold_slack_ns=0.002349
+
+Worst setup is +0.008 ns (func, slow) and worst hold +0.002 ns (func, fast), against
++0.049 and +0.027 in the release. The sign-off's own skew figure reads 0.538 ns. One
+register's clock pin has 280 ps of slew at the typical corner, whose cause we did not
+look into. DRC, LVS, IR, power and gate-level simulation were not run on either layout of
+the change.
 
 What stands
 -----------
