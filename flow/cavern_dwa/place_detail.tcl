@@ -43,6 +43,53 @@ foreach net $reset_nets {
 set_dont_touch [get_nets reset_tree_*]
 set_dont_touch [get_cells reset_tree_*]
 
+# Pass-through repeaters
+# Between the stages the bus crosses R4 and R5 on Metal5, where no cell can stand. Repair would put
+# its repeaters over the macros, and the legalizer would then move them to the nearest rows in the
+# bands and pull the wires there. Each wire gets one buffer beside its west flop and one in the
+# spine on the same row instead, and repair leaves both wires alone.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set repeater [[ord::get_db] findMaster sg13g2_buf_8]
+set repeaters 0
+foreach flop [$block getInsts] {
+  if {![string match u_wave_west.* [$flop getName]] || [[$flop getMaster] getName] ne $scan_flop} {
+    continue
+  }
+  set far_sinks {}
+  foreach sink [[[$flop findITerm Q] getNet] getITerms] {
+    if {![$sink isOutputSignal] && [string match u_wave_east.* [[$sink getInst] getName]]} {
+      lappend far_sinks $sink
+    }
+  }
+  if {![llength $far_sinks]} {
+    continue
+  }
+  lassign [$flop getLocation] west_x west_y
+  set column [expr {($west_x - [$core xMin]) / (3 * [[$flop getMaster] getWidth])}]
+  set driver [[$flop findITerm Q] getNet]
+  foreach stop [list [list [expr {$west_x + [[$flop getMaster] getWidth]}] $west_y] \
+    [list [expr {$spine_x + ($column - 1) * [dbu 40]}] $west_y]] suffix {west spine} {
+    set name wave_repeater_${repeaters}_$suffix
+    set buffer [odb::dbInst_create $block $repeater $name]
+    set wire [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm X] connect $wire
+    $buffer setLocation {*}$stop
+    $buffer setPlacementStatus PLACED
+    set driver $wire
+  }
+  foreach sink $far_sinks {
+    $sink disconnect
+    $sink connect $driver
+  }
+  incr repeaters
+}
+puts "pass-through wires with repeaters beside the west stage and in the spine: $repeaters"
+set_dont_touch [get_nets wave_repeater_*]
+set_dont_touch [get_cells wave_repeater_*]
+
 # Buffer trees for the resets, scan_en and other wide nets. Every net is planned anew, because
 # buffering only where a limit breaks left the synchronized core reset as a chain of some 40
 # buffers that took the whole cycle.
