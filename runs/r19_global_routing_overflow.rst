@@ -5,8 +5,11 @@ The release layout ends global routing with 348 tracks of overflow on 332 gcell 
 worst on the horizontal edges of band T just west of the spine (x = 1,610 to 1,700 um,
 y = 760 to 970 um). We traced most of it to the pass-through bus and moved the bus out of
 band T. Band T's horizontal overflow is gone and no gcell edge is short of tracks any more,
-but 297 tracks remain elsewhere, so the goal of zero overflow is not met and the layout was
-not routed in detail.
+but 297 tracks remain elsewhere, so the goal of zero overflow is not met. We routed the
+layout in detail and took it to GDS all the same. It routes to zero violations and zero
+antennas, the floorplan, route and skew checks pass, and the slow-corner setup slack after
+the ECO stage rose from 0.040 to 0.116 ns. The skew at the slow corner is 0.589 ns, against
+0.582 ns in the release and the specification's 0.6 ns.
 
 Cause
 -----
@@ -45,8 +48,8 @@ its repeaters over the macros, and the legalizer moved them into the nearest ban
 which pulled the wires back into band T and into the gap above R4.
 
 None of the repeaters' wires appears among the slew, capacitance or fanout violators at
-placement, after the clock tree or at global route. The floorplan check passes on the new
-placement.
+placement, after the clock tree, at global route or on the final layout. The floorplan check
+passes on the new placement.
 
 Before and after
 ----------------
@@ -103,6 +106,143 @@ What remains is spread thinly. Adding up the excess on the edges of the congesti
 the largest shares are vertical edges in band T's west half (40 tracks) and in the spine
 through R2 (38), the strip between R3 and R4 at the west pocket's corner (19) and the R5
 pocket (17), and none is larger than ten tracks in any 50 um square.
+
+Routed layout
+-------------
+
+The layout of the table above was taken through detailed routing, the ECO stage, fill and
+the final stage to GDS (``make``), and then through ``make check-floorplan``,
+``make check-route`` and ``make skew``. All three checks pass. Slacks are in ns. Those
+after the ECO stage come from the route check on the final layout with each corner's
+extracted parasitics, and the ECO stage's own report agrees (worst setup 0.12 and hold 0.03
+over both corners, against 0.04 and 0.03). Those before repair are the router's figures
+after its first detailed route.
+The route stage time is wall time on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - release
+     - stages in the pockets
+   * - detailed-route violations, first iteration
+     - 98,660
+     - 102,157
+   * - detailed-route violations at the end, after the ECO stage
+     - 0, 0
+     - 0, 0
+   * - antenna violations after routing, after the ECO stage
+     - 0, 0
+     - 0, 0
+   * - wire length after routing
+     - 18,321,683 um
+     - 18,858,436 um
+   * - route stage time (of it in detailed routing)
+     - about 7 min (329 s)
+     - 5 min 10 s (246 s)
+   * - setup WNS / TNS on routed wires before repair, slow
+     - -4.781 / -339.1
+     - -4.451 / -489.8
+   * - setup WNS after the ECO stage, slow / fast
+     - 0.040 / 2.272
+     - 0.116 / 2.366
+   * - hold WNS after the ECO stage, slow / fast
+     - 0.160 / 0.025
+     - 0.158 / 0.026
+   * - scan shift setup / hold WNS, slow
+     - 5.288 / 0.317
+     - 5.112 / 0.306
+   * - scan shift setup / hold WNS, fast
+     - 7.017 / 0.083
+     - 6.918 / 0.069
+   * - cells added by hold repair
+     - 1,389
+     - 1,369
+   * - skew over registers and SRAM clock pins, slow / fast
+     - 0.582 / 0.391
+     - 0.589 / 0.381
+   * - skew among the flops alone, slow
+     - 0.582
+     - 0.554
+   * - core_clk latency at the slow corner, min / max / mean
+     - 1.754 / 2.337 / 1.929
+     - 1.812 / 2.401 / 2.006
+   * - buffers and inverters in the core_clk tree
+     - 4,216
+     - 4,345
+
+The slowest setup path is now ``u_map.host_rdata[27]`` (0.116 ns) where it was
+``u_regs.host_rdata[7]`` (0.040 ns). The router's lines for both layouts are with the
+tools' log excerpts.
+
+The pass-through stages and their repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wire between the stages now runs 1.6 to 2.0 mm from the repeater beside the west
+flop to the one in the spine, and about as far again to the east flop. The slews below are
+the worst of the two corners on the final layout, over the 257 bits. The library's limit is
+2.507 ns, and the final layout has no slew, capacitance or fanout violator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - release
+     - stages in the pockets
+   * - west flop D (from the west pins)
+     - 0.449 to 2.186 ns
+     - 0.045 to 0.954 ns
+   * - repeater beside the west flop, input / output
+     -
+     - up to 0.604 / 0.379 ns, 0.23 to 0.55 pF driven
+   * - repeater in the spine, input / output
+     -
+     - up to 1.371 / 0.425 ns, 0.20 to 0.57 pF driven
+   * - east flop D
+     - 0.122 to 1.234 ns
+     - 0.249 to 1.015 ns
+   * - east flop Q (to the east pins)
+     - 0.053 to 1.562 ns
+     - 0.153 to 0.940 ns
+
+The worst setup slack into the west flops rose from 0.064 to 2.188 ns, and out of the east
+flops from 0.338 to 2.213 ns, because the flops now sit next to their pins. The wires
+between the stages lost about 1 ns of their slack but keep at least 4.648 ns.
+
+Clock skew
+~~~~~~~~~~
+
+The skew grew by 7 ps at the slow corner and fell by 10 ps at the fast one. The pass-through
+flops do not set it. Their clock arrives between 1.920 and 2.078 ns at the slow corner
+(mean 1.968 ns), inside the range of the other flops and below their mean. The late end is
+a cluster of the trajectory and assignment units in band T's west half, around
+(1,050, 950) um, with ``u_traj.rd_word[5]`` at 2.401 ns. The early end is the clock pin of
+the SRAM ``u_moment.g_mem[5]`` at the south edge, at 1.812 ns.
+
+What changed is the top of the clock tree, which is built anew on the moved sinks. In the
+release the trunk climbs to the middle of the die at (1,922, 1,179) um and splits four ways,
+to the west, south, north and east. Now it splits two ways at (2,039, 1,104) um, and each
+branch spans almost the whole die, one holding the east stage flops and the other the west
+ones. One of the branch
+nets (``clkbuf_3_1_0_core_clk``, 0.675 pF) has a slew of 0.269 ns, above the tree's target of
+0.25 ns, and the late cluster is fed from the north through (934, 1,637) and
+(1,240, 1,259) um. From the branch point to these flops the buffers lie about 2.9 mm apart
+in all, against 1.2 mm straight across. The sinks became later by 77 ps on average, and
+both ends of the skew moved with it. Only 2% of the sinks moved, so the new shape is
+how the tree synthesis answered a slightly changed set of sinks. From one run we cannot
+say how much of it the edge flops themselves caused.
+
+The early SRAM comes from the offset step of the clock tree stage. That step put no delay
+buffer in front of the macro's clock gate because the estimate placed the macro at
+1.937 ns, within 0.04 ns of its target of 1.960 ns. On routed wires it arrives 0.194 ns
+before the flops' mean, where the plan aims at 0.1 ns.
+
+We made no fix, because timing improved and the skew still passes with 11 ps to spare.
+Two changes would widen the margin, and each needs a run from the clock tree stage. One more
+delay buffer in front of ``u_moment.g_mem[5]``'s clock gate, for example from a tolerance of
+0.02 ns in the offset step, moves the early end to the next sink at 1.845 ns, which would
+leave about 0.556 ns if the rest of the tree stayed as it is. A tree top that splits by area,
+as in the release, would remove the detour to the late cluster.
 
 Trials
 ------
@@ -205,14 +345,13 @@ the placement stayed, almost none of the overflow was left on band T's horizonta
 Not run
 -------
 
-* Detailed routing, the routed repair, the ECO stage and the final stage were not run on
-  the new placement, because global routing did not reach zero overflow. Router DRC,
-  antennas after detailed routing, the routed setup and hold slacks, ``make check-route``
-  and ``make skew`` are therefore open. The release's figures (DRC 0, antennas 0, setup
-  +0.04 ns after the ECO stage, skew 0.582 ns) do not carry over. The stages now sit at the
-  core's west and east edges, so the clock tree reaches further for 514 flops, and the skew
-  needs checking.
-* Sign-off was not run.
+* Global routing still ends with 297 tracks of overflow, so the goal of zero is not met.
+  The routed figures above are of that layout.
+* Sign-off was not run, and neither were the route check's self-test, the gate-level
+  simulations, the equivalence proof, the power runs, the hand-off views and the
+  pictures.
+* The skew was not changed. The two changes named under "Clock skew" are proposals and
+  were not tried.
 * More congestion iterations were measured (T5b, T10b) but not kept, since they leave
   overflow as well.
 
