@@ -48,6 +48,8 @@ GATESIM_RUN = $(POPPY) sim -f tools/gatesim_options.f
 # RTL scan window run with the kit's cell and SRAM models
 SCAN_WINDOW_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
 export SCAN_WINDOW_RUN
+STREAKS_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
+export STREAKS_RUN
 
 # equivalence: the synthesizer's reference and hints, the checker's job, for a netlist or a database
 EQUIV = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py
