@@ -223,6 +223,13 @@ SCAN_WINDOW_DIR ?= build/scan_window
 scan-window-sim:
 	$(PYTHON) scripts/scan_window_sim.py --design $(DESIGN) --work $(SCAN_WINDOW_DIR)
 
+# The testbench's streaks run on the RTL: rows of 128 one-pixel streaks must take 128 cycles each.
+# A miss listed in signoff/pending under streak_row_cycles is reported open.
+STREAKS_DIR ?= build/streaks
+.PHONY: streaks-sim
+streaks-sim:
+	$(PYTHON) scripts/streaks_sim.py --design $(DESIGN) --work $(STREAKS_DIR)
+
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
