@@ -681,9 +681,13 @@ pitch), so the pins fit on one layer with room to spare. The 203 south pins
 (records, AHB-Lite, clocks, resets and scan) sit at the south end of the 300 µm
 spine. The pass-through bus (257 wires each way) enters at the west end of band T
 and leaves at its east end, and needs 108 µm of edge at the 0.42 µm Metal3 pitch
-against the band's 200 µm. Between its two stages it runs on Metal3 in band T and
-on Metal5 over R4, clear of the lanes. The Metal5 power stripes over R4 leave a
-channel of about 120 µm for it.
+against the band's 200 µm. Its two stages stand in the pockets between the core's
+edges and R4 and R5, one bit a row in pin order, a third of the bits beside R4 and
+the rest beside R5, and each wire between them has a repeater beside the west flop
+and one in the spine. Between the stages the bus runs on Metal5 over R4 and R5,
+clear of band T's horizontal tracks. Left to the placer, both stages stood beside
+the spine and the bus crossed band T on its horizontal layers, where it set most of
+the global routing overflow.
 
 The hot logic (the lanes) and the hot memories (the moment macros) sit next to the
 north and south edges, where the supply enters.
@@ -808,7 +812,8 @@ These were found by the unit tests, the bench, the layout runs and the sign-off,
 as they are at present.
 
 * The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
-  142 cycles and the power-virus rows run the lanes at about 90% of their rate.
+  142 cycles (the testbench's streaks run) and the power-virus rows run the lanes at
+  about 90% of their rate.
 * The labeler issues closures at the assigner's rate of one every four cycles, and the
   run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
   camera, so the sustained run gives 133.7 cycles a row against the goal of 128. The run
@@ -816,7 +821,11 @@ as they are at present.
   throughput: where the extra cycles go"). Two runs a cycle in the run builder and a
   closure queue in the moment store gave 130.0 in the bench, with the labeler's join at
   one contact a cycle as the next bound, and are not in this design (run record
-  "Sustained throughput: two runs a cycle and a closure queue").
+  "Sustained throughput: two runs a cycle and a closure queue"). A fetch that reads the
+  next row ahead, a stray segment taken with the next contact and closures sent beside
+  the next row then gave 128.0 as the bench prints it, on a branch whose layout does not
+  close yet (run record "Sustained throughput: fetch ahead and closures beside the next
+  row").
 * After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
   until the end of the next row.
 * The last beat of a row that is not the frame's last waits in the camera interface for

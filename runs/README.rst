@@ -220,3 +220,49 @@ in tracks, and DRC counts the detailed router's violations left.
      - 170,294
      -
      - r18_throughput_change.rst
+   * - r19
+     - 1371c8c (branch grt-overflow)
+     - pass-through stages in the edge pockets, routed to GDS
+     - +0.116 (flow, slow)
+     - 0
+     - +0.026 (flow, fast)
+     - 297
+     - 0
+     - 162,539
+     -
+     - r19_global_routing_overflow.rst
+   * - r20
+     - d0cdeea (branch clock-trunk)
+     - designed clock trunk, routed, not kept
+     - -0.48 (flow, slow)
+     -
+     - -0.01 (flow)
+     - 459
+     -
+     - 162,539
+     -
+     - r20_clock_structure.rst
+   * - r21
+     - 9f53186, a3b7fb9, 25fd84c (branch throughput-join)
+     - bench 128.0; layout to the ECO stage (9f53186) and to global route (a3b7fb9), not
+       released
+     - -0.59 (flow, slow); -7.46 at global route
+     - -15.0
+     - +0.03 (flow, fast)
+     - 327; 13,733
+     -
+     - 174,436; 175,392
+     -
+     - r21_throughput_fetch_ahead.rst
+   * - r22
+     - 199f4a1 (release 1.1 at 916f8bd)
+     - ``make signoff`` with ``--record``: GDS, hand-off views, own checks, full sign-off:
+       SIGNOFF OPEN (throughput goal)
+     - +0.129 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 297
+     - 0
+     - 162,539
+     - 3,274,513 (cells)
+     - r19_global_routing_overflow.rst, README
