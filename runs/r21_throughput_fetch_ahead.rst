@@ -3,7 +3,7 @@ Sustained throughput: fetch ahead and closures beside the next row
 
 The branch of run record "Sustained throughput: two runs a cycle and a closure queue" gave
 130.0 cycles a row in the bench's sustained run, and a probe put the rest on the labeler.
-We took that branch further (``throughput-join``, commits f3af41c to 25fd84c) and it now
+We took that branch further (``throughput-join``, commits f3af41c to 95d0c2c) and it now
 gives 128.0 cycles a row as the bench prints it (128.04 unrounded), at the sign-off goal of
 128. Its layout is not closed, so the release keeps the frozen RTL and its 133.7.
 
@@ -120,18 +120,61 @@ The flow at four threads gave, on two states of the branch:
 On 9f53186 the setup misses were spread over the labeler's free-label search
 (``u_label.cand_lo``, ``cand_hi``), its alive vectors, the run builder's output register,
 the moment macros' BIST inputs and one lane's second stage, which points at placement
-rather than at one new path. On a3b7fb9 the placer's timing-driven passes already read
--7.3 us of total negative slack, and global routing overflowed along the labeler's alive
-vectors near x = 540 um in band T. We stopped that run before detailed routing. The cause
-of the swing between the two runs was not found.
+rather than at one new path.
+
+The swing between the two netlists, which differ by 0.09% of instance area, comes from
+where global placement puts the labeler's 512-bit vectors. On a3b7fb9 the alive vectors
+went to band T, the in-use and absorbed vectors and the free-label candidates to band M,
+and the moment store's closure queue to band L, so each bit's wires crossed rows R3 to R5.
+West of the spine they can do that only through the edge pocket beside R4, and 13,380 of
+the 14,042 tracks in the congestion report lay west of the spine, two thirds of them on
+vertical edges. Nets of the labeler carried 37% of the overflow and the assigner's,
+pushed up into bands L and K, another 20%. On 9f53186 and on 25fd84c the same vectors
+stood in bands L and K, and 25fd84c's netlist ends global routing at 608 tracks (35 edges
+short of tracks), with setup at global route still -3.89 ns, worst from ``in_use`` to
+``cand_hi``. The placer's density target is not what decides it: the target of 0.662
+lies below the 0.698 that the free area allows, so the placer runs at a uniform 0.70, and
+placement without timing weights put the same shares of the labeler in each band. The
+placer's draw decides it. On a3b7fb9's floorplan its seed alone took the west nets that
+span bands K to T from 565 to 75.
+
+A placement region that held the labeler's registers and their input cones in the west
+core above R3 during global placement took a3b7fb9 from 13,733 to 3,776 tracks, but took
+25fd84c from 608 to 6,840, because the vectors then split across R2, so it was taken out
+again (3ed3fe5, reverted in b3769e0). No layout of the branch was routed in detail after
+9f53186.
+
+A fault of the RTL
+------------------
+
+Synthesis warned that ``fetch_par``, the line-buffer half that the fetch reads, was read
+in the line buffer's generate block before its declaration and had no driver there, and
+tied the read address's top bit of all six line-buffer macros. The bench's simulator took
+the later declaration, so the bench passed, but the netlists of the layouts above read
+one half of the line buffer for every row, and the mutant check, which reads the RTL
+through its own synthesis front end, failed the sustained run with no mutant on (frame
+257's frame-end record differed). The declaration now comes first (commit aabb7cb).
+With the fault mended, the sign-off's front end on the branch
+(``signoff run signoff/cavern_dwa.toml --only design,bench,coverage,mutants``) passed the
+bench (16 of 16, 128.0) and coverage (99.2% of lines, 98.7% of branches) and failed the
+mutant check at 25 of 30 (83.3% against 85%). Besides the release's four survivors, a
+mutant that inverts the foreground test in the search for a beat's second segment
+survives. We read it as masked by the cutting logic: the broken search emits the beat's
+first segment again and the real second one a cycle later, so the labels stay right and
+only cycles are lost, which no bench run fails on. An assertion that a second segment
+starts after the first one ends did not catch it in the mutant check and was taken out
+again, since it was never seen to fail. The mutant still needs a test.
 
 What stands
 -----------
+
+Every layout figure above comes from a netlist with that fault, which left the line
+buffer's top address bit tied, so none of them stands for the corrected RTL.
 
 The branch meets the throughput goal in the bench for 7.9% more cells than the release
 and a starting utilization of 64.2% in the locked outline, against the specification's
 62%. Before it can be released it needs a layout that closes at that utilization, the
 plan rewritten for the fetch read-ahead, the closer's side port and the row turn, a fresh
 reading of the changed plan, the front-end coverage and mutant checks (not run on it) and
-a full sign-off. Not run on the branch: coverage, mutants, equivalence, gate-level
-simulation and any sign-off check past the bench.
+a full sign-off. Not run on the branch: equivalence, gate-level simulation and any
+sign-off check past the bench, coverage and mutants.
