@@ -1,5 +1,5 @@
 Clock structure from the floorplan: trunk up the spine, a tap per band
-=====================================================================
+======================================================================
 
 We built the designed clock structure. Every ``core_clk`` sink goes to the band whose
 centre line is nearest (L 2,047.7, K 1,561.6, T 881.9, M 399.1 um). Each band gets a
