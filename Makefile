@@ -188,8 +188,8 @@ signoff-front:
 
 # CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
-# equivalence proof with the proof's self-test
-ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest
+# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant and the streaks
+ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
