@@ -230,6 +230,18 @@ STREAKS_DIR ?= build/streaks
 streaks-sim:
 	$(PYTHON) scripts/streaks_sim.py --design $(DESIGN) --work $(STREAKS_DIR)
 
+# The testbench's row cost cases on the RTL, each window held to max(128, runs) cycles a row.
+# ROWCOST_RTL may name a folder whose files replace the RTL files of the same names. The self-test
+# plants faults into copies of the last run's logs and passes only when each fails the check.
+ROWCOST_DIR ?= build/row_cost
+ROWCOST_RTL ?=
+.PHONY: rowcost-sim rowcost-sim-selftest
+rowcost-sim:
+	$(PYTHON) scripts/row_cost_sim.py --design $(DESIGN) --work $(ROWCOST_DIR) $(if $(ROWCOST_RTL),--rtl $(ROWCOST_RTL))
+
+rowcost-sim-selftest:
+	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
+
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v

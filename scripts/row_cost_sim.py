@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Row cost cases of the testbench on the RTL, each held to max(128, runs) cycles a row."""
+
+import argparse
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+from gatesim import cell_models, prepare_work, sram_models
+
+ROOT = Path(__file__).resolve().parent.parent
+FIGURE = re.compile(r"^FIGURE row_cost (\S+) rows (\d+) runs (\S+) cycles (\S+)$", re.M)
+
+# bench test and the windows it measures
+TESTS = {
+    "rowcost_phase": [f"phase_{phase:02d}" for phase in range(16)],
+    "rowcost_edges": ["edges"],
+    "rowcost_stray": ["stray"],
+    "rowcost_bar": ["bar"],
+    "rowcost_bar_streaks": ["bar_streaks"],
+    "rowcost_closures": ["closures"],
+    "rowcost_frame_end": ["frame_end_row", "frame_end_window"],
+}
+
+
+def judge(test, text, status, row_cycles):
+    """One result a case: (case, rows, runs, cycles, bound, verdict, reason)."""
+    bench_passed = status == 0 and re.search(r"^BENCH PASS$", text, re.M) is not None
+    figures = {match.group(1): match for match in FIGURE.finditer(text)}
+    results = []
+    for case in TESTS[test]:
+        match = figures.get(case)
+        if match is None:
+            results.append((case, None, None, None, None, "FAIL", "no FIGURE line"))
+            continue
+        rows = int(match.group(2))
+        cycles = float(match.group(4))
+        counts = [tuple(int(value) for value in item.split("x")) for item in match.group(3).split(",")]
+        if sum(count for _, count in counts) != rows:
+            results.append((case, rows, None, cycles, None, "FAIL", "run counts do not add up to the rows"))
+            continue
+        runs = sum(runs * count for runs, count in counts) / rows
+        bound = sum(max(row_cycles, runs) * count for runs, count in counts) / rows
+        if not bench_passed:
+            results.append((case, rows, runs, cycles, bound, "FAIL", f"bench failed (simulator exit {status})"))
+        elif cycles <= bound:
+            results.append((case, rows, runs, cycles, bound, "pass", ""))
+        else:
+            results.append((case, rows, runs, cycles, bound, "MISS", ""))
+    return results
+
+
+def show(result):
+    case, rows, runs, cycles, bound, verdict, reason = result
+    if rows is None or runs is None:
+        return f"{case:18}  {verdict}  {reason}"
+    line = f"{case:18}  rows {rows:3}  runs {runs:7.2f}  cycles {cycles:8.2f}  bound {bound:8.2f}  {verdict}"
+    return f"{line}  {reason}" if reason else line
+
+
+def simulate(args, tests):
+    command = args.simulator or os.environ.get("ROWCOST_RUN")
+    if not command:
+        print("row cost: FAIL, no simulator command (give --simulator or set ROWCOST_RUN)")
+        return None
+    design = json.loads((ROOT / args.design).read_text())
+    work = prepare_work(ROOT / args.work)
+
+    # file list
+    rtl = [ROOT / name for name in design["files"]]
+    if args.rtl:
+        rtl = [Path(args.rtl).resolve() / path.name if (Path(args.rtl) / path.name).exists() else path
+               for path in rtl]
+    udp, cells = cell_models()
+    lines = ["+define+FUNCTIONAL", str(udp), f"-v {cells}"]
+    lines += [f"-v {model}" for model in sram_models(design["macros"])]
+    lines += [str(path) for path in rtl]
+    lines += [str(ROOT / name) for name in design["bench"]["files"]]
+    files = work / "files.f"
+    files.write_text("\n".join(lines) + "\n")
+
+    # one run a bench test
+    period = design["clocks"][0]["period_ns"]
+    for test in tests:
+        run = shlex.split(command) + ["-f", str(files), f"+test={test}", f"+seed={args.seed}",
+                                      f"+period_ns={period}"]
+        log = work / f"{test}.log"
+        print(f"simulating: {shlex.join(run)}", flush=True)
+        with log.open("w") as output:
+            status = subprocess.run(run, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT).returncode
+        (work / f"{test}.status").write_text(f"{status}\n")
+    return work
+
+
+def read_logs(work, tests):
+    logs = {}
+    for test in tests:
+        log = work / f"{test}.log"
+        status = work / f"{test}.status"
+        if not log.exists() or not status.exists():
+            logs[test] = ("", 2)
+        else:
+            logs[test] = (log.read_text(), int(status.read_text().split()[0]))
+    return logs
+
+
+def self_test(logs, row_cycles):
+    """Plant faults into copies of a passing case's log; each must turn its verdict."""
+    chosen = None
+    for test, (text, status) in logs.items():
+        for result in judge(test, text, status, row_cycles):
+            if result[5] == "pass" and result[2] <= row_cycles and chosen is None:
+                chosen = (test, result)
+    if chosen is None:
+        print("SELF-TEST FAIL: no case passes within the lanes' bound in the last run, so nothing to plant on")
+        return 1
+    test, result = chosen
+    case, cycles = result[0], result[3]
+    text, status = logs[test]
+    print(f"SELF-TEST case {case}: {show(result)}")
+
+    # the planted faults
+    figure_line = re.compile(rf"^FIGURE row_cost {case} .*\n", re.M)
+    cut = math.ceil(cycles) - 1
+    plants = [
+        (f"bound cut to {cut} cycles", text, status, cut),
+        ("FIGURE line missing", figure_line.sub("", text), status, row_cycles),
+        ("bench failure", text.replace("BENCH PASS", "BENCH FAIL planted"), 1, row_cycles),
+    ]
+    caught = 0
+    for name, planted_text, planted_status, planted_cycles in plants:
+        planted = [item for item in judge(test, planted_text, planted_status, planted_cycles) if item[0] == case][0]
+        verdict = "caught" if planted[5] != "pass" else "NOT caught"
+        caught += planted[5] != "pass"
+        print(f"SELF-TEST {name}: {verdict}, {show(planted)}")
+    if caught != len(plants):
+        print(f"SELF-TEST FAIL: {len(plants) - caught} of {len(plants)} planted faults passed")
+        return 1
+    print(f"SELF-TEST PASS: {len(plants)} of {len(plants)} planted faults fail the check")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--work", default="build/row_cost")
+    parser.add_argument("--rtl", help="folder whose files of the same names replace the RTL (a modified copy)")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", help="simulator command; default: $ROWCOST_RUN")
+    parser.add_argument("--only", nargs="+", choices=sorted(TESTS), help="bench tests to run")
+    parser.add_argument("--row-cycles", type=int, default=128, help="cycles a row at the lanes' rate")
+    parser.add_argument("--judge-only", action="store_true", help="judge the logs of the last run in --work")
+    parser.add_argument("--selftest", action="store_true",
+                        help="plant faults into the logs of the last run in --work; pass only if each is caught")
+    args = parser.parse_args()
+    tests = args.only or list(TESTS)
+
+    if args.selftest:
+        return self_test(read_logs(ROOT / args.work, tests), args.row_cycles)
+    if args.judge_only:
+        work = ROOT / args.work
+    else:
+        work = simulate(args, tests)
+        if work is None:
+            return 2
+
+    # verdict
+    logs = read_logs(work, tests)
+    results = []
+    for test in tests:
+        text, status = logs[test]
+        for line in [line for line in text.splitlines() if line.startswith(("BENCH FAIL", "frame_end:"))][:3]:
+            print(f"  {test}: {line}")
+        results += judge(test, text, status, args.row_cycles)
+    for result in results:
+        print(show(result))
+    misses = sum(result[5] == "MISS" for result in results)
+    failures = sum(result[5] == "FAIL" for result in results)
+    print(f"row cost: {len(results)} cases, {len(results) - misses - failures} pass, {misses} miss, "
+          f"{failures} fail, logs in {work}")
+    return 1 if misses or failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
