@@ -110,27 +110,36 @@ def read_logs(work, tests):
 
 
 def self_test(logs, row_cycles):
-    """Plant faults into copies of a passing case's log; each must turn its verdict."""
+    """Plant faults into copies of a case's log from the last run; each must fail the check.
+
+    The case is judged first against a bound of max(row cycles, its own figure rounded up), at
+    which it passes, so that each planted fault is seen to turn a pass into a miss or a failure.
+    """
     chosen = None
     for test, (text, status) in logs.items():
         for result in judge(test, text, status, row_cycles):
-            if result[5] == "pass" and result[2] <= row_cycles and chosen is None:
+            if chosen is None and result[5] in ("pass", "MISS") and result[2] <= row_cycles:
                 chosen = (test, result)
     if chosen is None:
-        print("SELF-TEST FAIL: no case passes within the lanes' bound in the last run, so nothing to plant on")
+        print("SELF-TEST FAIL: the last run has no case within the lanes' bound whose bench passed")
         return 1
     test, result = chosen
     case, cycles = result[0], result[3]
     text, status = logs[test]
-    print(f"SELF-TEST case {case}: {show(result)}")
+    passing = max(row_cycles, math.ceil(cycles))
+    base = [item for item in judge(test, text, status, passing) if item[0] == case][0]
+    print(f"SELF-TEST case {case} at a bound of {passing}: {show(base)}")
+    if base[5] != "pass":
+        print("SELF-TEST FAIL: the case does not pass before a fault is planted")
+        return 1
 
     # the planted faults
     figure_line = re.compile(rf"^FIGURE row_cost {case} .*\n", re.M)
     cut = math.ceil(cycles) - 1
     plants = [
         (f"bound cut to {cut} cycles", text, status, cut),
-        ("FIGURE line missing", figure_line.sub("", text), status, row_cycles),
-        ("bench failure", text.replace("BENCH PASS", "BENCH FAIL planted"), 1, row_cycles),
+        ("FIGURE line missing", figure_line.sub("", text), status, passing),
+        ("bench failure", text.replace("BENCH PASS", "BENCH FAIL planted"), 1, passing),
     ]
     caught = 0
     for name, planted_text, planted_status, planted_cycles in plants:
