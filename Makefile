@@ -9,6 +9,9 @@ BUILD_DIR ?= build/cavern_dwa
 # Pinned, so that placement repeats exactly from run to run.
 THREADS := 4
 
+# The tools' include defines targets of its own, so the first goal is named here
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 export BUILD_DIR THREADS
@@ -188,8 +191,9 @@ signoff-front:
 
 # CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
-# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant and the streaks
-ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim
+# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks
+# and the row cost cases
+ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
