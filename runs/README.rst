@@ -266,3 +266,15 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 3,274,513 (cells)
      - r19_global_routing_overflow.rst, README
+   * - r23
+     - 04029f7 (release RTL); 2d61b3e (branch ``rowcost``, RTL of 8ca2a42)
+     - testbench row cost cases and frame-turn run on the RTL (``make rowcost-sim``): every
+       case misses max(128, runs) on both RTLs, the frame-turn run passes on both
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_row_cost_cases.rst
