@@ -218,6 +218,109 @@ Second reading
        H − 1 has been taken.
      - ``framing``: ROWS ends the last frame. ``sweep``
 
+Throughput branch's plan
+========================
+
+The throughput branch (``throughput-join``, commit 8ca2a42) changes the labeling
+microarchitecture: segments are fetched a row ahead, a stray segment goes with the next
+contact, two segments are cut a beat, and closures beside the next row go straight to the
+moment store. Its plan ("Labeling", "Row cost" and "Known weaknesses" as the branch has
+them) was read twice from the statement of work and the plan alone, working concrete
+cases through it. The branch is not released, so none of these has a fix yet. Each
+finding that names a cost was measured with the row cost cases on the branch's RTL and on
+the release RTL (run record "Row cost cases against the row rule"), and every such case
+misses the row rule on both. The release figures are listed in signoff/pending under
+``row_cost_cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 26 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Measured (branch, release)
+     - Covered by
+   * - TB-1
+     - medium
+     - An open segment that ends on a beat's last pixel cannot be cut with that beat,
+       so it costs a fetch cycle of its own. Rows of one-pixel streaks at x = 16k + 15
+       take about twice the rule.
+     - 261.00 and 270.00 cycles a row
+     - ``rowcost_phase`` (phase 15)
+   * - TB-2
+     - medium
+     - With the row's last contact waiting for its segment to be fully cut, the
+       fetch's own minimum is about 131 cycles a row, above 128 for rows of 128 runs.
+     - 133.00 and 142.00 at phases 0 to 14
+     - ``rowcost_phase``, ``streaks``
+   * - TB-3
+     - medium
+     - A stray segment is dropped free only when a third segment is already visible,
+       otherwise it costs a cycle. A crafted pattern puts about 196 cycles on such rows.
+     - 196.00 and 269.33 against 170.67 over the three kinds of row
+     - ``rowcost_stray``
+   * - TB-4
+     - low
+     - The plan does not say whether the fetch of a frame's first row may start while
+       the previous frame's last row is still being closed. The frame end's closures
+       then land on the next frame's first rows.
+     - 211.20 and 242.80 a row over the last row and the next four; the next frame's
+       first beat is taken one cycle after the last beat on both
+     - ``rowcost_frame_end``
+   * - TB-5
+     - medium
+     - The row cost leaves out the writer, which spends a cycle on each beat that a run
+       covers. Four-pixel runs across beat edges take about twice the rule.
+     - 259.00 and 270.00
+     - ``rowcost_edges``
+   * - TB-6
+     - high
+     - At a frame change the per-label bits and the set of labels absorbed in the last
+       row could free a label twice or not at all, giving a duplicate record or two
+       blobs sharing a label.
+     - no fault: every record matches the model on both RTLs; planted faults at the
+       frame turn fail the run
+     - ``frame_turn``
+   * - TB-7
+     - low
+     - The sustained run printed one decimal, so 128.04 cycles a row read as 128.0 and
+       the goal could not be judged.
+     - the run now prints two decimals (133.82 on the release RTL, seed 1)
+     - ``sustained``
+   * - TB-8
+     - medium
+     - Throughput misses that the plan does not list: 32 closures a row through the
+       moment loop (about 160 cycles by the plan's rules), a full-width row, a row of
+       streaks under a full-width row, and the rows after a merge-table flush.
+     - closures 222.00 and 288.42; full-width bar 141.00 and 270.00; bar over streaks
+       137.06 and 152.50; the flush row was not timed
+     - ``rowcost_closures``, ``rowcost_bar``, ``rowcost_bar_streaks``
+   * - TB-9
+     - medium
+     - With 128 blobs open at a frame's end, their closures take about 383 cycles
+       before the next frame's rows stop stalling.
+     - about 390 cycles a frame turn on the branch
+     - ``rowcost_frame_end``
+   * - TB-10
+     - low
+     - When a row's first contact is the previous row's last run, the row turn costs
+       about 12 cycles instead of the plan's four.
+     - not measured alone
+     - none yet
+   * - TB-11
+     - low
+     - The plan's worked examples of row cost have arithmetic slips, and its claimed
+       bound on drop rows was not shown from the cases.
+     - not a run
+     - none yet
+
+The same readings worked these cases through the plan without finding a fault: the row
+turn's cycle table, a restart in mid-frame, the order of closures against the records,
+the freeing of absorbed labels, root following after a table flush, the closer at a frame
+end, the absence of a deadlock between the fetch, the joiner and the closer, and
+8-connectivity at beat edges.
+
 Bench runs
 ==========
 
@@ -257,6 +360,14 @@ The testbench's runs are selected with ``+test=NAME``.
    * - ``framing``
      - short, long and mistagged rows, a frame tag change, ROWS ending the last
        frame
+   * - ``streaks``
+     - rows of 128 one-pixel streaks against 128 cycles a row (``make streaks-sim``)
+   * - ``scan_window``
+     - ``scan_en`` raised while the memories are busy, with a check that no SRAM clock
+       pulses (``make scan-window-sim``)
+   * - ``rowcost_*``, ``frame_turn``
+     - the row cost cases against max(128, runs) cycles a row, and labels absorbed in a
+       frame's last row across the frame turn (``make rowcost-sim``)
 
 Runs behind the findings
 ========================
