@@ -278,3 +278,15 @@ in tracks, and DRC counts the detailed router's violations left.
      -
      -
      - r23_row_cost_cases.rst
+   * - r25
+     - 5eb812f (branch ``throughput-join``)
+     - the mended branch netlist through the release flow to the ECO stage: routed, not
+       closed
+     - -8.33
+     - -905
+     - +0.02
+     - 425
+     - 0
+     - 176,270
+     -
+     - r25_throughput_branch_layout.rst
