@@ -67,8 +67,9 @@ What stands
 A layout of the branch needs the bands replanned around the larger labeler and run
 builder, which means moving macro rows within the locked outline, and the branch is
 already 2.2 points of utilization above the specification's 62% at the locked die area.
-That replanning was not done. This run is the fifth change tried for the throughput goal
-and stands as an attempt. The stage reports of the run were read when it ended and the
+That replanning was not done. This is the third layout of the branch, after the two of
+run record "Sustained throughput: fetch ahead and closures beside the next row", and the
+first from a netlist without the fault. The stage reports of the run were read when it ended and the
 figures above were taken from them; the build folder that held them was lost with the
 machine it ran on, so no log excerpt is kept with the tools. Not run on this netlist:
 sign-off past the front end, equivalence and gate-level simulation.
