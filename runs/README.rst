@@ -278,6 +278,18 @@ in tracks, and DRC counts the detailed router's violations left.
      -
      -
      - r23_row_cost_cases.rst
+   * - r24
+     - e6e0c96 (branch clock-trunk)
+     - third designed clock trunk (gates at their loads, SRAMs on feeds of their own), routed
+       to GDS, not kept: skew 0.411 ns, setup missed
+     - -1.129 (flow, slow)
+     - -72.9
+     - +0.011 (flow, fast)
+     - 391
+     - 0
+     - 162,539
+     -
+     - r24_clock_structure_third.rst
    * - r25
      - 5eb812f (branch ``throughput-join``)
      - the mended branch netlist through the release flow to the ECO stage: routed, not
