@@ -165,6 +165,43 @@ only cycles are lost, which no bench run fails on. An assertion that a second se
 starts after the first one ends did not catch it in the mutant check and was taken out
 again, since it was never seen to fail. The mutant still needs a test.
 
+The second-segment mutant
+-------------------------
+
+The survivor inverts the term for pixel 10 in the search for a beat's second segment, and
+only the found flag uses that term. A beat whose foreground after its first segment is
+pixel 10 alone then has its second segment cut a cycle later. The labels stay right, so
+the reading above (the first segment cut again) was wrong in its detail but right in that
+only cycles are lost. Under such beats a row that joins each beat in one event costs the
+branch about 1.5 cycles a beat, because the cutting adds a second segment only while the
+segment queue holds at most two, and the mutant 2 cycles a beat. No bench run came near
+the labeler's limit in such rows.
+
+The labels run now sends a frame of U shapes in beats 0 to 43 (a bar from pixel 2 to 10,
+then runs at 2 to 4 and at 10, then the run at 10 alone) beside one-pixel streaks in beats
+44 to 98, and fails when a row from row 8 on takes other than 128 cycles. We applied the
+mutation by hand to a scratch copy of the fetch and ran the labels run in the simulator
+and in the sign-off's bench simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - labels run
+   * - branch
+     - pass, every row from 8 on 128 cycles
+   * - fetch with the mutation
+     - fail, row 8 took 137 cycles
+
+In sweeps with the simulator at 44 U beats, the branch kept 128 cycles a row up to 58
+streak beats and the mutation missed from 52 on, so the 55 of the run leave three beats
+either way. The sign-off's bench on the branch passes (16 of 16, 128.0, all runs 20.8 s
+together), and its mutant check
+(``signoff run signoff/cavern_dwa.toml --only mutants``) passes with 26 of 30 drawn
+mutants (2 more proved equivalent) and 20 of 20 control mutants, the release's four
+survivors left. Coverage on the changed testbench stays at 99.2% of lines and 98.7% of
+branches (``--only coverage``).
+
 What stands
 -----------
 
@@ -175,6 +212,7 @@ The branch meets the throughput goal in the bench for 7.9% more cells than the r
 and a starting utilization of 64.2% in the locked outline, against the specification's
 62%. Before it can be released it needs a layout that closes at that utilization, the
 plan rewritten for the fetch read-ahead, the closer's side port and the row turn, a fresh
-reading of the changed plan, the front-end coverage and mutant checks (not run on it) and
-a full sign-off. Not run on the branch: equivalence, gate-level simulation and any
-sign-off check past the bench, coverage and mutants.
+reading of the changed plan and a full sign-off. Not run on the branch: equivalence,
+gate-level simulation and any sign-off check past the bench, coverage and mutants. The
+test and its record stand on branch ``fetch-test`` (commits b047778 and fbb22fa), merged
+into ``throughput-join``.
