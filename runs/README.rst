@@ -302,3 +302,15 @@ in tracks, and DRC counts the detailed router's violations left.
      - 176,270
      -
      - r25_throughput_branch_layout.rst
+   * - r26
+     - 3789fff, 274c18b (branch ``grt-third``)
+     - global route with 7-cut rail stacks (r26a), then with R3 back to back with R4 (r26b),
+       r26b routed to GDS, not closed: skew 0.914 ns at the slow corner
+     - -0.196 (flow, slow)
+     - -0.38
+     - -0.105 (flow, shift, fast)
+     - 108; 50
+     - 0
+     - 162,539
+     -
+     - r26_global_routing_third.rst
