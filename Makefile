@@ -161,6 +161,10 @@ ROUTED_SPEF_FAST ?= $(BUILD_DIR)/6_final_fast.spef
 ROUTE_DRC ?= $(BUILD_DIR)/reports/route_drc.rpt
 CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
 SKEW_DB ?= $(BUILD_DIR)/6_final.odb
+# The final database is read with its own parasitics. Any other is estimated or extracted by the
+# script, for example make skew SKEW_DB=build/cavern_dwa/4_2_cts_repair.odb
+SKEW_PARASITICS = $(if $(filter $(BUILD_DIR)/6_final.odb,$(SKEW_DB)),SPEF_SLOW=$(ROUTED_SPEF_SLOW) \
+  SPEF_FAST=$(ROUTED_SPEF_FAST) SPEF_TYP=$(BUILD_DIR)/6_final.spef)
 
 .PHONY: check-route check-route-selftest skew
 check-route: $(ROUTED_DB)
@@ -175,7 +179,7 @@ check-route-selftest: $(ROUTED_DB)
 	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
 
 skew: $(SKEW_DB)
-	DB=$(SKEW_DB) SPEF_SLOW=$(ROUTED_SPEF_SLOW) SPEF_FAST=$(ROUTED_SPEF_FAST) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
+	DB=$(SKEW_DB) $(SKEW_PARASITICS) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE|CLOCK SKEW)|^(clock|core_clk|fab_clk) ' $(LOGS)/clock_skew.log; exit $$status
 
 early: place

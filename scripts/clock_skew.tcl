@@ -1,4 +1,4 @@
-# Clock latency and skew over every sink of core_clk and fab_clk, with the SRAM offset
+# Clock latency, skew and clock-pin slew of core_clk and fab_clk, with the SRAM offset and the bands
 
 set stage_start [file rootname [file tail $::env(DB)]]
 set ::env(BUILD_DIR) [file dirname $::env(DB)]
@@ -6,7 +6,11 @@ if {![info exists ::env(SDC)]} {
   set ::env(SDC) constraints/func.sdc
 }
 set ::clock_tree_built 1
+# Skew is judged at the slow and fast corners, and the typical corner is loaded for the slew.
+set timing_corners {slow fast typ}
+set skew_corners {slow fast}
 source flow/cavern_dwa/setup.tcl
+source flow/lib/clock_trunk.tcl
 
 set skew_limit 0.6
 if {[info exists ::env(SKEW_LIMIT)]} {
@@ -71,7 +75,7 @@ if {[info exists ::env(SPEF_SLOW)] || [info exists ::env(SPEF_FAST)]} {
     }
     read_spef -corner $corner $::env($variable)
   }
-  set parasitics "read from $::env(SPEF_SLOW) (slow) and $::env(SPEF_FAST) (fast)"
+  set parasitics "read from $::env(SPEF_SLOW) (slow), $::env(SPEF_FAST) (fast) and $::env(SPEF_TYP) (typical)"
 } elseif {$routed} {
   # Estimates from the global routes put the tree far from its routed latency, so routed wires are
   # extracted. The rules hold one model, which serves both corners.
@@ -140,7 +144,8 @@ puts ""
 puts [format "%-8s %-6s %-7s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
 foreach clock {core_clk fab_clk} {
   set found [sinks $clock]
-  foreach corner $timing_corners {
+  set found_sinks($clock) $found
+  foreach corner $skew_corners {
     set all {}
     foreach kind {flops gates srams} {
       set values($kind) [lmap pin [dict get $found $kind] {latency $pin $clock $corner}]
@@ -159,10 +164,71 @@ foreach clock {core_clk fab_clk} {
 }
 puts ""
 
+# Latency per band
+# A register belongs to the band whose centre line is nearest, as for the band taps of the tree.
+set centres [band_centres]
+puts [format "%-8s %-6s %-7s %6s %8s %8s %8s %8s" clock corner band count min max mean spread]
+foreach corner $skew_corners {
+  foreach band [dict keys $centres] {
+    set band_values($band) {}
+  }
+  foreach pin [dict get $found_sinks(core_clk) flops] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lappend band_values([inst_band $centres $inst]) [latency $pin core_clk $corner]
+  }
+  foreach band [dict keys $centres] {
+    if {![llength $band_values($band)]} continue
+    lassign [summary $band_values($band)] minimum maximum mean spread
+    puts [format "%-8s %-6s %-7s %6d %8.3f %8.3f %8.3f %8.3f" core_clk $corner $band [llength $band_values($band)] \
+      $minimum $maximum $mean $spread]
+  }
+}
+puts ""
+
+# Earliest and latest macro
+foreach corner $skew_corners {
+  set macros {}
+  foreach pin [dict get $found_sinks(core_clk) srams] {
+    lappend macros [list [get_full_name [get_property $pin instance]] [latency $pin core_clk $corner]]
+  }
+  set macros [lsort -real -index 1 $macros]
+  lassign $stats(core_clk,$corner,flops) - - flop_mean
+  foreach {label entry} [list earliest [lindex $macros 0] latest [lindex $macros end]] {
+    lassign $entry name value
+    puts [format "NOTE  sram_%-8s/%-5s %.3f ns (%+.3f ns against the mean flop) at %s" $label $corner $value \
+      [expr {$value - $flop_mean}] $name]
+  }
+}
+
+# Clock-pin slew
+proc pin_slew {pin corner} {
+  with_output_to_variable text {report_slews -scene $corner $pin}
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no slew at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+set slew_pins [concat [dict get $found_sinks(core_clk) flops] [dict get $found_sinks(core_clk) srams] \
+  [dict get $found_sinks(core_clk) gates] [dict get $found_sinks(fab_clk) flops]]
+foreach corner $timing_corners {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $slew_pins {
+    set slew [pin_slew $pin $corner]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "NOTE  slew/%-15s %.0f ps worst clock-pin slew, at %s" $corner [expr {$worst * 1000}] $worst_pin]
+}
+puts ""
+
 # Limits on core_clk; fab_clk is reported for information
 # The sinks are the registers' and the SRAMs' clock pins. A clock gate's clock pin is a node inside
 # the tree, which its own branch follows, so the gates are shown but not judged.
-foreach corner $timing_corners {
+foreach corner $skew_corners {
   lassign $stats(core_clk,$corner,leaves) - - - skew
   check [expr {$skew <= $skew_limit}] skew/$corner [format "%.3f ns over every core_clk register and SRAM clock pin (limit %.3f)" $skew $skew_limit]
   lassign $stats(core_clk,$corner,flops) - - flop_mean flop_skew
