@@ -1,5 +1,5 @@
 Clock structure from the floorplan: trunk up the spine, a tap per band
-=====================================================================
+======================================================================
 
 We built the designed clock structure. Every ``core_clk`` sink goes to the band whose
 centre line is nearest (L 2,047.7, K 1,561.6, T 881.9, M 399.1 um). Each band gets a
@@ -8,10 +8,11 @@ three stages to a hub halfway between bands K and T. Each arm then feeds its inn
 through a pad buffer and its outer band through a relay, so every tap is the same number of
 stages from the pin. The tree builder runs with ``-clk_nets`` on the four tap nets, every
 clock gate's output net and ``fab_clk``. The trunk cells are placed by hand and held FIRM
-(``flow/cavern_dwa/cts.tcl``, ``flow/lib/clock_trunk.tcl``). ``make skew`` now also
-reports latency per band, the earliest and latest macro, and the worst clock-pin slew at
-the slow, fast and typical corners. It can be run on the tree-stage database
-(``make skew SKEW_DB=build/cavern_dwa/4_2_cts_repair.odb``, with estimated wires).
+(``flow/cavern_dwa/cts.tcl``, ``flow/lib/clock_trunk.tcl`` on the branch ``clock-trunk``,
+commit d0cdeea). On that branch ``make skew`` also reports latency per band, the earliest
+and latest macro, and the worst clock-pin slew at the slow, fast and typical corners, and
+it can be run on the tree-stage database with estimated wires (commit 48a96e2). Neither
+change is in the release.
 
 Results
 -------
