@@ -73,3 +73,65 @@ proc input_pin {inst} {
 proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
+
+# Timer pins of odb pins
+proc timer_pins {iterms} {
+  return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+# Centre of the given odb pins in microns
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc pins_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [um [$box xMin]]
+    lappend ys [um [$box yMin]]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc input_iterms {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Buffer chain from the spine to a pin, along the band's centre line and then up or down to the pin.
+# Buffers stand at most $step um apart, from one at the pin to the head on the spine. Returns the
+# head, whose input still sits on the pin's old net.
+proc feed_chain {name pin x y spine band_y step} {
+  set length [expr {abs($x - $spine) + abs($y - $band_y)}]
+  set stages [expr {max(1, int(ceil($length / $step)))}]
+  set loads [list $pin]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($y - $band_y)} {
+      set at_x $x
+      set at_y [expr {$y + ($band_y > $y ? $along : -$along)}]
+    } else {
+      set rest [expr {$along - abs($y - $band_y)}]
+      set at_x [expr {$x + ($spine > $x ? $rest : -$rest)}]
+      set at_y $band_y
+    }
+    set head [trunk_buffer ${name}_$stage sg13g2_buf_16 $loads $at_x $at_y]
+    set loads [list [input_pin $head]]
+  }
+  return $head
+}
