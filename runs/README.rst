@@ -266,3 +266,15 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 3,274,513 (cells)
      - r19_global_routing_overflow.rst, README
+   * - r24
+     - e6e0c96 (branch clock-trunk)
+     - third designed clock trunk (gates at their loads, SRAMs on feeds of their own), routed
+       to GDS, not kept: skew 0.411 ns, setup missed
+     - -1.129 (flow, slow)
+     - -72.9
+     - +0.011 (flow, fast)
+     - 391
+     - 0
+     - 162,539
+     -
+     - r24_clock_structure_third.rst
