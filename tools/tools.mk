@@ -13,7 +13,8 @@ SYNTH_RUN = $(GATESYN) tools/synth.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_LOG = -log
 export PNR_OPTIONS := tools/pnr_options.tcl
-# repair on extracted routes after detailed routing
+# setup repair on the clock tree, and repair on extracted routes after detailed routing
+export PNR_TREE_REPAIR := tools/tree_repair.tcl
 export PNR_ROUTED_REPAIR := tools/routed_repair.tcl
 
 # pictures: the router draws none, so the open tool renders the DEF
