@@ -8,8 +8,13 @@ source flow/lib/macro_pins.tcl
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 
-# Setup keeps a margin for the wires that routing adds.
-repair_timing -setup -setup_margin 0.1
+# Setup keeps a margin for the wires that routing adds. The router in use takes the repair from a
+# hook of its own, so that it may go on past an end that it cannot mend.
+if {[info exists ::env(PNR_TREE_REPAIR)]} {
+  source $::env(PNR_TREE_REPAIR)
+} else {
+  repair_timing -setup -setup_margin 0.1
+}
 
 # Hold into the SRAMs needs about 1 ns at their inputs at the slow corner, which hold cells in the
 # pin-side halos provide. The margin covers the difference between these estimated wires and the
