@@ -278,3 +278,15 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      -
      - r24_clock_structure_third.rst
+   * - r27
+     - 4a76e21 (branch clock-trunk)
+     - the third designed clock trunk with the tree-stage setup repair going on to the ends
+       within reach, routed to GDS: skew 0.390 ns, setup and hold met
+     - +0.059 (flow, slow)
+     - 0.0
+     - +0.013 (flow, fast)
+     - 255
+     - 0
+     - 162,539
+     - 5,983,429
+     - r27_clock_structure_fourth.rst
