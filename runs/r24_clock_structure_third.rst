@@ -75,6 +75,7 @@ capture register on an early one (2.28 ns), and 0.13 ns of that comes back as co
 rest is the data path, about 8 ns across 1,100 um of the labeler, with weak cells on long
 nets that the repair left (an ``sg13g2_xor2_1`` of 0.83 ns and an ``sg13g2_o21ai_1`` of
 0.86 ns). We did not find what makes the repair stall here and not in the release.
+Run record r27 traces it to the setup repair after the tree and mends it there.
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,8 @@ undone. In rounds 3 and 6 most of the new cells could not be routed and went bac
 about the same worst slack (-4.451 ns), but its paths were only slightly short, and sizing closed
 them in three kept rounds (-0.160, -0.039 and +0.115 ns).
 
-The worst path shows where the difference comes from. Both layouts have the same placement of
-the labeler, and the clock costs r24 0.14 ns net on this path. The data path from
+The worst path shows where the difference comes from. Both layouts start from the same
+placement, and the clock costs r24 0.14 ns net on this path. The data path from
 ``u_label.c_state[2]`` to ``u_label.d_pick[5]`` takes 8.38 ns in r24 and 6.61 ns in the release,
 which meets it by 0.266 ns. In r24 the path has weak cells on long wires, for example
 ``rebuffer243933`` (``sg13g2_inv_1``, 341 um of wire, 0.50 ns), ``_241759_`` (``sg13g2_xor2_1``,
@@ -40,15 +40,12 @@ to 0.66 ns short. Both repairs started from nearly the same place (``d_pick[5]``
 reset's recovery path from ``u_rst_core.stable`` into ``u_traj.result[3]``. It runs through the
 reset tree, whose nets are kept from repair, so the rounds of both repairs stopped on it at
 -0.80 ns. The repair closes the rest only when its worst end misses by less than 4 % of the period
-(0.32 ns). In the release the last sizing pass happened to move the reset tree's root buffer
-260 um west and rebuild the chain in front of it, so the worst end came within reach and the
-near-miss step closed everything. In r24 the same pass left the recovery path at -0.910 ns, and
-the repair stopped:
-
-.. code-block:: text
-
-   [INFO RSZ-9945] The repair goes by the worst end, so some of the 3375 ends that miss may be within reach.
-   [INFO RSZ-9962] The miss is over 4 % of the period, so it was not closed at higher prices or in the clock tree.
+(0.32 ns). In the release the repair happened to move the reset tree's root buffer 260 um west
+and rebuild the chain in front of it with larger buffers, so at the end of its rounds the worst
+end missed the margin by only 0.42 % of the period, and the near-miss step closed everything. In r24 the same pass left the recovery path at -0.910 ns, and
+the repair stopped there. Its own summary counted 3,375 ends that missed, many of them within
+reach, and said that a miss over 4 % of the period is not closed further. The router's lines are
+kept in ``tools/log_excerpts/r27_tree_repair.log``.
 
 So the release's close at this stage rests on the outcome of one sizing pass, which a small
 change anywhere in the layout can tip either way. The recovery path itself is not a real problem.
@@ -65,7 +62,7 @@ call. The setting is stored in the database, so without the clearing the repairs
 stages would run with it too. Without the hook the stage runs the plain repair as before.
 
 The release layout does not change. Its repair never leaves the clock missed, and the release's
-tree stage run with the hook wrote a database and DEF byte for byte equal to the release's own
+tree stage, run with the hook on two threads, wrote a database and DEF byte for byte equal to the release's own
 (``4_2_cts_repair.odb`` sha256 f4cee392..., ``.def`` fe2a81a1...). Every later stage reads only that
 database and scripts that did not change. With the setting left in place, the same run wrote the
 same DEF but a different database.
@@ -73,12 +70,9 @@ same DEF but a different database.
 Results
 -------
 
-At the tree stage the repair now closes every end, the recovery paths included:
-
-.. code-block:: text
-
-   [INFO RSZ-9943] Work on ends within reach took -0.54 % of area: 0 endpoints miss (3371 before).
-   Slack beyond -setup_margin: worst 0.015 (-1.009 before), total 0.0 (-498.2 before).
+At the tree stage the repair now closes every end, the recovery paths included. The work on the
+ends within reach took the 3,371 ends that missed to none and the total from -498.2 ns to 0, for
+0.54 % less cell area.
 
 At global route setup is 0.54 ns better than the release's in worst slack and 8 % worse in total,
 and overflow is below the release's. We therefore routed to the end. The routed repair kept both of
@@ -158,18 +152,45 @@ its rounds (-0.300 and then +0.058 ns) and undid none.
 
 The release column is that of r24, from the release layout rebuilt from 916f8bd's scripts. The r27
 figures come from the branch at commit 4a76e21. ``make check-route`` passes every check, and scan
-shift mode meets setup and hold at both corners (hold +0.070 ns at the fast corner). The
-earliest SRAM is now within the 0.2 ns that the plan allows, but only by 12 ps, and the delay
+shift mode meets setup and hold at both corners (hold +0.070 ns at the fast corner):
+
+.. code-block:: text
+
+   PASS  slack/setup/func/slow  worst 0.059 ns at u_map.host_rdata[22]$_DFFE_PP0P_/D
+   PASS  slack/hold/func/slow   worst 0.151 ns at u_moment.g_mem[2].u_mem.u_macro/B_DIN[11]
+   PASS  slack/setup/func/fast  worst 2.586 ns at scan_out[11]
+   PASS  slack/hold/func/fast   worst 0.013 ns at u_moment.g_mem[3].u_mem.u_macro/B_DIN[8]
+   ROUTE CHECK PASS (0 pending)
+
+``make skew`` gives:
+
+.. code-block:: text
+
+   PASS  skew/slow            0.390 ns over every core_clk register and SRAM clock pin (limit 0.600)
+   PASS  sram_offset/slow     -0.109 ns, mean SRAM clock pin against mean flop (limit 0.200 either way)
+   PASS  skew/fast            0.191 ns over every core_clk register and SRAM clock pin (limit 0.600)
+   PASS  sram_offset/fast     -0.056 ns, mean SRAM clock pin against mean flop (limit 0.200 either way)
+   CLOCK SKEW PASS
+
+The earliest SRAM is now within the 0.2 ns that the plan allows, but only by 12 ps, and the delay
 cells are still set on estimated wires, so another route can move it past.
+
+Sign-off, in part
+-----------------
+
+We ran sign-off's slack and electrical checks on the final DEF (``signoff run --only
+slack,electrical``), and both pass. Setup is met by 0.064 ns at the slow corner (release 0.129 ns
+in r22) and 2.638 ns at the fast one. Hold is met by 8.9 ps at the fast corner, into
+``u_moment.g_mem[3]``, against 16 ps in the release. That is positive but thinner than the
+release's, and a later change near the moment memories can take it below zero. Scan shift mode
+meets setup and hold at every corner (hold 0.071 ns at the fast corner).
 
 What was not run
 ----------------
 
-Sign-off was not run on this layout, so its skew, clock-slew and slack figures are missing. The
-flow's fast-corner hold (+0.013 ns) is as thin as the release's, where sign-off read +0.016 ns.
-The leaf slew at the slow corner (190 ps) still misses the 150 ps aim of the tree, though the
-typical corner (110 ps) is inside sign-off's 150 ps. The tree-stage repair rebuilt 335 cones of
-logic, against 23 before, which makes the equivalence proof of the routed netlist slower.
-``make check-floorplan``, the gate-level simulations, power and IR drop were not run. The
-release itself was not routed again; that it does not move rests on the identical database of its
-tree stage.
+The rest of sign-off was not run. The leaf slew at the slow corner (190 ps) still misses the
+150 ps aim of the tree. The tree-stage repair rebuilt 335 cones of logic, against 23 before, and
+``make equiv`` still proves the routed netlist equal to the RTL (146 s on two threads).
+``make check-floorplan``, the gate-level simulations, power and IR drop were not run. The release
+itself was not routed again. That it does not move rests on the identical database of its tree
+stage.
