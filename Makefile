@@ -77,8 +77,8 @@ stage_script_2_5_pdn := flow/cavern_dwa/pdn.tcl
 stage_script_3_1_place_global := flow/cavern_dwa/place.tcl
 stage_script_3_2_scan_chains := flow/cavern_dwa/scan_chains.tcl flow/lib/scan.tcl
 stage_script_3_3_place := flow/cavern_dwa/place_detail.tcl flow/lib/macro_pins.tcl flow/lib/reset_tree.tcl
-stage_script_4_1_cts := flow/cavern_dwa/cts.tcl constraints/flow.sdc
-stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc
+stage_script_4_1_cts := flow/cavern_dwa/cts.tcl flow/lib/clock_trunk.tcl flow/lib/scan.tcl constraints/flow.sdc
+stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc $(PNR_TREE_REPAIR)
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
 stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl flow/lib/extraction.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
 stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl
@@ -164,6 +164,10 @@ ROUTED_SPEF_FAST ?= $(BUILD_DIR)/6_final_fast.spef
 ROUTE_DRC ?= $(BUILD_DIR)/reports/route_drc.rpt
 CHECK_MODES := func=constraints/func.sdc shift=constraints/shift.sdc
 SKEW_DB ?= $(BUILD_DIR)/6_final.odb
+# The final database is read with its own parasitics. Any other is estimated or extracted by the
+# script, for example make skew SKEW_DB=build/cavern_dwa/4_2_cts_repair.odb
+SKEW_PARASITICS = $(if $(filter $(BUILD_DIR)/6_final.odb,$(SKEW_DB)),SPEF_SLOW=$(ROUTED_SPEF_SLOW) \
+  SPEF_FAST=$(ROUTED_SPEF_FAST) SPEF_TYP=$(BUILD_DIR)/6_final.spef)
 
 .PHONY: check-route check-route-selftest skew
 check-route: $(ROUTED_DB)
@@ -178,7 +182,7 @@ check-route-selftest: $(ROUTED_DB)
 	  grep -E '^(PASS|FAIL|NOTE)|SELF-TEST' $(LOGS)/check_route_selftest.log; exit $$status
 
 skew: $(SKEW_DB)
-	DB=$(SKEW_DB) SPEF_SLOW=$(ROUTED_SPEF_SLOW) SPEF_FAST=$(ROUTED_SPEF_FAST) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
+	DB=$(SKEW_DB) $(SKEW_PARASITICS) $(CHECK_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE|CLOCK SKEW)|^(clock|core_clk|fab_clk) ' $(LOGS)/clock_skew.log; exit $$status
 
 early: place
