@@ -178,8 +178,10 @@ cells are still set on estimated wires, so another route can move it past.
 Sign-off, in part
 -----------------
 
-We ran sign-off's slack and electrical checks on the final DEF (``signoff run --only
-slack,electrical``), and both pass. Setup is met by 0.064 ns at the slow corner (release 0.129 ns
+We ran sign-off's slack, electrical and clock checks on the final DEF (``signoff run --only
+slack,electrical`` and ``--only clocks``), and all three pass. Sign-off reads the skew as 0.281 ns
+(0.555 ns in the release, r22), the worst clock-pin slew at the typical corner as 112 ps (127 ps)
+and the skew of the port registers as 0.083 ns. Setup is met by 0.064 ns at the slow corner (release 0.129 ns
 in r22) and 2.638 ns at the fast one. Hold is met by 8.9 ps at the fast corner, into
 ``u_moment.g_mem[3]``, against 16 ps in the release. That is positive but thinner than the
 release's, and a later change near the moment memories can take it below zero. Scan shift mode
