@@ -326,3 +326,15 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 5,983,429
      - r27_clock_structure_fourth.rst
+   * - r28
+     - e3b14e4 (release 1.2 at 7ba7dc6)
+     - ``make signoff`` with ``--record``: GDS, hand-off views, own checks, full sign-off:
+       SIGNOFF OPEN (throughput goal)
+     - +0.064 (sign-off, slow)
+     - 0
+     - +0.009 (sign-off, fast)
+     - 255
+     - 0
+     - 162,539
+     - 3,267,415 (cells)
+     - r27_clock_structure_fourth.rst, README
