@@ -71,14 +71,16 @@ Units
      - dark subtract, gain multiply, clamp, threshold, weight, w*x, 4-bit edge fraction
    * - run builder
      - ``dwa_run_builder``
-     - runs across lanes and beats, run sums, run FIFO (at least 64 entries)
+     - beat queue of 8, runs across lanes and beats, run sums, contacts with the
+       previous row's runs
    * - labeler
      - ``dwa_labeler``
-     - line buffer of labels, join, allocate, merge with the current-row merge table,
-       one chord per label per row, closures
+     - run table, join, allocate, merge through the equivalence macro, closures and the
+       closure queue
    * - moment accumulator
      - ``dwa_moment_acc``
-     - read-add-write of moment records with forwarding, merges, read-out of closed labels
+     - read-add-write of moment records with forwarding, merges, read-out of closed
+       labels beside the commands
    * - drop assigner
      - ``dwa_drop_assigner``
      - centroid, nozzle, drop and frame-end records, one closed blob every 4 cycles
@@ -106,6 +108,69 @@ type, ``dwa_clock_gate`` and ``dwa_sram_clock_gate`` (both on
 ``sg13g2_slgcp_1``), ``dwa_sync`` and ``dwa_reset_sync``. Read data of a macro is
 not registered in its wrapper. It goes straight into a flip-flop in the unit that
 uses it, placed at the macro's pins.
+
+
+Cell budget
+===========
+
+Each unit has a budget in cells, from a synthesis of the unit alone at the slow corner
+with the core clock (no scan flip-flops, so the top's synthesis gives about 7% more:
+151,592 by units against 162,539 for the block at release 1.2). The labeling change
+pays for itself. The run queue of 64 runs in flip-flops goes, and the beat queue of
+eight beats that replaces it is a quarter of its flip-flops. The lanes no longer form w x
+x. The labeler loses its segment fetch, its per-beat line-buffer writer and its merge
+table, and gains the run table's port, the closing set and its scanner.
+
+.. list-table:: Cells by unit, synthesized alone
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release 1.2
+     - Budget
+     - Change
+   * - pixel lanes (16)
+     - 29,136
+     - 24,000
+     - no w x x product
+   * - run builder
+     - 33,762
+     - 16,000
+     - beat queue of 8 for the run queue of 64
+   * - labeler
+     - 36,897
+     - 30,000
+     - run table for fetch, writer and merge table
+   * - moment accumulator
+     - 11,310
+     - 12,500
+     - closed records beside the commands, queue of 4 records
+   * - drop assigner
+     - 12,499
+     - 12,499
+     -
+   * - trajectory unit
+     - 9,228
+     - 9,228
+     -
+   * - lane feed, camera interface, calibration store
+     - 10,409
+     - 10,409
+     -
+   * - mapper, record output, pass-through, host interface, BIST, run slice
+     - 8,351
+     - 8,400
+     - run slice carries the contact fields
+   * - all
+     - 151,592
+     - 123,036
+     - -28,556 (-19%)
+
+At the top's 7% that is about 131,600 cells and, at release 1.2's 15.7 µm² a cell before
+the scan swap, about 2.07 mm² of standard cells. With the scan flip-flops (about 0.3 mm²)
+and the macros' 2.716 mm², 62% utilization needs a core of about 8.3 mm², which fits the
+locked die of 9.26 mm² with room, so the floorplan keeps the outline and the macro rows
+move within it (see "Rows and bands").
 
 
 Frame and record sizes
@@ -180,103 +245,196 @@ The other records follow from these fields:
 Row cost
 ========
 
-Every unit of the datapath takes at most one item a cycle, so a row costs the
-largest of these counts, in core cycles:
+Every unit of the datapath takes one item a cycle, and none of them spends a cycle on a
+beat, a row end or a closure that a run could use. A row therefore costs the largest of
+these counts, in core cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 36 40
 
-   * - Bound
+   * - Unit
      - Cycles per row
      - Why
    * - lanes
      - 2,048/``LANES``
      - one pixel per lane per cycle
+   * - run builder
+     - runs
+     - one run a cycle out of the beat queue. A beat in which no run ends is folded
+       into the next one before the queue, and the row end travels with the row's last
+       run.
    * - labeler
-     - runs + merges
-     - one run a cycle, and a merge needs its own parent read and write
+     - contacts + lone runs + chase reads
+     - one table read a cycle. A run costs one cycle per run of the previous row that it
+       touches, or one if it touches none. A chase read follows a label that was
+       absorbed after it was written.
    * - moment loop
-     - runs + 2 x merges + closures
-     - one record slot a cycle, a merge reads and writes two records, a closure is one read-out
+     - runs + 2 x merges
+     - one record slot a cycle. A closed record is read in a cycle whose slot does not
+       read (a new label, or no command).
    * - assigner
-     - 4 x closures
-     - one closed blob every four cycles
+     - 4 x closures, over a window of rows
+     - a closed blob keeps its label until the assigner has read it, so closures queue
+       behind the rows that follow and do not hold them up while labels are free.
 
-With ``LANES`` = 16 a drop image costs 128 cycles a row. For example, a row that
-crosses 40 drops with 2 merges and 8 closures costs max(128, 42, 52, 32) = 128. The
-moment loop becomes the bound on dense rows: 128 runs with 32 closures cost 160
-cycles, so the lanes run at 80%. A noise row of 128 runs that closes 103 blobs costs
-412 cycles in the assigner. A merge takes a cycle of its own in the labeler and two
-in the moment loop, so rows with merges take longer than one cycle per run, and we
-accept that.
+With ``LANES`` = 16 a row of up to 128 runs, each touching at most one run above it,
+costs 128 cycles. More runs cost one cycle each, so a row is max(128, runs) cycles, and a
+merge adds one cycle in the labeler and two in the moment loop. For example, a bar over
+128 streaks is one run with 128 contacts, and its row costs 128 labeler cycles and
+1 + 2 x 127 = 255 moment slots.
 
-The labeler's exact cost per row, including the cycles it spends when its merge
-table fills, is stated in the labeling section.
+Closures bound the rows only through labels. A closed blob's record is read in a cycle
+that leaves the moment macros' read port free, and waits in the assigner's queue. Rows of
+runs that all continue a blob from above read the port every cycle, so the closures of a
+frame end are read during the next frame's first rows, whose runs start new labels. Over
+a long stream the frames must therefore open about as many blobs as they close, and the
+512 labels carry the difference.
 
 At 128 cycles a row a full frame takes 262,144 cycles (2.1 ms) and the camera port
 carries 20 Gbit/s of pixel data. The sustained bench run prints the measured cycles
 per row, counted from each frame's first accepted beat to the next frame's first
 accepted beat, so the stalls that a frame's last row causes are counted.
 
+The testbench's row cost cases give these counts. Runs and contacts are per row, and the
+bound is max(128, runs) summed over the window's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Case
+     - Counts per row
+     - Cost
+   * - one-pixel streaks at place p of each beat (16 cases)
+     - 128 runs, 128 contacts
+     - 128 in every unit. At p = 15 each run ends in the next beat, so beat 0 is folded
+       and beat 127 holds two run ends.
+   * - four-pixel runs across beat edges
+     - 127 runs, 127 contacts
+     - lanes 128, run builder 127 (beat 0 is folded)
+   * - stray segments, rows in threes
+     - 128, 256 and 128 runs, as many contacts
+     - 512 per three rows, at the bound. The stray run of row 3m+1 is never read,
+       because the run builder gives the labeler only the runs that each run touches.
+   * - full-width bar, 2,048 rows
+     - 1 run, 1 contact
+     - lanes 128, run builder and labeler 1 (127 beats folded)
+   * - bar and streaks, 16-row period
+     - 1 run (new), 14 rows of 128 contacts, an empty row with 1 closure
+     - 128 per row
+   * - 32 closures a row
+     - 128 runs: 96 contacts, 32 new; 32 closures
+     - 128 in every unit. The moment loop reads 96 records for additions and 32 closed
+       records in the 32 cycles of new labels, and the assigner takes 32 x 4 = 128.
+   * - frame end after 16 rows of streaks
+     - last row 128 contacts, then 128 closures; next frame's row 0 128 new
+     - 128 per row. The 128 closed records are read in the new-label cycles of the next
+       frame's first row, 32 of them reach the assigner then and the rest wait with
+       their labels.
+
+The frame-end case holds for five frames, the bench's run. Each such frame closes 128
+blobs but gives only its first row's 128 cycles to read them, and the assigner takes 32
+of them in that time plus what its queue holds (about 4). The other 92 wait with their
+labels into the next frame, so a stream of these frames runs out of labels after its
+fifth frame and its first rows then wait for the assigner.
+
 
 Labeling
 ========
 
-The labeler joins each run of the current row to the labels of the previous row.
-The previous row's labels come from the label line buffer, whose 192-bit word holds
-16 columns of 12 bits: bit 11 is foreground, bit 10 marks overflow, bit 9 is spare
-and bits 8:0 are the label. The address is {row parity, beat}. A flag per beat and
-parity records which beats were written, so unwritten beats read as background and
-the buffer never needs clearing.
+The labeler joins each run of the current row to the labels of the runs above it. The
+run builder has already found which runs of the previous row a run touches (8-connected).
+They are consecutive in row order, so the run carries the index of the first and the last
+of them, or no contact. The labeler therefore never looks at pixels or beats: it keeps
+one entry per run of the previous row and of the current row in the run table, and reads
+one entry per contact.
 
-A fetch unit reads the written beats of the previous row in order and cuts them
-into segments, joining stretches that continue across a beat edge. A join stage
-walks the runs and segments together. Every pair of a run [x0, x1] and a segment
-that reaches x0-1 to x1+1 becomes one event, and so does a run that touches
-nothing. Each event reads its segment label's parent from the equivalence macro
-and resolves the root. The run's first root becomes its label and receives
-MOM_ADD. Every further root it touches is merged into that label with MOM_MERGE. A
-run that touches no labelled segment gets a fresh label, written as its own parent,
-and MOM_NEW. The run's label is then written into the line buffer for the next row.
+.. list-table:: Labeler state
+   :header-rows: 1
+   :widths: 22 30 48
 
-Merges of the current row go into a table of 16 flip-flop entries. Each entry maps
-an absorbed root to the current root, and entries that point at a root being
-absorbed are redirected, so one lookup after every parent read gives the current
-root. A merge decided in the same cycle is forwarded to the lookup. At the end of a
-row each entry's final root is written as the absorbed label's parent, so the next
-row starts with chains no deeper than one.
+   * - State
+     - Where
+     - Contents
+   * - run table
+     - 4 line-buffer macros
+     - one 16-bit entry per run, 1,024 runs per row for each row parity: the run's label
+       and an unlabeled bit, written when the run's label is decided
+   * - parent
+     - equivalence macro
+     - the parent label of each label, the label itself for a root
+   * - alive bits
+     - 2 x 512 flip-flops
+     - the root had a run in the previous row, and in this row
+   * - absorbed bits
+     - 2 x 512 flip-flops
+     - the label was absorbed by a merge in the previous row, and in this row
+   * - labels in use
+     - 512 flip-flops
+     - allocated and not yet freed
+   * - closing set
+     - 512 flip-flops
+     - closed at a row end and not yet in the closure queue
+   * - closure queue
+     - 1 line-buffer macro
+     - 256 entries: closed labels and frame-end marks in order, for the moment store
 
-When a merge finds the table full, runs pause. All entries are written back, the
-table is cleared and the parent reads already in flight are repeated. From then
-until the end of the next row, each parent is followed until a label is its own
-parent, and the table is applied after that. Events then go one at a time. For
-example, 128 vertical streaks at a 16-pixel pitch followed by a full-width row need
-127 merges and 7 flushes, and that row takes 743 cycles.
+Each run becomes one event per contact, or one event if it touches nothing, and the
+events pass a five-stage pipeline at one a cycle:
 
-A blob closes when a row ends without a run of it. The labeler keeps one bit per
-label for a run in the previous row and one for a run in this row, and a merge
-moves both bits to the surviving root. At row end every root with the first bit and
-not the second gets MOM_CLOSE. At frame end every open root closes, with last_row
-set for those with a run in the last row, and MOM_FRAME_END follows with the
-frame's count of unlabeled runs.
+1. Join. The event reads the run table entry of its contact from the previous row's
+   half.
+2. Table. The entry lands in a register at the macro's pins. A labelled entry reads its
+   parent from the equivalence macro.
+3. Parent. The parent lands. If it was absorbed since (its absorbed bit is set, or a
+   merge in flight names it), the stage reads that label's parent and the events behind
+   it wait. Otherwise the parent is the contact's root.
+4. Decide. The run's first labelled contact gives the run its label and sends MOM_ADD.
+   Each later contact whose root differs is merged into the run's label: MOM_MERGE, its
+   parent is written, its absorbed bit is set and its alive bits move to the run's label.
+   A run that reached no label gets a fresh one, written as its own parent, and MOM_NEW.
+   The run's last event writes its label into the current row's half of the run table.
+5. Bits. The alive, absorbed and in-use bits are updated from stage 4's decision, one
+   cycle later, and stage 4 reads them with that update forwarded.
 
-A root label is freed when the drop assigner accepts its record. An absorbed label
-is freed at the end of the row after its absorption, when no line-buffer entry can
-still name it, and at frame end every absorbed label is freed. Labels are allocated
-alternately from the lowest and the highest free label. When no label is free and
-closed blobs await read-out, the labeler waits. Otherwise the run is unlabeled: the
-frame's count rises, its pixels are written with the overflow bit, and every run
-that later touches overflow pixels sends MOM_FLAG to its root, which sets ovf.
+A label is a root when it is written into the run table, so every later step of its
+chain is a merge made after that. A chase therefore costs two cycles per merge that the
+stored label has been through since its row, and rows without merges never chase. For
+example, a U whose arms meet in row y reads one chase for each run of row y+1 that
+touches the absorbed arm's runs of row y written before the merge.
 
-The labeler's cost for a row, measured with a moment store and assigner that never
-stall, is 14 + E + P + 2M + F + 4K cycles. E counts run-segment contacts and runs
-that touch nothing, P previous-row segments that no run touches, M merges, F runs
-that touched overflow pixels and K closures (four cycles each, the assigner's
-rate). The fetch reads one beat a cycle, so a row also takes at least the previous
-row's written beats plus about 9 cycles. The fixed 14 cycles are the cost of a row
-end, so a row of 128 one-pixel streaks takes 142 cycles and the labeler then holds
-the lanes to about 90% of their rate. This overhead stands as a known weakness.
+The row end travels with the row's last run, or alone on a row without runs. When its
+event reaches stage 5 the row turns in that same cycle, so the next row's first event can
+follow it directly:
+
+* roots alive in the previous row but not in this one close and join the closing set,
+* this row's alive bits become the previous row's, and this row's become zero,
+* the labels absorbed in the previous row are freed, since no entry that the next row
+  reads can lead to them, and this row's absorbed bits become the previous row's,
+* the run table's halves swap.
+
+At a frame's last row every open root closes, and every absorbed label is freed. A
+scanner moves the closing set into the closure queue one label a cycle, each entry with
+the row of the most recent row end, and after a frame's last closure it writes the
+frame-end mark with the frame's count of unlabeled runs. The moment store reads the queue
+at its own pace (see below). When the queue is full the scanner waits, and the closing
+set keeps the rest. While a frame-end mark is still to be written, a row end of the next
+frame that closes a blob waits for it, so that every closure stays ahead of its frame's
+mark.
+
+A root label is freed when the drop assigner has read its record. Labels are allocated
+alternately from the lowest and the highest free label, so one can be taken every cycle.
+When no label is free and closed blobs wait in the closing set, the queue or the
+assigner, the labeler waits. Otherwise the run is unlabeled: the frame's count rises, its
+table entry carries the unlabeled bit, and a later run that touches it sends MOM_FLAG to
+its root in an extra cycle, which sets ovf.
+
+Merges never wait for a table to drain, and nothing is written back at a row end. Every
+label that a merge absorbs keeps its parent in the equivalence macro, and a later contact
+follows it there. The equivalence macro takes one read and one write a cycle: a contact's
+parent read or a chase, and a new label's or a merge's parent write. A read of an address
+written in the same or the previous cycle takes the written value.
 
 The moment store keeps one 192-bit record per label over six 512x32 macros, in the
 field order of the record, so that each field spans at most two macros. Every
@@ -288,34 +446,104 @@ two records that both reached the current row combines their chords, and when th
 two records end in different rows the chord of the later row is kept. A chord of
 512 pixels or more always saturates sum_w2.
 
+Closed records leave beside the commands. The store takes the head of the closure queue
+in a cycle in which no command reads the macros (a MOM_NEW slot or an empty one), reads
+the record and passes it to a queue of four records in front of the drop assigner. A
+closed label gets no command after its closure, so its last write has long left the
+pipeline; the store still compares the label with every write in flight and waits if one
+matches. A frame-end mark needs no read and follows the records before it. The record
+sets last_row when its last row is the row that the queue entry names, which is true only
+for a blob that reached its frame's last row.
+
 
 Run builder
 ===========
 
-The run builder cuts each sub-beat's foreground into runs and sends them to the
-labeler left to right. Each row is followed by one row-end token, which carries the
-row's index and marks the frame's last row. A sub-beat stays in the lanes' last
-stage until every run ending in it has left, one run per cycle, so a sub-beat costs
-max(1, runs ending in it) cycles and a row at most 2,048/LANES + runs. A run that
-reaches the right edge of a sub-beat is kept as a partial sum and finished in the
-sub-beat where it ends. A run ending on a sub-beat's last pixel counts in the next
-sub-beat, which supplies the edge fraction of the following pixel.
+The run builder cuts each row into runs of foreground pixels, sums area, weight and
+weighted x per run, finds the runs of the previous row that each run touches, and sends
+the runs to the labeler left to right at one a cycle. The lanes give it, per pixel, the
+foreground bit, the weight w and the edge fraction. The weighted x of a run is formed
+here as 16 x beat x Σw + Σ(w x i), where i is the pixel's place in the beat, so the lanes
+carry no product.
+
+An input stage takes one beat a cycle from the lanes and decides what the beat needs:
+
+* A beat in which a run ends goes into the beat queue. A run ends in the beat of its last
+  pixel, except that a run ending on a beat's last pixel ends in the next beat, which
+  supplies the edge fraction of the following pixel. On a row's last beat every run
+  ends.
+* A beat in which no run ends holds at most the start or the middle of one run, the run
+  open at its right edge. Its sums, its start (x0 and the left edge fraction, if it
+  starts here) and its contacts are added to a fold register, which goes into the queue
+  with the next queued beat. A beat without foreground and without an open run leaves
+  nothing.
+* A row's last beat in which no run ends marks the row end on the newest queue entry if
+  that entry still has a run to send, and otherwise goes into the queue alone as a row
+  end.
+
+The beat queue holds eight beats. An entry keeps the beat's 16 foreground bits, weights
+and edge fractions, the fold register, the previous row's foreground around the beat and
+the number of the previous row's runs that start before it. An extraction stage takes
+one run a cycle from the queue's head, lowest first, adds the folded part and the part
+carried from the previous entry, and sends it out. A run still open at the right edge of
+the head beat is carried to the next entry. So the lanes spend one cycle on a beat and
+the extraction one cycle on a run, and a row costs max(128, runs) cycles while the queue
+absorbs the difference within the row. Eight beats cover the densest bench case, 32
+closures a row, whose 128 runs end in the first 120 beats and leave about eight runs to
+finish in the row's empty last eight beats.
+
+The previous row's foreground is kept in a line-buffer macro, 16 bits per beat at
+address {row parity, beat}. The input stage writes each beat of the current row and
+reads the previous row one beat ahead, so it always holds beats b-1, b and b+1 of the
+previous row, and counts the previous row's runs that start before beat b. The previous
+row's run that covers a pixel has the index of that count plus the run starts in the beat
+up to the pixel, less one. A run [x0, x1] touches the previous row's runs that have a
+pixel in [x0-1, x1+1], and the first and last such pixels give the first and last index.
+A run spread over several beats takes the first index of its first contact and the last
+of its last. On a frame's first row, and past the end of a shorter previous row, the
+previous row reads as background.
+
+.. list-table:: Run record to the labeler
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - token
+     - 1
+     - a row end without a run
+   * - row_last, frame_last
+     - 1 + 1
+     - the item ends its row, and that row ends its frame
+   * - y
+     - 11
+     - row, counted from the frame's start
+   * - x0, x1
+     - 11 + 11
+     - first and last pixel
+   * - l16, r16
+     - 16 + 16
+     - edges in 1/16 pixel
+   * - area, sum_w, sum_wx
+     - 12 + 22 + 33
+     - run sums
+   * - contact, first, last
+     - 1 + 10 + 10
+     - whether the run touches the previous row, and the indices of the first and last
+       runs it touches there
 
 A run starting at column 0 gets l16 = 0. A run ending at column 2047, or on the
 last pixel of a short row, gets r16 = 16 * (x1 + 1), which is 32,768 at column
 2047.
 
-Runs pass through a queue of 64 entries in flip-flops. Space is reserved when a run
-is chosen, so when the labeler stops the lanes stop too, back-pressure reaches
-``cam_ready`` and no run is lost. An entry stores x0, x1, both edge fractions,
-sum_w and sum_wx. The area, l16, r16 and y are rebuilt at the queue output, y by
-counting row-end tokens from each frame's start. With an empty pipeline a run
-appears 14 cycles after the beat (one of them in the register slice in
-front of the labeler) holding its last pixel is accepted.
+When the labeler stops, the queue fills and the lanes stop, so back-pressure reaches
+``cam_ready`` and no run is lost. The run leaves through a register slice in front of
+the labeler.
 
-Because a frame can end early on a tag change, the last beat of a row that is not
-the frame's last waits in the camera interface until the next row's first beat
-shows whether the frame goes on.
+Because a frame can end early on a tag change, the last beat of a row that is not the
+frame's last waits in the camera interface until the next row's first beat shows whether
+the frame goes on.
 
 
 Host bridge
@@ -361,9 +589,12 @@ Memories
    * - line buffer
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 6
-     - 192 bits
-     - 16 columns of 12 bits (foreground, 9-bit label, overflow, spare), address {row parity, beat}
-     - one read (A) and one write (B) a beat
+     - 32 bits
+     - four hold the run table (a macro per row parity and index bit 1, two 16-bit
+       entries a word, written through the bit mask), one the previous row's foreground
+       (16 bits a beat, address {row parity, beat}), one the closure queue (256 entries)
+     - run table: a read per contact and a write per run; foreground: a read and a write
+       a beat; closure queue: a write per closure, a read per read-out
    * - dark and gain
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 5
@@ -811,23 +1042,13 @@ Known weaknesses
 These were found by the unit tests, the bench, the layout runs and the sign-off, and stand
 as they are at present.
 
-* The labeler spends 14 cycles at every row end, so a row of 128 one-pixel streaks takes
-  142 cycles (the testbench's streaks run) and the power-virus rows run the lanes at
-  about 90% of their rate.
-* The labeler issues closures at the assigner's rate of one every four cycles, and the
-  run builder spends an extra cycle on a sub-beat in which two runs end. Both stall the
-  camera, so the sustained run gives 133.7 cycles a row against the goal of 128. The run
-  builder's extra cycle accounts for 86% of the stall cycles (run record "Sustained
-  throughput: where the extra cycles go"). Two runs a cycle in the run builder and a
-  closure queue in the moment store gave 130.0 in the bench, with the labeler's join at
-  one contact a cycle as the next bound, and are not in this design (run record
-  "Sustained throughput: two runs a cycle and a closure queue"). A fetch that reads the
-  next row ahead, a stray segment taken with the next contact and closures sent beside
-  the next row then gave 128.0 as the bench prints it, on a branch whose layout does not
-  close yet (run record "Sustained throughput: fetch ahead and closures beside the next
-  row").
-* After a merge-table flush, contacts are resolved one at a time (4 to 6 cycles each)
-  until the end of the next row.
+* The moment macros' one read port serves the additions and the closed records, so the
+  closures of a frame end are read only in cycles without an addition. A stream of frames
+  that each close about 128 blobs in their last row and open as many in their first row
+  runs out of labels after five frames, and the first rows of the next frames then wait
+  for the assigner (see "Row cost").
+* A merge costs a labeler cycle and two moment slots, and a contact whose stored label
+  was absorbed after it was written costs two more labeler cycles for each such merge.
 * The last beat of a row that is not the frame's last waits in the camera interface for
   the next row's first beat. If the camera pauses in mid-frame, that row's runs wait too,
   and a BIST request cannot close the frame meanwhile. With the BIST frame gate raised,
