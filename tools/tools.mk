@@ -53,6 +53,8 @@ STREAKS_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
 export STREAKS_RUN
 ROWCOST_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
 export ROWCOST_RUN
+UNITS_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
+export UNITS_RUN
 
 # equivalence: the synthesizer's reference and hints, the checker's job, for a netlist or a database
 EQUIV = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py
