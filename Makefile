@@ -197,7 +197,7 @@ signoff-front:
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
 # equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks
 # and the row cost cases
-ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim
+ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -249,6 +249,12 @@ rowcost-sim:
 
 rowcost-sim-selftest:
 	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
+
+# Unit testbenches of the run builder and the labeler on the RTL
+UNITS_DIR ?= build/units
+.PHONY: units-sim
+units-sim:
+	$(PYTHON) scripts/unit_sim.py --work $(UNITS_DIR)
 
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.

@@ -304,17 +304,19 @@ module cavern_dwa #(
   ) u_runs (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .lane_valid(stage5_valid),
     .lane_pixels(pixels),
     .lane_x(stage5_x),
     .lane_row_last(stage5_row_last),
     .lane_frame_last(stage5_frame_last),
-    .early_fg(early_fg),
-    .early_row_last(stage4_row_last),
     .advance(advance),
     .run_valid(runs_valid),
     .run_ready(runs_ready),
     .run(runs),
+    .bist_req(bist_req_line),
+    .bist_hold(bist_hold[0]),
+    .bist_dout(dout_line[191:160]),
     .idle(run_idle)
   );
 
@@ -340,6 +342,9 @@ module cavern_dwa #(
   logic mom_valid;
   logic mom_ready;
   mom_cmd_t mom;
+  logic close_valid;
+  logic close_ready;
+  close_t close;
   logic free_valid;
   logic [LABEL_BITS-1:0] free_label;
   logic label_idle;
@@ -354,13 +359,16 @@ module cavern_dwa #(
     .mom_valid(mom_valid),
     .mom_ready(mom_ready),
     .mom(mom),
+    .close_valid(close_valid),
+    .close_ready(close_ready),
+    .close(close),
     .free_valid(free_valid),
     .free_label(free_label),
     .bist_req_lb(bist_req_line),
     .bist_req_eq(bist_req_equiv),
     .bist_hold(bist_hold[0] | bist_hold[3]),
     .idle(label_idle),
-    .bist_dout_lb(dout_line),
+    .bist_dout_lb(dout_line[159:0]),
     .bist_dout_eq(dout_equiv)
   );
 
@@ -377,6 +385,9 @@ module cavern_dwa #(
     .cmd_valid(mom_valid),
     .cmd_ready(mom_ready),
     .cmd(mom),
+    .close_valid(close_valid),
+    .close_ready(close_ready),
+    .close(close),
     .blob_valid(blob_valid),
     .blob_ready(blob_ready),
     .blob(blob),

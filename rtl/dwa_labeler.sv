@@ -1,9 +1,10 @@
-// Connected-component labeler. Each run of the current row is joined to the segments of
-// the previous row that touch it (8-connected), takes the root label of the first one or a
-// fresh label, and merges every other root it touches into its own. Parent labels live in
-// the equivalence macro; the merges of the current row are kept in a table of flip-flops
-// that is applied after every parent read and written back at row end, so every row starts
-// with chains of depth one. Row end also closes every blob that got no run in the row.
+// Connected-component labeler. Each run arrives with the numbers of the previous row's runs
+// that it touches, so every contact is one read of the run table, where the previous row's
+// runs left their labels, and one parent read in the equivalence macro. The first root a run
+// meets becomes its label and every other root it meets is merged into it. A parent that was
+// absorbed after its label was written is chased through the macro. Closures leave at each
+// row end into a closing set, and a scanner moves them into the closure queue for the moment
+// store, so the next row never waits for them.
 module dwa_labeler
   import dwa_pkg::*;
 (
@@ -19,6 +20,10 @@ module dwa_labeler
   input  logic mom_ready,
   output mom_cmd_t mom,
 
+  output logic close_valid,
+  input  logic close_ready,
+  output close_t close,
+
   input  logic free_valid,
   input  logic [LABEL_BITS-1:0] free_label,
 
@@ -26,56 +31,76 @@ module dwa_labeler
   input  bist_req_t bist_req_eq,
   input  logic bist_hold,
   output logic idle,
-  output logic [6*32-1:0] bist_dout_lb,
+  output logic [5*32-1:0] bist_dout_lb,
   output logic [15:0] bist_dout_eq
 );
 
-  localparam int TABLE_DEPTH = 16;
+  localparam int QUEUE_BITS = 9;
+  localparam int QUEUE_ENTRIES = 512;
 
   typedef struct packed {
-    logic row_end;
+    logic token;
+    logic row_last;
     logic frame_last;
     logic [Y_BITS-1:0] y;
-    logic [X_BITS-1:0] x0;
-    logic [X_BITS-1:0] x1;
     logic [EDGE_BITS-1:0] l16;
     logic [EDGE_BITS-1:0] r16;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
-    logic seg;
-    logic seg_ovf;
-    logic [LABEL_BITS-1:0] seg_label;
+    logic contact;
+    logic [RUN_INDEX_BITS-1:0] index;
     logic first;
     logic last;
   } event_t;
 
-  // line buffer
-  logic cur_par;
-  logic lb_par;
-  logic [ROW_BEATS-1:0] written [2];
-  logic lb_rd_en;
-  logic [BEAT_BITS-1:0] lb_rd_beat;
-  logic [6*32-1:0] lb_rd_data;
-  logic lb_wr_en;
-  logic [BEAT_BITS-1:0] lb_wr_beat;
-  logic [6*32-1:0] lb_wr_data;
+  // run table: four macros, {row parity, index bit 1}, two entries a word
+  logic [3:0] rt_rd_en;
+  logic [7:0] rt_rd_addr;
+  logic [3:0][31:0] rt_rd_data;
+  logic [3:0] rt_wr_en;
+  logic [7:0] rt_wr_addr;
+  logic [31:0] rt_wr_data;
+  logic [31:0] rt_wr_mask;
 
-  for (genvar m = 0; m < 6; m++) begin : g_lb
-    dwa_sram_2p256x32 u_lb (
+  for (genvar m = 0; m < 4; m++) begin : g_table
+    dwa_sram_2p256x32 u_table (
       .clk(clk),
       .scan_en(scan_en),
-      .rd_en(lb_rd_en && !bist_hold),
-      .rd_addr({!lb_par, lb_rd_beat}),
-      .rd_data(lb_rd_data[32*m +: 32]),
-      .wr_en(lb_wr_en && !bist_hold),
-      .wr_addr({lb_par, lb_wr_beat}),
-      .wr_data(lb_wr_data[32*m +: 32]),
+      .rd_en(rt_rd_en[m] && !bist_hold),
+      .rd_addr(rt_rd_addr),
+      .rd_data(rt_rd_data[m]),
+      .wr_en(rt_wr_en[m] && !bist_hold),
+      .wr_addr(rt_wr_addr),
+      .wr_data(rt_wr_data),
+      .wr_mask(rt_wr_mask),
       .bist_req(bist_req_lb)
     );
   end
 
-  assign bist_dout_lb = lb_rd_data;
+  // closure queue
+  logic cq_rd_en;
+  logic [7:0] cq_rd_addr;
+  logic [31:0] cq_rd_data;
+  logic cq_wr_en;
+  logic [7:0] cq_wr_addr;
+  logic [31:0] cq_wr_data;
+  logic [31:0] cq_wr_mask;
+
+  dwa_sram_2p256x32 u_queue (
+    .clk(clk),
+    .scan_en(scan_en),
+    .rd_en(cq_rd_en && !bist_hold),
+    .rd_addr(cq_rd_addr),
+    .rd_data(cq_rd_data),
+    .wr_en(cq_wr_en && !bist_hold),
+    .wr_addr(cq_wr_addr),
+    .wr_data(cq_wr_data),
+    .wr_mask(cq_wr_mask),
+    .bist_req(bist_req_lb)
+  );
+
+  assign bist_dout_lb = {cq_rd_data, rt_rd_data[3], rt_rd_data[2], rt_rd_data[1], rt_rd_data[0]};
 
   // equivalence macro: parent label in bits 8:0
   logic eq_rd_en;
@@ -99,185 +124,163 @@ module dwa_labeler
 
   assign bist_dout_eq = eq_rd_data;
 
-  // previous-row segments
-  logic fetch_start;
-  logic fetch_abort;
-  logic [1:0] seg_count;
-  logic [1:0][X_BITS-1:0] seg_start;
-  logic [X_BITS-1:0] seg_end;
-  logic [LABEL_BITS-1:0] seg_label;
-  logic seg_ovf;
-  logic seg_pop;
-  logic seg_done;
-
-  dwa_label_fetch u_fetch (
-    .clk(clk),
-    .rst_n(rst_n),
-    .start(fetch_start),
-    .abort(fetch_abort),
-    .beat_written(written[!cur_par]),
-    .rd_en(lb_rd_en),
-    .rd_beat(lb_rd_beat),
-    .rd_data(lb_rd_data),
-    .seg_count(seg_count),
-    .seg_start(seg_start),
-    .seg_end(seg_end),
-    .seg_label(seg_label),
-    .seg_ovf(seg_ovf),
-    .seg_pop(seg_pop),
-    .done(seg_done)
-  );
-
   // pipeline state
+  logic t_valid;
+  event_t t_ev;
+  logic t_free;
+  logic t_go;
   logic a_valid;
   event_t a_ev;
-  logic a_go;
   logic a_free;
+  logic a_go;
   logic b_valid;
   event_t b_ev;
   logic b_stale;
-  logic b_go;
   logic b_free;
+  logic b_go;
   logic c_valid;
   event_t c_ev;
-  logic c_go;
   logic c_free;
+  logic c_go;
   logic d_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   event_t d_ev;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic d_done;
   logic d_free;
-  logic deep;
-  logic deep_row;
-  logic flushed_row;
-  logic d_flush_start;
-  logic d_reads_blocked;
+  logic d_done;
+  logic d_merge;
+  logic [LABEL_BITS-1:0] d_root;
+  logic [LABEL_BITS-1:0] run_x;
   logic e_set;
   logic e_merge;
+  logic [LABEL_BITS-1:0] e_x;
+  logic [LABEL_BITS-1:0] e_y;
+  logic c_chase_now;
+  logic d_labeled;
+  logic c_unlabeled_d;
 
-  // current-row writer
-  logic wb_push;
-  logic [LABEL_BITS-1:0] wb_label;
-  logic wb_ovf;
-  logic wb_room;
-  logic wb_close;
-  logic wb_idle;
+  // rows in the pipeline: J may run one row ahead of D
+  logic j_par;
+  logic d_par;
+  logic j_busy;
+  logic [RUN_INDEX_BITS-1:0] j_index;
+  logic [1:0][RUN_INDEX_BITS:0] landed;
+  logic [1:0] rows_ahead;
 
-  dwa_label_writer u_writer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(wb_push),
-    .push_x0(d_ev.x0),
-    .push_x1(d_ev.x1),
-    .push_label(wb_label),
-    .push_ovf(wb_ovf),
-    .room(wb_room),
-    .row_close(wb_close),
-    .row_idle(wb_idle),
-    .hold(bist_hold),
-    .wr_en(lb_wr_en),
-    .wr_beat(lb_wr_beat),
-    .wr_data(lb_wr_data)
-  );
+  // stage J: one event per contact, or one for a run without contact or a row end
+  logic [RUN_INDEX_BITS-1:0] j_next;
+  logic j_last;
+  logic j_wait;
+  logic j_emit;
+  event_t j_ev;
 
-  assign deep = deep_row || flushed_row;
-
-  // join: runs against previous-row segments
-  logic row_active;
-  logic has_event;
-  logic join_emit;
-  event_t join_ev;
-  logic run_pop;
+  assign j_next = j_busy ? j_index : run.first;
+  assign j_last = run.token || !run.contact || j_next == run.last;
+  // A contact reads only table entries whose write has landed, and J starts no row while
+  // it is already two row ends ahead of D, because that row's half is not yet D's.
+  assign j_wait = rows_ahead == 2'd2 ||
+                  (run.contact && !run.token && {1'b0, j_next} >= landed[!j_par]);
+  assign j_emit = run_valid && t_free && !bist_hold && !j_wait;
+  assign run_ready = j_emit && j_last;
 
   always_comb begin
-    logic p0;
-    logic p1;
-    logic left;
-    logic right;
-    logic reach;
-    logic next_out;
-    logic [X_BITS:0] win_hi;
-    join_emit = 1'b0;
-    seg_pop = 1'b0;
-    run_pop = 1'b0;
-    fetch_abort = 1'b0;
-    join_ev = '0;
-    join_ev.row_end = run.row_end;
-    join_ev.frame_last = run.frame_last;
-    join_ev.y = run.y;
-    join_ev.x0 = run.x0;
-    join_ev.x1 = run.x1;
-    join_ev.l16 = run.l16;
-    join_ev.r16 = run.r16;
-    join_ev.area = run.area;
-    join_ev.sum_w = run.sum_w;
-    join_ev.sum_wx = run.sum_wx;
-    join_ev.seg_label = seg_label;
-    join_ev.seg_ovf = seg_ovf;
-    join_ev.first = !has_event;
-    p0 = seg_count != 2'd0;
-    p1 = seg_count == 2'd2;
-    win_hi = {1'b0, run.x1} + 1'b1;
-    left = p0 && ({1'b0, seg_end} + 1'b1 < {1'b0, run.x0});
-    right = p0 && ({1'b0, seg_start[0]} > win_hi);
-    reach = {1'b0, seg_end} >= win_hi;
-    next_out = p1 ? ({1'b0, seg_start[1]} > win_hi) : seg_done;
-    if (run_valid && a_free && row_active && !bist_hold) begin
-      if (run.row_end) begin
-        join_emit = 1'b1;
-        run_pop = 1'b1;
-        fetch_abort = 1'b1;
-      end else if (left) begin
-        seg_pop = 1'b1;
-      end else if (p0 && !right) begin
-        if (reach || p1 || seg_done) begin
-          join_emit = 1'b1;
-          join_ev.seg = 1'b1;
-          join_ev.last = reach || next_out;
-          seg_pop = !reach;
-          run_pop = reach || next_out;
-        end
-      end else if (right || (!p0 && seg_done)) begin
-        join_emit = 1'b1;
-        join_ev.first = 1'b1;
-        join_ev.last = 1'b1;
-        run_pop = 1'b1;
-      end
-    end
+    j_ev.token = run.token;
+    j_ev.row_last = run.row_last && j_last;
+    j_ev.frame_last = run.frame_last;
+    j_ev.y = run.y;
+    j_ev.l16 = run.l16;
+    j_ev.r16 = run.r16;
+    j_ev.area = run.area;
+    j_ev.sum_w = run.sum_w;
+    j_ev.sum_wx = run.sum_wx;
+    j_ev.contact = run.contact && !run.token;
+    j_ev.index = j_next;
+    j_ev.first = !j_busy;
+    j_ev.last = j_last;
   end
 
-  assign run_ready = run_pop;
+  always_comb begin
+    rt_rd_en = '0;
+    rt_rd_en[{!j_par, j_next[1]}] = j_emit && j_ev.contact;
+  end
+
+  assign rt_rd_addr = j_next[9:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_active <= 1'b0;
-      has_event <= 1'b0;
-    end else begin
-      if (fetch_start) row_active <= 1'b1;
-      else if (join_emit && join_ev.row_end) row_active <= 1'b0;
-      if (run_pop) has_event <= 1'b0;
-      else if (join_emit) has_event <= 1'b1;
+      j_busy <= 1'b0;
+      j_index <= '0;
+      j_par <= 1'b0;
+    end else if (j_emit) begin
+      j_busy <= !j_last;
+      j_index <= j_next + 1'b1;
+      if (j_ev.row_last) j_par <= !j_par;
     end
   end
 
-  // stage A: parent read issue
-  logic a_read;
-
-  assign a_read = a_ev.seg && !a_ev.seg_ovf && !a_ev.row_end;
-  assign a_go = a_valid && b_free && !d_reads_blocked && !bist_hold && (!deep || (!b_valid && !c_valid && !d_valid));
-  assign a_free = !a_valid || a_go;
+  // stage T: the table entry is read
+  assign t_go = t_valid && a_free;
+  assign t_free = !t_valid || t_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) a_valid <= 1'b0;
-    else if (a_free) a_valid <= join_emit;
+    if (!rst_n) t_valid <= 1'b0;
+    else if (t_free) t_valid <= j_emit;
   end
 
   always_ff @(posedge clk) begin
-    if (a_free && join_emit) a_ev <= join_ev;
+    if (t_free && j_emit) t_ev <= j_ev;
   end
 
-  // stage B: parent lands
+  // The read data lands in registers with no enable, behind a select that is set a cycle
+  // ahead. A keep register holds an entry whose event has to wait.
+  logic [1:0][31:0] rt_raw;
+  logic t_fresh;
+  logic [15:0] a_entry;
+  logic [15:0] a_keep;
+  logic a_fresh;
+
+  logic t_half;
+
+  always_ff @(posedge clk) begin
+    if (j_emit) t_half <= !j_par;
+    rt_raw[0] <= t_half ? rt_rd_data[2] : rt_rd_data[0];
+    rt_raw[1] <= t_half ? rt_rd_data[3] : rt_rd_data[1];
+  end
+
+  // stage A: the entry is known and its parent is read
+  logic [31:0] a_word;
+  logic a_labeled;
+  logic a_unlabeled;
+  logic a_read;
+  logic a_collide;
+
+  assign a_word = rt_raw[a_ev.index[1]];
+  assign a_entry = a_fresh ? (a_ev.index[0] ? a_word[31:16] : a_word[15:0]) : a_keep;
+  assign a_labeled = a_ev.contact && !a_entry[LABEL_BITS];
+  assign a_unlabeled = a_ev.contact && a_entry[LABEL_BITS];
+  assign a_read = a_labeled;
+  assign a_go = a_valid && b_free && !bist_hold && !c_chase_now;
+  assign a_free = !a_valid || a_go;
+  assign a_collide = eq_wr_en && eq_wr_addr == a_entry[LABEL_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_fresh <= 1'b0;
+    end else begin
+      if (a_free) a_valid <= t_go;
+      a_fresh <= a_free && t_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_free && t_go) a_ev <= t_ev;
+    if (a_fresh) a_keep <= a_entry;
+  end
+
+  // stage B: parent read in flight
+  logic [LABEL_BITS-1:0] b_label;
+  logic b_labeled;
+  logic b_unlabeled;
+
   assign b_go = b_valid && c_free;
   assign b_free = !b_valid || b_go;
 
@@ -285,23 +288,25 @@ module dwa_labeler
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_stale <= 1'b0;
-    end else begin
-      if (b_free) begin
-        b_valid <= a_go;
-        b_stale <= d_flush_start;
-      end else if (d_flush_start) begin
-        b_stale <= 1'b1;
-      end
+    end else if (b_free) begin
+      b_valid <= a_go;
+      b_stale <= a_collide;
+    end else if (c_chase_now) begin
+      // the chase's read lands over the parent that this event is waiting to use
+      b_stale <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_free && a_go) b_ev <= a_ev;
+    if (b_free && a_go) begin
+      b_ev <= a_ev;
+      b_label <= a_entry[LABEL_BITS-1:0];
+      b_labeled <= a_labeled;
+      b_unlabeled <= a_unlabeled;
+    end
   end
 
-  // read data goes straight into a register
-  // The macro's access time leaves little for the wire to the capture register, so eq_raw
-  // samples every cycle with no enable and eq_keep holds the value until the next read lands.
+  // parent read data straight into a register, held until the next read lands
   logic eq_rd_pending;
   logic eq_fresh;
   logic [LABEL_BITS-1:0] eq_raw;
@@ -325,33 +330,11 @@ module dwa_labeler
 
   assign eq_q = eq_fresh ? eq_raw : eq_keep;
 
-  // merge table
-  logic [TABLE_DEPTH-1:0] t_valid;
-  logic [LABEL_BITS-1:0] t_key [TABLE_DEPTH];
-  logic [LABEL_BITS-1:0] t_val [TABLE_DEPTH];
-  logic table_full;
-  logic [3:0] free_entry;
+  // absorbed labels, this row and the previous one
+  logic [LABELS-1:0] absorbed_prev;
+  logic [LABELS-1:0] absorbed_cur;
 
-  assign table_full = &t_valid;
-
-  function automatic logic [LABEL_BITS-1:0] lookup(logic [LABEL_BITS-1:0] s,
-                                                   logic [TABLE_DEPTH-1:0] tv,
-                                                   logic [LABEL_BITS-1:0] tk [TABLE_DEPTH],
-                                                   logic [LABEL_BITS-1:0] tval [TABLE_DEPTH]);
-    logic [LABEL_BITS-1:0] r;
-    logic hit;
-    r = '0;
-    hit = 1'b0;
-    for (int i = 0; i < TABLE_DEPTH; i++) begin
-      if (tv[i] && tk[i] == s) begin
-        r = r | tval[i];
-        hit = 1'b1;
-      end
-    end
-    return hit ? r : s;
-  endfunction
-
-  // stage C: resolve the root
+  // stage C: resolve the root, chasing a parent that was absorbed after its label was written
   typedef enum logic [2:0] {
     C_NONE,
     C_LAND,
@@ -365,42 +348,47 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] c_p;
   logic [LABEL_BITS-1:0] c_parent;
   logic [LABEL_BITS-1:0] c_root;
+  logic c_labeled;
+  logic c_unlabeled;
+  logic c_chased;
+  logic [LABEL_BITS-1:0] c_stored;
+  logic c_compress;
   logic c_resolved;
   logic c_chase;
   logic c_reread;
-  logic d_merge;
-  logic [LABEL_BITS-1:0] d_root;
-  logic [LABEL_BITS-1:0] d_pick;
-  logic [LABEL_BITS-1:0] run_x;
+  logic c_absorbed;
 
   assign c_parent = (c_state == C_LAND) ? eq_q : c_p;
 
   always_comb begin
     logic [LABEL_BITS-1:0] r;
+    r = c_parent;
+    if (e_merge && r == e_y) r = e_x;
+    if (d_merge && r == d_root) r = run_x;
+    c_root = r;
+    c_absorbed = absorbed_prev[r] || absorbed_cur[r];
     c_resolved = 1'b0;
     c_chase = 1'b0;
     c_reread = 1'b0;
-    r = lookup(c_parent, t_valid, t_key, t_val);
-    if (d_merge && r == d_root) r = run_x;
-    c_root = r;
     if (c_valid) begin
       case (c_state)
         C_NONE: c_resolved = 1'b1;
         C_LAND, C_HAVE: begin
-          if (deep && c_parent != c_addr) c_chase = !d_reads_blocked;
+          if (c_absorbed) c_chase = !(eq_wr_en && eq_wr_addr == r);
           else c_resolved = 1'b1;
         end
-        C_ISSUE: c_reread = !d_reads_blocked;
+        C_ISSUE: c_reread = !(eq_wr_en && eq_wr_addr == c_addr);
         default: ;
       endcase
     end
   end
 
-  assign c_go = c_valid && c_resolved && d_free && !d_flush_start;
+  assign c_chase_now = c_chase || c_reread;
+  assign c_go = c_valid && c_resolved && d_free;
   assign c_free = !c_valid || c_go;
 
   assign eq_rd_en = (a_go && a_read) || c_chase || c_reread;
-  assign eq_rd_addr = c_chase ? c_parent : (c_reread ? c_addr : a_ev.seg_label);
+  assign eq_rd_addr = c_chase ? c_root : (c_reread ? c_addr : a_entry[LABEL_BITS-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,11 +396,9 @@ module dwa_labeler
       c_state <= C_NONE;
     end else if (c_free) begin
       c_valid <= b_go;
-      if (!b_ev.seg || b_ev.seg_ovf || b_ev.row_end) c_state <= C_NONE;
-      else if (b_stale || d_flush_start) c_state <= C_ISSUE;
+      if (!b_labeled) c_state <= C_NONE;
+      else if (b_stale) c_state <= C_ISSUE;
       else c_state <= C_LAND;
-    end else if (d_flush_start && c_state != C_NONE) begin
-      c_state <= C_ISSUE;
     end else if (c_chase || c_reread) begin
       c_state <= C_WAIT;
     end else if (c_state == C_WAIT) begin
@@ -425,13 +411,16 @@ module dwa_labeler
   always_ff @(posedge clk) begin
     if (c_free && b_go) begin
       c_ev <= b_ev;
-      c_addr <= b_ev.seg_label;
-    end else if (d_flush_start) begin
-      c_addr <= c_ev.seg_label;
+      c_addr <= b_label;
+      c_stored <= b_label;
+      c_labeled <= b_labeled;
+      c_unlabeled <= b_unlabeled;
+      c_chased <= 1'b0;
     end else if (c_chase) begin
-      c_addr <= c_parent;
+      c_addr <= c_root;
+      c_chased <= 1'b1;
     end
-    if (c_state == C_LAND) c_p <= eq_q;
+    if (c_state == C_LAND || c_state == C_HAVE) c_p <= c_root;
   end
 
   // label allocation: lowest and highest free label, computed a cycle ahead
@@ -449,7 +438,7 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] alloc_label;
   logic alloc_last;
   logic [LABEL_BITS-1:0] alloc_last_label;
-  logic bulk_free;
+  logic turn_free;
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) in_use_rev[i] = in_use[LABELS-1-i];
@@ -474,7 +463,7 @@ module dwa_labeler
       alloc_last <= 1'b0;
     end else begin
       cand_any <= lo_found;
-      cand_fresh <= !(alloc || free_valid || bulk_free);
+      cand_fresh <= !(alloc || free_valid || turn_free);
       alloc_last <= alloc;
     end
   end
@@ -500,30 +489,28 @@ module dwa_labeler
     end
   end
 
+  // blob state
+  logic [LABELS-1:0] alive_prev;
+  logic [LABELS-1:0] alive_cur;
+  logic [LABELS-1:0] closing;
+  logic [LABELS-1:0] closing_last;
+  logic closing_any;
+  logic fe_pending;
+  logic [15:0] fe_count;
+  logic held_any;
+  logic [15:0] unlabeled;
+  logic count_unlabeled_q;
+
   // stage D: decide, merge, allocate, and the row end
-  typedef enum logic [3:0] {
+  typedef enum logic [0:0] {
     D_MAIN,
-    D_FLAG,
-    D_FLUSH,
-    D_GAP,
-    R_WAIT,
-    R_LOAD,
-    R_SEND,
-    R_DONE
+    D_FLAG
   } d_state_e;
 
   d_state_e d_state;
   logic run_has_x;
   logic run_ovf;
-  logic [LABELS-1:0] alive_prev;
-  logic [LABELS-1:0] alive_cur;
-  logic [LABELS-1:0] absorbed_prev;
-  logic [LABELS-1:0] absorbed_cur;
-  logic [9:0] closed_pending;
-  logic [15:0] unlabeled;
-  logic count_unlabeled_q;
-  logic row_done;
-  logic row_written;
+  logic [RUN_INDEX_BITS-1:0] d_index;
 
   logic mom_free;
   logic cmd_send;
@@ -534,86 +521,44 @@ module dwa_labeler
   logic set_cur;
   logic [LABEL_BITS-1:0] set_label;
   logic count_unlabeled;
-  logic close_send;
-  logic [3:0] entry;
-  logic entry_found;
-  logic table_clear_entry;
+  logic table_write;
+  logic [LABEL_BITS:0] table_entry;
+  logic turn;
   logic [LABEL_BITS-1:0] next_x;
   logic next_has_x;
   logic next_ovf;
   d_state_e d_next;
   logic d_commit;
+  logic pick_cur;
+  logic pick_prev;
 
   assign mom_free = !mom_valid || mom_ready;
 
-  // closure scan: one group of 32 labels is copied out and worked through at a time
-  localparam int SCAN_GROUPS = LABELS / 32;
-  localparam int SCAN_BITS = $clog2(SCAN_GROUPS);
+  // A row end that would close a blob waits while the previous frame's mark is still to be
+  // queued. The blobs it would close are those of the bits after stage E's update, less the
+  // root that this event gives a run and the root that it absorbs.
+  logic [LABELS-1:0] prev_next;
+  logic [LABELS-1:0] cur_next;
+  logic [LABELS-1:0] open_now;
+  logic [LABELS-1:0] ending_now;
 
-  logic [SCAN_GROUPS-1:0] scan_ahead;
-  logic [SCAN_GROUPS-1:0] scan_groups;
-  logic [SCAN_BITS-1:0] scan_next;
-  logic [SCAN_BITS-1:0] scan_group;
-  logic [31:0] scan_word;
-  logic [31:0] scan_cur;
-  logic [31:0] scan_rest;
-  logic [4:0] scan_low;
-  logic scan_load;
-  logic scan_any;
+  assign open_now = prev_next | cur_next;
+  assign ending_now = prev_next & ~cur_next;
 
-  always_comb begin
-    for (int g = 0; g < SCAN_GROUPS; g++) begin
-      if (d_ev.frame_last) scan_ahead[g] = |(alive_prev[32*g +: 32] | alive_cur[32*g +: 32]);
-      else scan_ahead[g] = |(alive_prev[32*g +: 32] & ~alive_cur[32*g +: 32]);
-    end
-  end
-
-  always_comb begin
-    scan_next = '0;
-    for (int g = SCAN_GROUPS - 1; g >= 0; g--) begin
-      if (scan_groups[g]) scan_next = SCAN_BITS'(g);
-    end
-  end
-
-  dwa_label_first #(.GROUPS(2)) u_close (
-    .bits(scan_word),
-    .found(scan_any),
-    .index(scan_low)
-  );
-
-  always_comb begin
-    scan_rest = scan_word;
-    scan_rest[scan_low] = 1'b0;
-  end
-
-  // The groups are sampled on every cycle of R_WAIT, so they hold the candidates of the
-  // cycle that writes the row, and alive_prev stays as it is until the row is done.
-  always_ff @(posedge clk) begin
-    if (d_state == R_WAIT) scan_groups <= scan_ahead;
-    else if (scan_load) scan_groups[scan_next] <= 1'b0;
-    if (scan_load) begin
-      scan_group <= scan_next;
-      scan_word <= alive_prev[32*scan_next +: 32];
-      scan_cur <= alive_cur[32*scan_next +: 32];
-    end else if (close_send) begin
-      scan_word <= scan_rest;
-    end
-  end
-
-  always_comb begin
-    entry = '0;
-    entry_found = 1'b0;
-    for (int i = TABLE_DEPTH - 1; i >= 0; i--) begin
-      if (t_valid[i]) begin
-        entry = 4'(i);
-        entry_found = 1'b1;
-      end
-    end
-  end
+  function automatic logic turn_closes(input logic frame_last, input logic [LABELS-1:0] open_all,
+                                       input logic [LABELS-1:0] ending, input logic gives,
+                                       input logic [LABEL_BITS-1:0] given, input logic absorbs,
+                                       input logic [LABEL_BITS-1:0] absorbed);
+    logic [LABELS-1:0] keep;
+    keep = '0;
+    if (gives) keep[given] = 1'b1;
+    if (absorbs) keep[absorbed] = 1'b1;
+    if (frame_last) return |open_all || gives;
+    return |(ending & ~keep);
+  endfunction
 
   always_comb begin
     logic has_x;
-    logic labeled;
     logic need_cmd;
     logic blocked;
     logic unlab;
@@ -622,7 +567,6 @@ module dwa_labeler
     d_commit = 1'b0;
     d_next = d_state;
     d_merge = 1'b0;
-    d_flush_start = 1'b0;
     cmd_send = 1'b0;
     cmd = '0;
     cmd.y = d_ev.y;
@@ -632,148 +576,97 @@ module dwa_labeler
     cmd.sum_w = d_ev.sum_w;
     cmd.sum_wx = d_ev.sum_wx;
     eq_write = 1'b0;
-    eq_write_addr = t_key[entry];
-    eq_write_parent = t_val[entry];
+    eq_write_addr = d_root;
+    eq_write_parent = run_x;
     set_cur = 1'b0;
     set_label = d_root;
     alloc = 1'b0;
     count_unlabeled = 1'b0;
-    wb_push = 1'b0;
-    wb_label = run_x;
-    wb_ovf = 1'b0;
-    wb_close = 1'b0;
-    close_send = 1'b0;
-    table_clear_entry = 1'b0;
-    scan_load = 1'b0;
-    bulk_free = 1'b0;
-    row_done = 1'b0;
-    row_written = 1'b0;
+    table_write = 1'b0;
+    table_entry = {1'b0, run_x};
+    turn = 1'b0;
     has_x = d_ev.first ? 1'b0 : run_has_x;
     x = run_x;
     next_x = run_x;
     next_has_x = has_x;
-    next_ovf = (d_ev.first ? 1'b0 : run_ovf) | (d_ev.seg && d_ev.seg_ovf);
-    labeled = d_ev.seg && !d_ev.seg_ovf;
+    next_ovf = (d_ev.first ? 1'b0 : run_ovf) | c_unlabeled_d;
     need_cmd = 1'b0;
     blocked = 1'b0;
     unlab = 1'b0;
     if (d_valid) begin
       case (d_state)
         D_MAIN: begin
-          if (labeled && !has_x) begin
-            need_cmd = 1'b1;
-            cmd.op = MOM_ADD;
-            cmd.dst = d_root;
-            next_x = d_root;
-            next_has_x = 1'b1;
-            set_cur = 1'b1;
-          end else if (labeled && d_root != x) begin
-            need_cmd = 1'b1;
-            cmd.op = MOM_MERGE;
-            cmd.dst = x;
-            cmd.src = d_root;
-            if (table_full) blocked = 1'b1;
-          end
-          if (d_ev.last && !next_has_x) begin
-            if (cand_ok) begin
+          if (d_ev.token) begin
+            if (fe_pending && turn_closes(d_ev.frame_last, open_now, ending_now, 1'b0, '0, 1'b0, '0))
+              blocked = 1'b1;
+          end else begin
+            if (d_labeled && !has_x) begin
               need_cmd = 1'b1;
-              cmd.op = MOM_NEW;
-              cmd.dst = alloc_label;
-              next_x = alloc_label;
+              cmd.op = MOM_ADD;
+              cmd.dst = d_root;
+              next_x = d_root;
               next_has_x = 1'b1;
               set_cur = 1'b1;
-              set_label = alloc_label;
-            end else if (cand_fresh && !cand_any && closed_pending == '0) begin
-              unlab = 1'b1;
-            end else begin
-              blocked = 1'b1;
+            end else if (d_labeled && d_root != x) begin
+              need_cmd = 1'b1;
+              cmd.op = MOM_MERGE;
+              cmd.dst = x;
+              cmd.src = d_root;
             end
+            if (d_ev.last && !next_has_x) begin
+              if (cand_ok) begin
+                need_cmd = 1'b1;
+                cmd.op = MOM_NEW;
+                cmd.dst = alloc_label;
+                next_x = alloc_label;
+                next_has_x = 1'b1;
+                set_cur = 1'b1;
+                set_label = alloc_label;
+              end else if (cand_fresh && !cand_any && !held_any) begin
+                unlab = 1'b1;
+              end else begin
+                blocked = 1'b1;
+              end
+            end
+            if (need_cmd && !mom_free) blocked = 1'b1;
+            if (d_ev.row_last && fe_pending &&
+                turn_closes(d_ev.frame_last, open_now, ending_now, set_cur, set_label,
+                            need_cmd && cmd.op == MOM_MERGE, d_root)) blocked = 1'b1;
           end
-          if (need_cmd && !mom_free) blocked = 1'b1;
-          if (d_ev.last && !wb_room) blocked = 1'b1;
-          if (labeled && has_x && d_root != x && table_full) begin
-            d_flush_start = 1'b1;
-            d_next = D_FLUSH;
-          end else if (!blocked) begin
+          if (!blocked) begin
             d_commit = 1'b1;
             cmd_send = need_cmd;
-            d_merge = cmd.op == MOM_MERGE && need_cmd;
-            if (cmd.op == MOM_NEW && need_cmd) begin
+            d_merge = need_cmd && cmd.op == MOM_MERGE;
+            if (d_merge) eq_write = 1'b1;
+            if (need_cmd && cmd.op == MOM_NEW) begin
               alloc = 1'b1;
               eq_write = 1'b1;
               eq_write_addr = alloc_label;
               eq_write_parent = alloc_label;
             end
             count_unlabeled = unlab;
-            if (d_ev.last) begin
-              wb_push = 1'b1;
-              wb_label = next_x;
-              wb_ovf = unlab;
-              if (next_ovf && next_has_x) d_next = D_FLAG;
-              else d_done = 1'b1;
+            if (d_ev.last && !d_ev.token) begin
+              table_write = 1'b1;
+              table_entry = {unlab, next_x};
+            end
+            if (d_ev.last && !d_ev.token && next_ovf && next_has_x) begin
+              d_next = D_FLAG;
             end else begin
               d_done = 1'b1;
+              turn = d_ev.row_last;
             end
           end
         end
         D_FLAG: begin
           cmd.op = MOM_FLAG;
           cmd.dst = run_x;
-          if (mom_free) begin
+          if (mom_free && !(d_ev.row_last && fe_pending &&
+                            turn_closes(d_ev.frame_last, open_now, ending_now, 1'b0, '0, 1'b0, '0))) begin
             cmd_send = 1'b1;
             d_done = 1'b1;
+            turn = d_ev.row_last;
             d_next = D_MAIN;
           end
-        end
-        D_FLUSH: begin
-          if (entry_found) begin
-            eq_write = 1'b1;
-            table_clear_entry = 1'b1;
-          end else begin
-            d_next = D_GAP;
-          end
-        end
-        D_GAP: d_next = D_MAIN;
-        R_WAIT: begin
-          // write the merges back while the writer drains; the next row may start once both are done
-          wb_close = 1'b1;
-          if (entry_found) begin
-            eq_write = 1'b1;
-            table_clear_entry = 1'b1;
-          end else if (wb_idle && !eq_wr_en && !e_set && !e_merge) begin
-            row_written = 1'b1;
-            d_next = R_LOAD;
-          end
-        end
-        R_LOAD: begin
-          if (scan_groups != '0) begin
-            scan_load = 1'b1;
-            d_next = R_SEND;
-          end else begin
-            cmd.op = MOM_FRAME_END;
-            cmd.unlabeled = unlabeled;
-            if (!d_ev.frame_last || mom_free) begin
-              cmd_send = d_ev.frame_last;
-              d_next = R_DONE;
-            end
-          end
-        end
-        R_SEND: begin
-          cmd.op = MOM_CLOSE;
-          cmd.dst = {scan_group, scan_low};
-          cmd.last_row = d_ev.frame_last && scan_cur[scan_low];
-          if (mom_free) begin
-            cmd_send = 1'b1;
-            close_send = 1'b1;
-            if (scan_rest == '0) d_next = R_LOAD;
-          end
-        end
-        R_DONE: begin
-          // the row's vectors turn over from a registered state, away from the scan
-          bulk_free = 1'b1;
-          row_done = 1'b1;
-          d_done = 1'b1;
-          d_next = D_MAIN;
         end
         default: d_next = D_MAIN;
       endcase
@@ -781,7 +674,6 @@ module dwa_labeler
   end
 
   assign d_free = !d_valid || d_done;
-  assign d_reads_blocked = d_state == D_FLUSH || d_state == D_GAP;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -792,7 +684,7 @@ module dwa_labeler
     end else begin
       if (d_free) begin
         d_valid <= c_go;
-        d_state <= (c_go && c_ev.row_end) ? R_WAIT : D_MAIN;
+        d_state <= D_MAIN;
       end else begin
         d_state <= d_next;
       end
@@ -807,73 +699,105 @@ module dwa_labeler
     if (c_go) begin
       d_ev <= c_ev;
       d_root <= c_root;
-      d_pick <= c_root;
+      d_labeled <= c_labeled;
+      c_unlabeled_d <= c_unlabeled;
     end
     if (d_commit) run_x <= next_x;
   end
 
-  // table updates
+  // run table writes leave from registers; the run's number counts within D's row
+  logic [RUN_INDEX_BITS-1:0] w_index;
+  logic w_en;
+  logic [LABEL_BITS:0] w_entry;
+  logic w_par;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      t_valid <= '0;
+      d_index <= '0;
+      d_par <= 1'b0;
+      w_en <= 1'b0;
     end else begin
-      if (table_clear_entry) t_valid[entry] <= 1'b0;
-      if (d_merge) t_valid[free_entry] <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    free_entry = '0;
-    for (int i = TABLE_DEPTH - 1; i >= 0; i--) begin
-      if (!t_valid[i]) free_entry = 4'(i);
+      w_en <= table_write;
+      if (table_write) d_index <= d_index + 1'b1;
+      if (turn) begin
+        d_index <= '0;
+        d_par <= !d_par;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_merge) begin
-      for (int i = 0; i < TABLE_DEPTH; i++) begin
-        if (t_valid[i] && t_val[i] == d_root) t_val[i] <= run_x;
-      end
-      t_key[free_entry] <= d_root;
-      t_val[free_entry] <= run_x;
+    if (table_write) begin
+      w_index <= d_index;
+      w_entry <= table_entry;
+      w_par <= d_par;
     end
   end
 
-  // equivalence writes leave from registers
+  always_comb begin
+    rt_wr_en = '0;
+    rt_wr_en[{w_par, w_index[1]}] = w_en;
+  end
+
+  assign rt_wr_addr = w_index[9:2];
+  assign rt_wr_data = {2{{(15 - LABEL_BITS){1'b0}}, w_entry}};
+  assign rt_wr_mask = w_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+
+  // Entries of each half whose write has landed. A half starts empty when D turns into it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed <= '0;
+    end else begin
+      if (w_en) landed[w_par] <= {1'b0, w_index} + 1'b1;
+      if (turn) landed[!d_par] <= '0;
+    end
+  end
+
+  // row ends that J has passed and D has not
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rows_ahead <= '0;
+    else rows_ahead <= rows_ahead + {1'b0, j_emit && j_ev.row_last} - {1'b0, turn};
+  end
+
+  // Equivalence writes leave from registers. A contact that had to chase writes the root it
+  // found as its stored label's parent when stage D does not write, so that the next contact
+  // through that label reads the root at once.
+  assign c_compress = c_go && c_chased && !eq_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) eq_wr_en <= 1'b0;
-    else eq_wr_en <= eq_write;
+    else eq_wr_en <= eq_write || c_compress;
   end
 
   always_ff @(posedge clk) begin
     if (eq_write) begin
       eq_wr_addr <= eq_write_addr;
       eq_wr_parent <= eq_write_parent;
+    end else if (c_compress) begin
+      eq_wr_addr <= c_stored;
+      eq_wr_parent <= c_root;
     end
   end
 
-  // blob bookkeeping, a cycle after the decision
-  logic [LABEL_BITS-1:0] e_x;
-  logic [LABEL_BITS-1:0] e_y;
+  // stage E: blob bits, a cycle after the decision
   logic cur_y;
   logic prev_y;
-  logic pick_cur;
-  logic pick_prev;
+  logic e_turn;
+  logic e_frame_last;
 
-  // The absorbed root's two bits are read in stage D from a copy of d_root, with the update
-  // of stage E forwarded, so stage E only decodes and writes.
+  // The absorbed root's two bits are read in stage D with the update of stage E forwarded.
   always_comb begin
-    pick_cur = alive_cur[d_pick];
-    pick_prev = alive_prev[d_pick];
+    pick_cur = alive_cur[d_root];
+    pick_prev = alive_prev[d_root];
     if (e_merge) begin
-      if (d_pick == e_y) begin
+      if (d_root == e_y) begin
         pick_cur = 1'b0;
         pick_prev = 1'b0;
-      end else if (d_pick == e_x) begin
+      end else if (d_root == e_x) begin
         pick_cur = pick_cur | cur_y;
         pick_prev = pick_prev | prev_y;
       end
-    end else if (e_set && d_pick == e_x) begin
+    end else if (e_set && d_root == e_x) begin
       pick_cur = 1'b1;
     end
   end
@@ -882,9 +806,11 @@ module dwa_labeler
     if (!rst_n) begin
       e_set <= 1'b0;
       e_merge <= 1'b0;
+      e_turn <= 1'b0;
     end else begin
       e_set <= set_cur && d_commit;
       e_merge <= d_merge;
+      e_turn <= turn;
     end
   end
 
@@ -893,17 +819,43 @@ module dwa_labeler
     e_y <= d_root;
     cur_y <= pick_cur;
     prev_y <= pick_prev;
+    if (turn) begin
+      e_frame_last <= d_ev.frame_last;
+    end
   end
 
   logic [LABELS-1:0] onehot_x;
   logic [LABELS-1:0] onehot_y;
+  logic [LABELS-1:0] absorbed_next;
+  logic [LABELS-1:0] closures;
 
   always_comb begin
     onehot_x = '0;
     onehot_y = '0;
     onehot_x[e_x] = 1'b1;
     onehot_y[e_y] = 1'b1;
+    cur_next = alive_cur;
+    prev_next = alive_prev;
+    absorbed_next = absorbed_cur;
+    if (e_set) cur_next = cur_next | onehot_x;
+    if (e_merge) begin
+      cur_next = (cur_next & ~onehot_y) | (cur_y ? onehot_x : '0);
+      prev_next = (prev_next & ~onehot_y) | (prev_y ? onehot_x : '0);
+      absorbed_next = absorbed_next | onehot_y;
+    end
+    if (e_frame_last) closures = prev_next | cur_next;
+    else closures = prev_next & ~cur_next;
   end
+
+  // closure scanner state
+  logic [3:0] scan_group;
+  logic [31:0] scan_word;
+  logic [4:0] scan_low;
+  logic scan_hit;
+  logic scan_push;
+  logic fe_push;
+  logic [LABELS-1:0] scan_clear;
+  logic [15:0] group_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -911,24 +863,27 @@ module dwa_labeler
       alive_cur <= '0;
       absorbed_prev <= '0;
       absorbed_cur <= '0;
+      closing <= '0;
+      closing_last <= '0;
     end else begin
-      if (e_set) alive_cur <= alive_cur | onehot_x;
-      if (e_merge) begin
-        alive_cur <= (alive_cur & ~onehot_y) | (cur_y ? onehot_x : '0);
-        alive_prev <= (alive_prev & ~onehot_y) | (prev_y ? onehot_x : '0);
-        absorbed_cur <= absorbed_cur | onehot_y;
-      end
-      if (row_written) begin
-        alive_prev <= d_ev.frame_last ? (alive_prev | alive_cur) : (alive_prev & ~alive_cur);
-      end
-      if (row_done) begin
-        alive_prev <= d_ev.frame_last ? '0 : alive_cur;
+      closing <= closing & ~scan_clear;
+      closing_last <= closing_last & ~scan_clear;
+      if (e_turn) begin
+        closing <= (closing & ~scan_clear) | closures;
+        if (e_frame_last) closing_last <= (closing_last & ~scan_clear) | cur_next;
+        alive_prev <= e_frame_last ? '0 : cur_next;
         alive_cur <= '0;
-        absorbed_prev <= d_ev.frame_last ? '0 : absorbed_cur;
+        absorbed_prev <= e_frame_last ? '0 : absorbed_next;
         absorbed_cur <= '0;
+      end else begin
+        alive_prev <= prev_next;
+        alive_cur <= cur_next;
+        absorbed_cur <= absorbed_next;
       end
     end
   end
+
+  assign turn_free = e_turn;
 
   // labels in use
   always_ff @(posedge clk or negedge rst_n) begin
@@ -937,56 +892,180 @@ module dwa_labeler
     end else begin
       logic [LABELS-1:0] next;
       next = in_use;
-      if (bulk_free) next = next & ~absorbed_prev & ~(d_ev.frame_last ? absorbed_cur : '0);
+      if (e_turn) next = next & ~absorbed_prev & ~(e_frame_last ? absorbed_next : '0);
       if (free_valid) next[free_label] = 1'b0;
       if (alloc) next[alloc_label] = 1'b1;
       in_use <= next;
     end
   end
 
+  // unlabeled runs of the frame, and the frame-end mark to queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      closed_pending <= '0;
       unlabeled <= '0;
       count_unlabeled_q <= 1'b0;
+      fe_pending <= 1'b0;
+      fe_count <= '0;
     end else begin
-      closed_pending <= closed_pending + {9'd0, close_send} - {9'd0, free_valid};
       count_unlabeled_q <= count_unlabeled;
-      if (row_done && d_ev.frame_last) unlabeled <= '0;
-      else if (count_unlabeled_q && unlabeled != '1) unlabeled <= unlabeled + 1'b1;
+      if (e_turn && e_frame_last) begin
+        fe_pending <= 1'b1;
+        fe_count <= unlabeled;
+        unlabeled <= '0;
+      end else begin
+        if (fe_push) fe_pending <= 1'b0;
+        if (count_unlabeled_q && unlabeled != '1) unlabeled <= unlabeled + 1'b1;
+      end
     end
   end
 
-  // row and frame bookkeeping
-  logic started;
+  // closure scanner: the first group with a closing label is picked a cycle ahead, then its
+  // lowest label goes into the queue
+  logic [QUEUE_BITS:0] cq_count;
+  logic cq_room;
+  logic [2:0] fc_count;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) group_any[g] = |closing[32*g +: 32];
+  end
+
+  assign closing_any = |group_any;
+  assign scan_word = closing[32*scan_group +: 32];
+
+  dwa_label_first #(.GROUPS(2)) u_scan (
+    .bits(scan_word),
+    .found(scan_hit),
+    .index(scan_low)
+  );
+
+  assign cq_room = cq_count < 10'(QUEUE_ENTRIES - 2);
+  assign scan_push = scan_hit && cq_room && !bist_hold;
+  assign fe_push = fe_pending && !closing_any && !e_turn && !scan_push && cq_room && fc_count != 3'd4 &&
+                   !bist_hold;
+
+  always_comb begin
+    scan_clear = '0;
+    scan_clear[{scan_group, scan_low}] = scan_push;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started <= 1'b0;
-      fetch_start <= 1'b0;
-      cur_par <= 1'b0;
-      lb_par <= 1'b0;
-      written[0] <= '0;
-      written[1] <= '0;
-      deep_row <= 1'b0;
-      flushed_row <= 1'b0;
+      scan_group <= '0;
     end else begin
-      started <= 1'b1;
-      fetch_start <= row_written || !started;
-      if (lb_wr_en && !bist_hold) written[cur_par][lb_wr_beat] <= 1'b1;
-      if (d_flush_start) flushed_row <= 1'b1;
-      if (row_written) begin
-        cur_par <= !cur_par;
-        lb_par <= !cur_par;
-        written[!cur_par] <= '0;
-        if (d_ev.frame_last) written[cur_par] <= '0;
-      end
-      if (row_done) begin
-        deep_row <= flushed_row && !d_ev.frame_last;
-        flushed_row <= 1'b0;
+      scan_group <= '0;
+      for (int g = 15; g >= 0; g--) begin
+        if (group_any[g]) scan_group <= 4'(g);
       end
     end
   end
+
+  // Closure queue: 16-bit entries, two a word, written through the bit mask. A frame-end mark
+  // keeps its count in a small queue of its own beside it.
+  logic [QUEUE_BITS-1:0] cq_wr_ptr;
+  logic [QUEUE_BITS-1:0] cq_rd_ptr;
+  logic [QUEUE_BITS:0] cq_stored;
+  logic cq_wr_q;
+  logic [1:0] cq_flight;
+  logic [1:0] cq_half;
+  logic [1:0] head_count;
+  close_t head [2];
+  close_t head_new;
+  logic [31:0] cq_raw;
+  logic [15:0] cq_entry;
+  logic head_pop;
+  logic head_push;
+  logic [9:0] outstanding;
+  logic [15:0] fc_value [4];
+  logic [1:0] fc_wr;
+  logic [1:0] fc_rd;
+  logic fc_pop;
+  logic [QUEUE_BITS-1:0] cq_wr_index;
+  logic [15:0] cq_wr_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cq_wr_en <= 1'b0;
+    end else begin
+      cq_wr_en <= scan_push || fe_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_push) cq_wr_entry <= {1'b0, closing_last[{scan_group, scan_low}], 5'd0, scan_group, scan_low};
+    else if (fe_push) cq_wr_entry <= {1'b1, 15'd0};
+    if (scan_push || fe_push) cq_wr_index <= cq_wr_ptr;
+  end
+
+  assign cq_wr_addr = cq_wr_index[QUEUE_BITS-1:1];
+  assign cq_wr_data = {cq_wr_entry, cq_wr_entry};
+  assign cq_wr_mask = cq_wr_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+  assign head_pop = close_valid && close_ready;
+  assign cq_rd_en = cq_stored != '0 && ({1'b0, head_count} + {1'b0, cq_flight[0]} + {1'b0, cq_flight[1]}) < 3'd2 &&
+                    !bist_hold;
+  assign cq_rd_addr = cq_rd_ptr[QUEUE_BITS-1:1];
+  assign head_push = cq_flight[1];
+  assign fc_pop = head_push && cq_entry[15];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cq_wr_ptr <= '0;
+      cq_rd_ptr <= '0;
+      cq_stored <= '0;
+      cq_count <= '0;
+      cq_wr_q <= 1'b0;
+      cq_flight <= '0;
+      head_count <= '0;
+      outstanding <= '0;
+      fc_wr <= '0;
+      fc_rd <= '0;
+      fc_count <= '0;
+    end else begin
+      cq_wr_q <= cq_wr_en && !bist_hold;
+      if (scan_push || fe_push) cq_wr_ptr <= cq_wr_ptr + 1'b1;
+      if (cq_rd_en) cq_rd_ptr <= cq_rd_ptr + 1'b1;
+      // an entry is read no earlier than the cycle after its write
+      cq_stored <= cq_stored + {9'd0, cq_wr_q} - {9'd0, cq_rd_en};
+      cq_count <= cq_count + {9'd0, scan_push || fe_push} - {9'd0, head_pop};
+      cq_flight <= {cq_flight[0], cq_rd_en};
+      head_count <= head_count + {1'b0, head_push} - {1'b0, head_pop};
+      outstanding <= outstanding + {9'd0, head_pop && !close.frame_end} - {9'd0, free_valid};
+      if (fe_push) fc_wr <= fc_wr + 1'b1;
+      if (fc_pop) fc_rd <= fc_rd + 1'b1;
+      fc_count <= fc_count + {2'd0, fe_push} - {2'd0, fc_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fe_push) fc_value[fc_wr] <= fe_count;
+  end
+
+  always_ff @(posedge clk) begin
+    cq_raw <= cq_rd_data;
+    cq_half <= {cq_half[0], cq_rd_ptr[0]};
+  end
+
+  assign cq_entry = cq_half[1] ? cq_raw[31:16] : cq_raw[15:0];
+
+  always_comb begin
+    head_new.frame_end = cq_entry[15];
+    head_new.last_row = cq_entry[14];
+    head_new.label = cq_entry[LABEL_BITS-1:0];
+    head_new.unlabeled = cq_entry[15] ? fc_value[fc_rd] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) head[0] <= head[1];
+    if (head_push) begin
+      if (head_count == 2'd0 || (head_count == 2'd1 && head_pop)) head[0] <= head_new;
+      else head[1] <= head_new;
+    end
+  end
+
+  assign close_valid = head_count != '0;
+  assign close = head[0];
+
+  // A row turn in progress may be adding closures, so it counts as a closure that waits.
+  assign held_any = closing_any || e_turn || cq_count != '0 || outstanding != '0;
 
   // moment commands leave from a register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1004,19 +1083,20 @@ module dwa_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) blobs_open <= 1'b0;
-    else blobs_open <= |alive_prev || |alive_cur || |in_use;
+    else blobs_open <= |alive_prev || |alive_cur || |in_use || closing_any || fe_pending;
   end
 
-  assign idle = !a_valid && !b_valid && !c_valid && !d_valid && !e_set && !e_merge && wb_idle &&
-                !mom_valid && !has_event && !blobs_open && !eq_wr_en;
+  assign idle = !t_valid && !a_valid && !b_valid && !c_valid && !d_valid && !e_set && !e_merge &&
+                !e_turn && !mom_valid && !j_busy && !blobs_open && !eq_wr_en && !w_en &&
+                cq_count == '0 && !cq_wr_en;
 
   // checks
   /* verilator lint_off SYNCASYNCNET */
   a_alloc_scan: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lo_found == hi_found);
   a_bist_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bist_hold) |-> idle);
-  a_no_orphan: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (join_emit && !join_ev.row_end && !join_ev.seg) |-> !has_event);
-  a_free_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid |-> (in_use[free_label] && closed_pending != '0));
-  a_table_merge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) d_merge |-> !table_full);
+  a_free_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid |-> (in_use[free_label] && outstanding != '0));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cq_count <= 10'(QUEUE_ENTRIES));
+  a_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rows_ahead != 2'd3);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -3,7 +3,8 @@
 // absorbed record, then the root). The plain fields and the chord are final after stage 2,
 // sum_w2 only after stage 5 because it needs the squared chords, so a read picks up every
 // write still in flight at stage 2 for the plain fields and at stages 4 and 5 for sum_w2 and
-// sat (stage 5 takes only the write one slot ahead).
+// sat (stage 5 takes only the write one slot ahead). Closed records are read beside the
+// commands, in cycles whose slot does not read, and queue for the drop assigner.
 module dwa_moment_acc
   import dwa_pkg::*;
 (
@@ -14,6 +15,10 @@ module dwa_moment_acc
   input  logic cmd_valid,
   output logic cmd_ready,
   input  mom_cmd_t cmd,
+
+  input  logic close_valid,
+  output logic close_ready,
+  input  close_t close,
 
   output logic blob_valid,
   input  logic blob_ready,
@@ -27,15 +32,14 @@ module dwa_moment_acc
 
   localparam int W2_WIDE = 28;
   localparam int SQ_BITS = 13;
+  localparam int OUT_DEPTH = 4;
 
   typedef enum logic [2:0] {
     K_NEW,
     K_ADD,
     K_FLAG,
     K_MSRC,
-    K_MDST,
-    K_CLOSE,
-    K_FEND
+    K_MDST
   } kind_e;
 
   // run data and bookkeeping carried by a slot
@@ -44,13 +48,11 @@ module dwa_moment_acc
     logic writes;
     logic [LABEL_BITS-1:0] addr;
     logic [Y_BITS-1:0] y;
-    logic last_row;
     logic [EDGE_BITS-1:0] l16;
     logic [EDGE_BITS-1:0] r16;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
-    logic [15:0] unlabeled;
   } slot_t;
 
   // saturating helpers
@@ -140,14 +142,7 @@ module dwa_moment_acc
   slot_t s0;
 
   assign head = in_q[in_rd];
-
-  always_comb begin
-    issue = 1'b0;
-    if (in_count != 2'd0 && !bist_hold) begin
-      if (head.op == MOM_CLOSE || head.op == MOM_FRAME_END) issue = out_credit;
-      else issue = 1'b1;
-    end
-  end
+  assign issue = in_count != 2'd0 && !bist_hold;
 
   assign in_pop = issue && (head.op != MOM_MERGE || merge_second);
 
@@ -159,20 +154,16 @@ module dwa_moment_acc
       MOM_NEW: s0.kind = K_NEW;
       MOM_ADD: s0.kind = K_ADD;
       MOM_FLAG: s0.kind = K_FLAG;
-      MOM_CLOSE: s0.kind = K_CLOSE;
-      MOM_FRAME_END: s0.kind = K_FEND;
       default: s0.kind = merge_second ? K_MDST : K_MSRC;
     endcase
     if (head.op == MOM_MERGE && !merge_second) s0.addr = head.src;
-    if (s0.kind == K_MSRC || s0.kind == K_CLOSE || s0.kind == K_FEND) s0.writes = 1'b0;
+    if (s0.kind == K_MSRC) s0.writes = 1'b0;
     s0.y = head.y;
-    s0.last_row = head.last_row;
     s0.l16 = head.l16;
     s0.r16 = head.r16;
     s0.area = head.area;
     s0.sum_w = head.sum_w;
     s0.sum_wx = head.sum_wx;
-    s0.unlabeled = head.unlabeled;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,12 +171,38 @@ module dwa_moment_acc
     else if (issue && head.op == MOM_MERGE) merge_second <= !merge_second;
   end
 
-  assign rd_en = issue && head.op != MOM_NEW && head.op != MOM_FRAME_END;
-  assign rd_addr = s0.addr;
-
   // pipeline registers
   logic [6:1] v;
   slot_t sl [6:1];
+  logic [3:1] hv;
+  logic [LABEL_BITS-1:0] ha [3:1];
+
+  // A closed record is read when the command slot leaves the read port free. Its label gets
+  // no command after its closure, but any write still in flight to it is waited for.
+  logic main_read;
+  logic close_hazard;
+  logic close_read;
+  logic side_issue;
+
+  assign main_read = issue && head.op != MOM_NEW;
+
+  always_comb begin
+    close_hazard = issue && s0.writes && s0.addr == close.label;
+    for (int i = 1; i <= 6; i++) begin
+      if (v[i] && sl[i].writes && sl[i].addr == close.label) close_hazard = 1'b1;
+    end
+    for (int i = 1; i <= 3; i++) begin
+      if (hv[i] && ha[i] == close.label) close_hazard = 1'b1;
+    end
+  end
+
+  assign close_read = !close.frame_end && !main_read && !close_hazard;
+  assign side_issue = close_valid && !bist_hold && out_credit && (close.frame_end || close_read);
+  assign close_ready = side_issue;
+
+  assign rd_en = main_read || (side_issue && !close.frame_end);
+  assign rd_addr = main_read ? s0.addr : close.label;
+
   moment_t rec3;
   moment_t rec4;
   moment_t rec5;
@@ -193,8 +210,6 @@ module dwa_moment_acc
   logic [6*32-1:0] rdq;
 
   // write history: h[1] wrote last cycle
-  logic [3:1] hv;
-  logic [LABEL_BITS-1:0] ha [3:1];
   moment_t hrec1;
   moment_t hrec2;
   logic [SUM_W2_BITS-1:0] hw2 [4:3];
@@ -557,51 +572,65 @@ module dwa_moment_acc
   assign wr_addr = sl[6].addr;
   assign wr_data = rec6;
 
-  blob_t out_q [2];
-  logic [1:0] out_count;
-  logic [2:0] out_inflight;
+  // closed records and frame-end marks, in queue order
+  logic [2:1] side_v;
+  close_t side [2:1];
+  blob_t out_q [OUT_DEPTH];
+  logic [2:0] out_count;
+  logic [1:0] side_inflight;
   logic out_push;
   logic out_pop;
   blob_t out_new;
 
-  assign out_push = v[6] && (sl[6].kind == K_CLOSE || sl[6].kind == K_FEND);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) side_v <= '0;
+    else side_v <= {side_v[1], side_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    side[1] <= close;
+    side[2] <= side[1];
+  end
+
+  assign out_push = side_v[2];
   assign out_pop = blob_valid && blob_ready;
-  assign blob_valid = out_count != 2'd0;
+  assign blob_valid = out_count != '0;
   assign blob = out_q[0];
-  assign out_credit = ({1'b0, out_count} + out_inflight) < 3'd2;
+  assign out_credit = ({1'b0, out_count} + {2'b0, side_inflight}) < 4'(OUT_DEPTH);
 
   always_comb begin
-    out_new.frame_end = sl[6].kind == K_FEND;
-    out_new.last_row = sl[6].last_row;
-    out_new.label = sl[6].addr;
-    out_new.unlabeled = sl[6].unlabeled;
-    out_new.record = (sl[6].kind == K_FEND) ? '0 : rec6;
+    moment_t record;
+    record = moment_t'(rdq);
+    out_new.frame_end = side[2].frame_end;
+    out_new.last_row = side[2].last_row;
+    out_new.label = side[2].label;
+    out_new.unlabeled = side[2].unlabeled;
+    out_new.record = side[2].frame_end ? '0 : record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_count <= '0;
-      out_inflight <= '0;
+      side_inflight <= '0;
     end else begin
-      out_count <= out_count + {1'b0, out_push} - {1'b0, out_pop};
-      out_inflight <= out_inflight + {2'b0, issue && (head.op == MOM_CLOSE || head.op == MOM_FRAME_END)} - {2'b0, out_push};
+      out_count <= out_count + {2'b0, out_push} - {2'b0, out_pop};
+      side_inflight <= side_inflight + {1'b0, side_issue} - {1'b0, out_push};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_pop) out_q[0] <= out_q[1];
-    if (out_push) begin
-      if (out_count == 2'd0 || (out_count == 2'd1 && out_pop)) out_q[0] <= out_new;
-      else out_q[1] <= out_new;
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (out_pop && i < OUT_DEPTH - 1) out_q[i] <= out_q[i + 1];
+      if (out_push && out_count - {2'b0, out_pop} == 3'(i)) out_q[i] <= out_new;
     end
   end
 
-  assign idle = in_count == 2'd0 && v == '0 && out_count == 2'd0;
+  assign idle = in_count == 2'd0 && v == '0 && out_count == '0 && side_v == '0;
 
   // checks
   /* verilator lint_off SYNCASYNCNET */
   a_bist_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bist_hold) |-> idle);
-  a_out_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_push |-> (out_count != 2'd2 || out_pop));
+  a_out_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_push |-> (out_count != 3'(OUT_DEPTH) || out_pop));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -18,12 +18,12 @@ module dwa_pixel_lane #(
 
   input  logic [9:0] stage2_threshold,
   input  logic stage2_pol,
-  // only the first lane keeps a carry, and only it needs the valid bits
+  // only the first lane keeps a carry, and only it needs the valid bits; the column is unused
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic stage2_valid,
   input  logic stage3_valid,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [10:0] stage3_x,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [9:0] left_value,
   input  logic left_fg,
@@ -49,8 +49,6 @@ module dwa_pixel_lane #(
 
   logic fg4;
   logic [10:0] weight4;
-  logic [16:0] wx_low4;
-  logic [15:0] wx_high4;
   logic cross4;
   logic [9:0] divisor4;
   logic [9:0] remainder4;
@@ -153,7 +151,7 @@ module dwa_pixel_lane #(
   assign mid_value = value2;
   assign mid_fg = fg3;
 
-  // stage 4: quotient bits 3 and 2, and the intensity product in two halves of the column
+  // stage 4: quotient bits 3 and 2
   assign {quotient_3, remainder_a} = divide_step(numerator3, divisor3);
   assign {quotient_2, remainder_b} = divide_step(remainder_a, divisor3);
 
@@ -161,8 +159,6 @@ module dwa_pixel_lane #(
     if (!rst_n) begin
       fg4 <= 1'b0;
       weight4 <= '0;
-      wx_low4 <= '0;
-      wx_high4 <= '0;
       cross4 <= 1'b0;
       divisor4 <= '0;
       remainder4 <= '0;
@@ -170,8 +166,6 @@ module dwa_pixel_lane #(
     end else if (advance) begin
       fg4 <= fg3;
       weight4 <= weight3;
-      wx_low4 <= weight3 * stage3_x[5:0];
-      wx_high4 <= weight3 * stage3_x[10:6];
       cross4 <= fg3 ^ left_is_fg;
       divisor4 <= divisor3;
       remainder4 <= remainder_b;
@@ -181,7 +175,7 @@ module dwa_pixel_lane #(
 
   assign early_fg = fg4;
 
-  // stage 5: quotient bits 1 and 0, and the sum of the two halves
+  // stage 5: quotient bits 1 and 0
   assign {quotient_1, remainder_c} = divide_step(remainder4, divisor4);
   assign quotient_0 = ({remainder_c, 1'b0} >= {1'b0, divisor4});
 
@@ -191,7 +185,6 @@ module dwa_pixel_lane #(
     end else if (advance) begin
       out_pixel.fg <= fg4;
       out_pixel.w <= weight4;
-      out_pixel.wx <= {wx_high4, 6'd0} + {5'd0, wx_low4};
       out_pixel.e <= cross4 ? {quotient4, quotient_1, quotient_0} : 4'd0;
     end
   end

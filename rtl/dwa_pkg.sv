@@ -20,7 +20,6 @@ package dwa_pkg;
 
   // per-pixel and per-run widths
   localparam int WEIGHT_BITS = 11;
-  localparam int WX_BITS = 22;
   localparam int EDGE_BITS = 16;
   localparam int RUN_AREA_BITS = 12;
   localparam int RUN_SUM_W_BITS = 22;
@@ -46,17 +45,21 @@ package dwa_pkg;
     logic [15:0] delay;
   } beat_t;
 
+  // runs of one row
+  localparam int RUN_INDEX_BITS = 10;
+
   // per-pixel lane result
   typedef struct packed {
     logic fg;
     logic [WEIGHT_BITS-1:0] w;
-    logic [WX_BITS-1:0] wx;
     logic [3:0] e;
   } pixel_t;
 
-  // one run, or a row-end token when row_end is set
+  // one run, or a row end alone when token is set; first and last are the indices of the
+  // previous row's runs that the run touches
   typedef struct packed {
-    logic row_end;
+    logic token;
+    logic row_last;
     logic frame_last;
     logic [Y_BITS-1:0] y;
     logic [X_BITS-1:0] x0;
@@ -66,6 +69,9 @@ package dwa_pkg;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
+    logic contact;
+    logic [RUN_INDEX_BITS-1:0] first;
+    logic [RUN_INDEX_BITS-1:0] last;
   } run_t;
 
   // frame bookkeeping carried with the row-end token of a frame's last row
@@ -95,13 +101,11 @@ package dwa_pkg;
   } moment_t;
 
   // moment store commands from the labeler
-  typedef enum logic [2:0] {
-    MOM_NEW = 3'd0,
-    MOM_ADD = 3'd1,
-    MOM_MERGE = 3'd2,
-    MOM_CLOSE = 3'd3,
-    MOM_FLAG = 3'd4,
-    MOM_FRAME_END = 3'd5
+  typedef enum logic [1:0] {
+    MOM_NEW = 2'd0,
+    MOM_ADD = 2'd1,
+    MOM_MERGE = 2'd2,
+    MOM_FLAG = 2'd3
   } mom_op_e;
 
   typedef struct packed {
@@ -109,14 +113,21 @@ package dwa_pkg;
     logic [LABEL_BITS-1:0] dst;
     logic [LABEL_BITS-1:0] src;
     logic [Y_BITS-1:0] y;
-    logic last_row;
     logic [EDGE_BITS-1:0] l16;
     logic [EDGE_BITS-1:0] r16;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
-    logic [15:0] unlabeled;
   } mom_cmd_t;
+
+  // closure queue entry: a closed label, marked when its blob reached the frame's last row,
+  // or a frame-end mark with the frame's count of unlabeled runs
+  typedef struct packed {
+    logic frame_end;
+    logic [15:0] unlabeled;
+    logic last_row;
+    logic [LABEL_BITS-1:0] label;
+  } close_t;
 
   // closed blob for the drop assigner, or a frame-end token
   typedef struct packed {

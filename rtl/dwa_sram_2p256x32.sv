@@ -1,4 +1,4 @@
-// Two-port 256 x 32 macro: port A reads, port B writes
+// Two-port 256 x 32 macro: port A reads, port B writes the bits set in wr_mask
 module dwa_sram_2p256x32 (
   input  logic clk,
   input  logic scan_en,
@@ -8,6 +8,7 @@ module dwa_sram_2p256x32 (
   input  logic wr_en,
   input  logic [7:0] wr_addr,
   input  logic [31:0] wr_data,
+  input  logic [31:0] wr_mask,
   input  dwa_pkg::bist_req_t bist_req
 );
 
@@ -53,7 +54,7 @@ module dwa_sram_2p256x32 (
     .B_DIN(wr_data),
     .B_DLY(1'b1),
     .B_DOUT(),
-    .B_BM('1),
+    .B_BM(wr_mask),
     .B_BIST_CLK(gclk),
     .B_BIST_EN(bist_req.en),
     .B_BIST_MEN(bist_write),

@@ -63,7 +63,8 @@ def judge(test, text, status, row_cycles):
         bound = sum(max(row_cycles, runs) * count for runs, count in counts) / rows
         if not bench_passed:
             results.append((case, rows, runs, cycles, bound, "FAIL", f"bench failed (simulator exit {status})"))
-        elif cycles <= bound:
+        # the bench prints the figure to two decimals
+        elif cycles <= bound + 0.005:
             results.append((case, rows, runs, cycles, bound, "pass", ""))
         else:
             results.append((case, rows, runs, cycles, bound, "MISS", ""))
