@@ -18,8 +18,6 @@
     "rtl/dwa_pixel_lane.sv",
     "rtl/dwa_run_builder.sv",
     "rtl/dwa_label_first.sv",
-    "rtl/dwa_label_fetch.sv",
-    "rtl/dwa_label_writer.sv",
     "rtl/dwa_labeler.sv",
     "rtl/dwa_moment_acc.sv",
     "rtl/dwa_drop_assigner.sv",

@@ -369,6 +369,98 @@ The testbench's runs are selected with ``+test=NAME``.
      - the row cost cases against max(128, runs) cycles a row, and labels absorbed in a
        frame's last row across the frame turn (``make rowcost-sim``)
 
+Labeling at the row rule
+========================
+
+The labeling change of the plan ("Row cost", "Labeling", "Run builder", "Memories" and
+"Cell budget") was read by a reviewer who had only the statement of work and the plan.
+The reviewer worked each row cost case of the bench, a bar over streaks, label exhaustion,
+a frame change in mid-merge, a reset of either domain in mid-row, noise rows and chains
+of merges through the plan's rules, with small models of its own for the beat queue and
+the noise rows. Ten findings came back. The fixes went into the plan and the RTL before
+the RTL was run on the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 26 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - NR-1
+     - high
+     - Bar and streaks: the bar's only run decides its label in stage 4 three cycles
+       after the first teeth of the next row read its run table entry, so they read the
+       previous comb's closed label and never join the bar.
+     - A contact reads only entries whose write has landed, counted per table half, and
+       the join stays at most one row ahead of stage 4.
+     - row cost case ``bar_streaks`` (records match); labeler unit test
+   * - NR-2
+     - high
+     - A frame's last row closes 256 blobs. The scanner takes a label a cycle, so the
+       next frame's row end passes first and half the entries were stamped with the
+       next frame's row 0, which clears their last_row flag.
+     - The roots alive in the frame's last row are marked at the turn, and each queue
+       entry carries that mark instead of a row number.
+     - labeler unit test (last_row of every blob); bench ``frame_turn``
+   * - NR-3
+     - medium
+     - A staircase row in which each run absorbs the survivor of the one before: each
+       later contact through the comb chases once per step, 32,385 chase reads for 256
+       runs; noise rows average 2,386.
+     - After a chase the root is written as the stored label's parent (path
+       compression). The first contact's root still survives.
+     - labeler unit test (noise frames); weakness listed in the plan
+   * - NR-4
+     - medium
+     - 2-pixel runs shifted by two pixels a row inside one blob: each run touches two
+       runs above, 1,023 cycles for 512 runs.
+     - Stage J reads two neighbouring contacts a cycle and stage A splits them only when
+       they carry different labels. The case with different labels stays a listed
+       weakness.
+     - sustained run (row cycles); weakness listed in the plan
+   * - NR-5
+     - medium
+     - 128 one-pixel runs in the first 16 beats of a row: the beat queue fills and the row
+       costs about 177 cycles.
+     - The queue holds ten beats, from the densest bench case. Bunched rows stand as a
+       listed weakness.
+     - row cost case ``closures``; weakness listed in the plan
+   * - NR-6
+     - medium
+     - 32 closures a row with the 32 new runs next to each other: few closed records are
+       read a row and labels run out after about 18 rows.
+     - None: the read port is shared with the additions. Listed as a weakness with its
+       condition.
+     - weakness listed in the plan
+   * - NR-7
+     - low
+     - The chase was costed at one cycle in one section and two in another.
+     - One figure, from the pipeline (three cycles a step once the chase is issued from a
+       register).
+     - plan, "Row cost" and "Labeling"
+   * - NR-8
+     - low
+     - The moment store's forwarding text named no read or write stage.
+     - Read in stage 0, data in stage 2, write in stage 6, and the sources named.
+     - plan, "Labeling"
+   * - NR-9
+     - low
+     - The beat queue is about a third of the run queue's flip-flops, not a quarter.
+     - Figure corrected from the RTL (297 bits an entry, ten entries).
+     - plan, "Cell budget"
+   * - NR-10
+     - low
+     - Keeping the outline with 20% fewer cells starts utilization at 55.6%, not 62%.
+     - The outline follows from the first synthesis at 62%, inside the locked die area.
+     - plan, "Cell budget"
+
+The frame-end case first missed on the bench with a closure queue of 256 entries: the
+closures of earlier frames filled it, so the next frame's last row waited for the previous
+frame's mark. The queue now holds 512 entries, two to a word.
+
 Runs behind the findings
 ========================
 

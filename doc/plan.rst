@@ -15,7 +15,7 @@ drive-waveform bus across the die on two pipeline stages of its own. The plan
 expected about 105,000 standard cells at 16 lanes; the first synthesis gave about
 160,000 (the runs record the figures), and it holds 23 SRAM macros. The top
 module is ``cavern_dwa``, every other module is prefixed ``dwa_``, and the number
-of pixel lanes is the parameter ``LANES`` (4, 8 or 16, default 16).
+of pixel lanes is the parameter ``LANES``, which is 16.
 
 What the host, the camera and the record sink see is specified in *CAVERN-DWA
 interface*. This document covers how the block is built and laid out.
@@ -117,7 +117,7 @@ Each unit has a budget in cells, from a synthesis of the unit alone at the slow 
 with the core clock (no scan flip-flops, so the top's synthesis gives about 7% more:
 151,592 by units against 162,539 for the block at release 1.2). The labeling change
 pays for itself. The run queue of 64 runs in flip-flops goes, and the beat queue of
-eight beats that replaces it is a quarter of its flip-flops. The lanes no longer form w x
+ten beats of 297 bits that replaces it has about half its flip-flops. The lanes no longer form w x
 x. The labeler loses its segment fetch, its per-beat line-buffer writer and its merge
 table, and gains the run table's port, the closing set and its scanner.
 
@@ -168,9 +168,10 @@ table, and gains the run table's port, the closing set and its scanner.
 
 At the top's 7% that is about 131,600 cells and, at release 1.2's 15.7 µm² a cell before
 the scan swap, about 2.07 mm² of standard cells. With the scan flip-flops (about 0.3 mm²)
-and the macros' 2.716 mm², 62% utilization needs a core of about 8.3 mm², which fits the
-locked die of 9.26 mm² with room, so the floorplan keeps the outline and the macro rows
-move within it (see "Rows and bands").
+and the macros' 2.716 mm², 62% starting utilization needs a core of about 8.2 mm²
+against release 1.2's 9.14 mm². The outline follows from the first synthesis by the
+formula of "Core size" and stays inside the locked die area, and the macro rows are
+placed again in it (see "Rows and bands").
 
 
 Frame and record sizes
@@ -261,14 +262,15 @@ these counts, in core cycles:
      - one pixel per lane per cycle
    * - run builder
      - runs
-     - one run a cycle out of the beat queue. A beat in which no run ends is folded
-       into the next one before the queue, and the row end travels with the row's last
-       run.
+     - one run a cycle out of the beat queue of ten beats. A beat in which no run ends
+       is folded into the next one before the queue, and the row end travels with the
+       row's last run.
    * - labeler
-     - contacts + lone runs + chase reads
-     - one table read a cycle. A run costs one cycle per run of the previous row that it
-       touches, or one if it touches none. A chase read follows a label that was
-       absorbed after it was written.
+     - contacts + lone runs + 3 x chase reads
+     - one event a cycle. An event reads two neighbouring runs of the previous row, and
+       splits in two only when they carry different labels, so a run costs about one
+       cycle per label it meets, or one if it touches nothing. A chase read follows a
+       label that was absorbed after it was written and costs three cycles.
    * - moment loop
      - runs + 2 x merges
      - one record slot a cycle. A closed record is read in a cycle whose slot does not
@@ -326,7 +328,9 @@ bound is max(128, runs) summed over the window's rows.
    * - 32 closures a row
      - 128 runs: 96 contacts, 32 new; 32 closures
      - 128 in every unit. The moment loop reads 96 records for additions and 32 closed
-       records in the 32 cycles of new labels, and the assigner takes 32 x 4 = 128.
+       records in the 32 cycles of new labels, and the assigner takes 32 x 4 = 128. The
+       runs end in the first 120 beats, up to ten beats ahead of the extraction, which
+       catches up in the row's empty last eight beats.
    * - frame end after 16 rows of streaks
      - last row 128 contacts, then 128 closures; next frame's row 0 128 new
      - 128 per row. The 128 closed records are read in the new-label cycles of the next
@@ -337,7 +341,8 @@ The frame-end case holds for five frames, the bench's run. Each such frame close
 blobs but gives only its first row's 128 cycles to read them, and the assigner takes 32
 of them in that time plus what its queue holds (about 4). The other 92 wait with their
 labels into the next frame, so a stream of these frames runs out of labels after its
-fifth frame and its first rows then wait for the assigner.
+fifth frame and its first rows then wait for the assigner. The closure queue holds all
+512 labels, so a frame's closures never wait behind the previous frame's.
 
 
 Labeling
@@ -374,22 +379,28 @@ one entry per contact.
      - 512 flip-flops
      - allocated and not yet freed
    * - closing set
-     - 512 flip-flops
-     - closed at a row end and not yet in the closure queue
+     - 2 x 512 flip-flops
+     - closed at a row end and not yet in the closure queue, and whether the blob reached
+       its frame's last row
    * - closure queue
      - 1 line-buffer macro
-     - 256 entries: closed labels and frame-end marks in order, for the moment store
+     - 512 entries: closed labels and frame-end marks in order, for the moment store
 
 Each run becomes one event per contact, or one event if it touches nothing, and the
 events pass a five-stage pipeline at one a cycle:
 
 1. Join. The event reads the run table entry of its contact from the previous row's
-   half.
+   half. It reads only an entry whose write has landed, and waits otherwise, because the
+   previous row's last runs may still be deciding. The join runs at most one row ahead of
+   stage 4.
 2. Table. The entry lands in a register at the macro's pins. A labelled entry reads its
    parent from the equivalence macro.
-3. Parent. The parent lands. If it was absorbed since (its absorbed bit is set, or a
-   merge in flight names it), the stage reads that label's parent and the events behind
-   it wait. Otherwise the parent is the contact's root.
+3. Parent. The parent lands. A merge decided in stage 4 in this cycle or the last is
+   applied to it at once. If it was absorbed before that (its absorbed bit is set), the
+   stage reads that label's parent, three cycles a step, and the events behind it wait.
+   Otherwise the parent is the contact's root. After a chase the root is written as the
+   stored label's parent in a cycle in which stage 4 writes nothing, so the next contact
+   through that label finds the root at once.
 4. Decide. The run's first labelled contact gives the run its label and sends MOM_ADD.
    Each later contact whose root differs is merged into the run's label: MOM_MERGE, its
    parent is written, its absorbed bit is set and its alive bits move to the run's label.
@@ -399,10 +410,12 @@ events pass a five-stage pipeline at one a cycle:
    cycle later, and stage 4 reads them with that update forwarded.
 
 A label is a root when it is written into the run table, so every later step of its
-chain is a merge made after that. A chase therefore costs two cycles per merge that the
-stored label has been through since its row, and rows without merges never chase. For
-example, a U whose arms meet in row y reads one chase for each run of row y+1 that
-touches the absorbed arm's runs of row y written before the merge.
+chain is a merge made after that, and rows without merges never chase. For example, a U
+whose arms meet in row y reads one chase for the first run of row y+1 that touches the
+absorbed arm's runs of row y written before the merge, and the write-back serves the
+rest. The first contact's root always survives a merge, so a row of merges that each
+absorb the survivor of the one before builds a chain, and a contact through it chases
+once per step until its write-back.
 
 The row end travels with the row's last run, or alone on a row without runs. When its
 event reaches stage 5 the row turns in that same cycle, so the next row's first event can
@@ -414,10 +427,12 @@ follow it directly:
   reads can lead to them, and this row's absorbed bits become the previous row's,
 * the run table's halves swap.
 
-At a frame's last row every open root closes, and every absorbed label is freed. A
-scanner moves the closing set into the closure queue one label a cycle, each entry with
-the row of the most recent row end, and after a frame's last closure it writes the
-frame-end mark with the frame's count of unlabeled runs. The moment store reads the queue
+At a frame's last row every open root closes, every absorbed label is freed, and the
+roots alive in that row are marked as having reached the frame's last row. A scanner
+moves the closing set into the closure queue one label a cycle, each entry with that
+mark, and after a frame's last closure it writes the frame-end mark. The queue holds 512
+entries of 16 bits, two to a word written through the bit mask, and the frame-end
+marks' counts of unlabeled runs wait in a queue of four beside it. The moment store reads the queue
 at its own pace (see below). When the queue is full the scanner waits, and the closing
 set keeps the rest. While a frame-end mark is still to be written, a row end of the next
 frame that closes a blob waits for it, so that every closure stays ahead of its frame's
@@ -433,14 +448,18 @@ its root in an extra cycle, which sets ovf.
 Merges never wait for a table to drain, and nothing is written back at a row end. Every
 label that a merge absorbs keeps its parent in the equivalence macro, and a later contact
 follows it there. The equivalence macro takes one read and one write a cycle: a contact's
-parent read or a chase, and a new label's or a merge's parent write. A read of an address
-written in the same or the previous cycle takes the written value.
+parent read or a chase, and a new label's, a merge's or a write-back's parent write. A
+read that meets a write to the same address in the same cycle is read again.
 
 The moment store keeps one 192-bit record per label over six 512x32 macros, in the
 field order of the record, so that each field spans at most two macros. Every
 command passes a seven-stage read-modify-write, and a merge takes two slots: one
-for the absorbed record and one for the root. Reads take in-flight writes from two
-forwarding points (stages 2, 4 and 5), so one command can enter every cycle with no interlock. A later
+for the absorbed record and one for the root. A slot reads in stage 0, its data lands
+in stage 2, and it writes in stage 6, so a read misses the writes of the five slots
+ahead of it and of the slot that writes in the same cycle. Stage 2 takes the plain
+fields and the chord of the newest of those from stages 3 to 6 and from the last two
+writes, and stages 4 and 5 take sum_w2 and sat, which are final only after stage 5, so
+one command can enter every cycle with no interlock. A later
 run of a label in the same row adds the growth of its chord's square. A merge of
 two records that both reached the current row combines their chords, and when the
 two records end in different rows the chord of the later row is kept. A chord of
@@ -481,16 +500,18 @@ An input stage takes one beat a cycle from the lanes and decides what the beat n
   that entry still has a run to send, and otherwise goes into the queue alone as a row
   end.
 
-The beat queue holds eight beats. An entry keeps the beat's 16 foreground bits, weights
+The beat queue holds ten beats. An entry keeps the beat's 16 foreground bits, weights
 and edge fractions, the fold register, the previous row's foreground around the beat and
 the number of the previous row's runs that start before it. An extraction stage takes
 one run a cycle from the queue's head, lowest first, adds the folded part and the part
 carried from the previous entry, and sends it out. A run still open at the right edge of
 the head beat is carried to the next entry. So the lanes spend one cycle on a beat and
 the extraction one cycle on a run, and a row costs max(128, runs) cycles while the queue
-absorbs the difference within the row. Eight beats cover the densest bench case, 32
-closures a row, whose 128 runs end in the first 120 beats and leave about eight runs to
-finish in the row's empty last eight beats.
+absorbs the difference within the row. Ten beats cover the densest bench case, 32
+closures a row, whose 128 runs end in the first 120 beats and run up to ten beats ahead
+of the extraction, which finishes them in the row's empty last eight beats. The folded
+part of a run waits in a queue of two beside the beat queue rather than in every entry.
+The run builder is written for 16 lanes.
 
 The previous row's foreground is kept in a line-buffer macro, 16 bits per beat at
 address {row parity, beat}. The input stage writes each beat of the current row and
@@ -500,8 +521,7 @@ row's run that covers a pixel has the index of that count plus the run starts in
 up to the pixel, less one. A run [x0, x1] touches the previous row's runs that have a
 pixel in [x0-1, x1+1], and the first and last such pixels give the first and last index.
 A run spread over several beats takes the first index of its first contact and the last
-of its last. On a frame's first row, and past the end of a shorter previous row, the
-previous row reads as background.
+of its last. On a frame's first row the previous row reads as background.
 
 .. list-table:: Run record to the labeler
    :header-rows: 1
@@ -592,7 +612,8 @@ Memories
      - 32 bits
      - four hold the run table (a macro per row parity and index bit 1, two 16-bit
        entries a word, written through the bit mask), one the previous row's foreground
-       (16 bits a beat, address {row parity, beat}), one the closure queue (256 entries)
+       (16 bits a beat, address {row parity, beat}), one the closure queue (512 entries of
+       16 bits)
      - run table: a read per contact and a write per run; foreground: a read and a write
        a beat; closure queue: a write per closure, a read per read-out
    * - dark and gain
@@ -1048,7 +1069,20 @@ as they are at present.
   runs out of labels after five frames, and the first rows of the next frames then wait
   for the assigner (see "Row cost").
 * A merge costs a labeler cycle and two moment slots, and a contact whose stored label
-  was absorbed after it was written costs two more labeler cycles for each such merge.
+  was absorbed after it was written costs three more labeler cycles for each such merge
+  until the root is written back.
+* The labeler takes two neighbouring contacts a cycle only when they carry one label, so a
+  row whose runs each touch two runs of different labels above costs up to twice its
+  runs, even where those labels belong to one blob.
+* The beat queue holds ten beats. A row whose runs bunch in a few beats, for example 128
+  one-pixel runs in the first 16 beats, stalls the lanes while the extraction works
+  through them and then leaves the extraction idle, and costs about 177 cycles.
+* A closed record is read only in a cycle without a record read, in practice a new
+  label's cycle. Where a row's new labels come together, few closed records are read in
+  it, and a run of such rows runs out of labels (32 consecutive new labels and 32
+  closures a row: about 210 cycles a row after about 18 rows).
+* The run builder is written for 16 lanes. The other lane counts that the statement of
+  work accepts, 4 and 8, stop its elaboration.
 * The last beat of a row that is not the frame's last waits in the camera interface for
   the next row's first beat. If the camera pauses in mid-frame, that row's runs wait too,
   and a BIST request cannot close the frame meanwhile. With the BIST frame gate raised,

@@ -50,13 +50,14 @@ module dwa_labeler
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
     logic contact;
     logic [RUN_INDEX_BITS-1:0] index;
+    logic pair;
     logic first;
     logic last;
   } event_t;
 
   // run table: four macros, {row parity, index bit 1}, two entries a word
   logic [3:0] rt_rd_en;
-  logic [7:0] rt_rd_addr;
+  logic [1:0][7:0] rt_rd_addr;
   logic [3:0][31:0] rt_rd_data;
   logic [3:0] rt_wr_en;
   logic [7:0] rt_wr_addr;
@@ -68,7 +69,7 @@ module dwa_labeler
       .clk(clk),
       .scan_en(scan_en),
       .rd_en(rt_rd_en[m] && !bist_hold),
-      .rd_addr(rt_rd_addr),
+      .rd_addr(rt_rd_addr[m % 2]),
       .rd_data(rt_rd_data[m]),
       .wr_en(rt_wr_en[m] && !bist_hold),
       .wr_addr(rt_wr_addr),
@@ -127,11 +128,8 @@ module dwa_labeler
   // pipeline state
   logic t_valid;
   event_t t_ev;
-  logic t_free;
-  logic t_go;
   logic a_valid;
   event_t a_ev;
-  logic a_free;
   logic a_go;
   logic b_valid;
   event_t b_ev;
@@ -165,20 +163,33 @@ module dwa_labeler
   logic [1:0][RUN_INDEX_BITS:0] landed;
   logic [1:0] rows_ahead;
 
-  // stage J: one event per contact, or one for a run without contact or a row end
+  // Stage J: one event per contact, or one for a run without contact or a row end. An event
+  // reads two neighbouring contacts at once, and stage A splits it again when both carry
+  // different labels, so a run that meets one blob twice costs one cycle.
   logic [RUN_INDEX_BITS-1:0] j_next;
+  logic [RUN_INDEX_BITS-1:0] j_second;
+  logic j_pair;
   logic j_last;
   logic j_wait;
   logic j_emit;
   event_t j_ev;
 
   assign j_next = j_busy ? j_index : run.first;
-  assign j_last = run.token || !run.contact || j_next == run.last;
+  assign j_second = j_next + 1'b1;
+  assign j_pair = run.contact && !run.token && j_next != run.last;
+  assign j_last = run.token || !run.contact || j_next == run.last || (j_pair && j_second == run.last);
   // A contact reads only table entries whose write has landed, and J starts no row while
   // it is already two row ends ahead of D, because that row's half is not yet D's.
   assign j_wait = rows_ahead == 2'd2 ||
-                  (run.contact && !run.token && {1'b0, j_next} >= landed[!j_par]);
-  assign j_emit = run_valid && t_free && !bist_hold && !j_wait;
+                  (run.contact && !run.token && {1'b0, j_pair ? j_second : j_next} >= landed[!j_par]);
+  // J issues against credits of the landing queue, counted from registers, so the table's
+  // read enable does not wait for the stall of the stages behind.
+  logic [2:0] q_count;
+  logic l_valid;
+  logic j_credit;
+
+  assign j_credit = ({1'b0, q_count} + {3'd0, t_valid} + {3'd0, l_valid}) < 4'd4;
+  assign j_emit = run_valid && j_credit && !bist_hold && !j_wait;
   assign run_ready = j_emit && j_last;
 
   always_comb begin
@@ -193,6 +204,7 @@ module dwa_labeler
     j_ev.sum_wx = run.sum_wx;
     j_ev.contact = run.contact && !run.token;
     j_ev.index = j_next;
+    j_ev.pair = j_pair;
     j_ev.first = !j_busy;
     j_ev.last = j_last;
   end
@@ -200,9 +212,11 @@ module dwa_labeler
   always_comb begin
     rt_rd_en = '0;
     rt_rd_en[{!j_par, j_next[1]}] = j_emit && j_ev.contact;
+    if (j_pair) rt_rd_en[{!j_par, j_second[1]}] = j_emit;
+    for (int bank = 0; bank < 2; bank++) begin
+      rt_rd_addr[bank] = (j_next[1] == 1'(bank)) ? j_next[9:2] : j_second[9:2];
+    end
   end
-
-  assign rt_rd_addr = j_next[9:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,69 +225,127 @@ module dwa_labeler
       j_par <= 1'b0;
     end else if (j_emit) begin
       j_busy <= !j_last;
-      j_index <= j_next + 1'b1;
+      j_index <= j_pair ? j_second + 1'b1 : j_second;
       if (j_ev.row_last) j_par <= !j_par;
     end
   end
 
-  // stage T: the table entry is read
-  assign t_go = t_valid && a_free;
-  assign t_free = !t_valid || t_go;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) t_valid <= 1'b0;
-    else if (t_free) t_valid <= j_emit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (t_free && j_emit) t_ev <= j_ev;
-  end
-
-  // The read data lands in registers with no enable, behind a select that is set a cycle
-  // ahead. A keep register holds an entry whose event has to wait.
+  // stage T: the macros read; stage L: the entries land and go into the landing queue
+  event_t l_ev;
   logic [1:0][31:0] rt_raw;
-  logic t_fresh;
-  logic [15:0] a_entry;
-  logic [15:0] a_keep;
-  logic a_fresh;
-
   logic t_half;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      l_valid <= 1'b0;
+    end else begin
+      t_valid <= j_emit;
+      l_valid <= t_valid;
+    end
+  end
+
+  // the read data lands in registers with no enable, behind a select set a cycle ahead
   always_ff @(posedge clk) begin
-    if (j_emit) t_half <= !j_par;
+    if (j_emit) begin
+      t_ev <= j_ev;
+      t_half <= !j_par;
+    end
+    l_ev <= t_ev;
     rt_raw[0] <= t_half ? rt_rd_data[2] : rt_rd_data[0];
     rt_raw[1] <= t_half ? rt_rd_data[3] : rt_rd_data[1];
   end
 
+  logic [1:0][15:0] l_pick;
+
+  always_comb begin
+    logic [RUN_INDEX_BITS-1:0] second;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    second = l_ev.index + 1'b1;
+    word0 = rt_raw[l_ev.index[1]];
+    word1 = rt_raw[second[1]];
+    l_pick[0] = l_ev.index[0] ? word0[31:16] : word0[15:0];
+    l_pick[1] = second[0] ? word1[31:16] : word1[15:0];
+  end
+
+  // landing queue of four; its head is stage A
+  event_t q_ev [4];
+  logic [1:0][15:0] q_entry [4];
+  logic [1:0] q_rd;
+  logic [1:0] q_wr;
+
+  always_ff @(posedge clk) begin
+    if (l_valid) begin
+      q_ev[q_wr] <= l_ev;
+      q_entry[q_wr] <= l_pick;
+    end
+  end
+
   // stage A: the entry is known and its parent is read
-  logic [31:0] a_word;
+  logic [1:0][15:0] a_both;
+  logic [1:0] a_has;
+  logic a_split;
+  logic a_splitting;
+  logic a_out_labeled;
+  logic a_out_unlabeled;
+  logic a_out_first;
+  logic a_out_last;
+  logic [15:0] a_entry;
   logic a_labeled;
   logic a_unlabeled;
   logic a_read;
   logic a_collide;
+  logic a_done;
 
-  assign a_word = rt_raw[a_ev.index[1]];
-  assign a_entry = a_fresh ? (a_ev.index[0] ? a_word[31:16] : a_word[15:0]) : a_keep;
-  assign a_labeled = a_ev.contact && !a_entry[LABEL_BITS];
-  assign a_unlabeled = a_ev.contact && a_entry[LABEL_BITS];
+  assign a_valid = q_count != '0;
+  assign a_ev = q_ev[q_rd];
+  assign a_both = q_entry[q_rd];
+  assign a_has[0] = a_ev.contact && !a_split;
+  assign a_has[1] = a_ev.pair;
+
+  // Two entries with two different labels go on as two events, the first one now.
+  assign a_splitting = a_ev.pair && !a_split && !a_both[0][LABEL_BITS] && !a_both[1][LABEL_BITS] &&
+                       a_both[0][LABEL_BITS-1:0] != a_both[1][LABEL_BITS-1:0];
+
+  always_comb begin
+    a_out_labeled = 1'b0;
+    a_out_unlabeled = 1'b0;
+    a_entry = a_both[0];
+    if (a_splitting) begin
+      a_out_labeled = 1'b1;
+    end else begin
+      if (a_has[0] && !a_both[0][LABEL_BITS]) a_out_labeled = 1'b1;
+      else if (a_has[1] && !a_both[1][LABEL_BITS]) begin
+        a_out_labeled = 1'b1;
+        a_entry = a_both[1];
+      end
+      a_out_unlabeled = (a_has[0] && a_both[0][LABEL_BITS]) || (a_has[1] && a_both[1][LABEL_BITS]);
+    end
+    a_out_first = a_ev.first && !a_split;
+    a_out_last = a_ev.last && !a_splitting;
+  end
+
+  assign a_labeled = a_out_labeled;
+  assign a_unlabeled = a_out_unlabeled;
   assign a_read = a_labeled;
   assign a_go = a_valid && b_free && !bist_hold && !c_chase_now;
-  assign a_free = !a_valid || a_go;
+  assign a_done = a_go && !a_splitting;
   assign a_collide = eq_wr_en && eq_wr_addr == a_entry[LABEL_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_fresh <= 1'b0;
+      q_rd <= '0;
+      q_wr <= '0;
+      q_count <= '0;
+      a_split <= 1'b0;
     end else begin
-      if (a_free) a_valid <= t_go;
-      a_fresh <= a_free && t_go;
+      if (l_valid) q_wr <= q_wr + 1'b1;
+      if (a_done) q_rd <= q_rd + 1'b1;
+      q_count <= q_count + {2'd0, l_valid} - {2'd0, a_done};
+      if (a_done) a_split <= 1'b0;
+      else if (a_go && a_splitting) a_split <= 1'b1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_free && t_go) a_ev <= t_ev;
-    if (a_fresh) a_keep <= a_entry;
   end
 
   // stage B: parent read in flight
@@ -300,6 +372,9 @@ module dwa_labeler
   always_ff @(posedge clk) begin
     if (b_free && a_go) begin
       b_ev <= a_ev;
+      b_ev.first <= a_out_first;
+      b_ev.last <= a_out_last;
+      b_ev.row_last <= a_ev.row_last && a_out_last;
       b_label <= a_entry[LABEL_BITS-1:0];
       b_labeled <= a_labeled;
       b_unlabeled <= a_unlabeled;
@@ -374,7 +449,7 @@ module dwa_labeler
       case (c_state)
         C_NONE: c_resolved = 1'b1;
         C_LAND, C_HAVE: begin
-          if (c_absorbed) c_chase = !(eq_wr_en && eq_wr_addr == r);
+          if (c_absorbed) c_chase = 1'b1;
           else c_resolved = 1'b1;
         end
         C_ISSUE: c_reread = !(eq_wr_en && eq_wr_addr == c_addr);
@@ -383,12 +458,14 @@ module dwa_labeler
     end
   end
 
-  assign c_chase_now = c_chase || c_reread;
+  // A chase is issued from state C_ISSUE a cycle after it is found, so that the parent read
+  // port and stage A see it from a register.
+  assign c_chase_now = c_reread;
   assign c_go = c_valid && c_resolved && d_free;
   assign c_free = !c_valid || c_go;
 
-  assign eq_rd_en = (a_go && a_read) || c_chase || c_reread;
-  assign eq_rd_addr = c_chase ? c_root : (c_reread ? c_addr : a_entry[LABEL_BITS-1:0]);
+  assign eq_rd_en = (a_go && a_read) || c_reread;
+  assign eq_rd_addr = c_reread ? c_addr : a_entry[LABEL_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,7 +476,9 @@ module dwa_labeler
       if (!b_labeled) c_state <= C_NONE;
       else if (b_stale) c_state <= C_ISSUE;
       else c_state <= C_LAND;
-    end else if (c_chase || c_reread) begin
+    end else if (c_chase) begin
+      c_state <= C_ISSUE;
+    end else if (c_reread) begin
       c_state <= C_WAIT;
     end else if (c_state == C_WAIT) begin
       c_state <= C_LAND;

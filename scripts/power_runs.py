@@ -45,7 +45,7 @@ ANNOTATED_MIN_PCT = 95.0
 
 # SRAM groups by the path of their macros, in the order of the plan's memory table
 SRAM_GROUPS = (
-    ("line buffer", r"^u_label\.g_lb\[\d+\]\.", 6),
+    ("line buffer", r"^(u_label\.(g_table\[\d+\]|u_queue)|u_runs\.u_prev)\.", 6),
     ("dark and gain", r"^u_cal\.g_macro\[\d+\]\.", 5),
     ("label moments", r"^u_moment\.g_mem\[\d+\]\.", 6),
     ("label equivalence", r"^u_label\.u_eq\.", 1),

@@ -90,7 +90,7 @@ set macro_rows {
     band {L 360}
   }
   R2 {
-    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
+    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_runs.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
     east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* north}}
     band {K 240}
   }
