@@ -437,11 +437,12 @@ module dwa_labeler
 
   always_comb begin
     logic [LABEL_BITS-1:0] r;
+    // A label that the vectors show absorbed cannot be stage D's root, which is live, so the
+    // chase is decided before stage D's own merge is known.
     r = c_parent;
     if (e_merge && r == e_y) r = e_x;
-    if (d_merge && r == d_root) r = run_x;
-    c_root = r;
     c_absorbed = absorbed_prev[r] || absorbed_cur[r];
+    c_root = (d_merge && r == d_root) ? run_x : r;
     c_resolved = 1'b0;
     c_chase = 1'b0;
     c_reread = 1'b0;
@@ -614,27 +615,22 @@ module dwa_labeler
   assign mom_free = !mom_valid || mom_ready;
 
   // A row end that would close a blob waits while the previous frame's mark is still to be
-  // queued. The blobs it would close are those of the bits after stage E's update, less the
-  // root that this event gives a run and the root that it absorbs.
+  // queued. The test reads registers only: the blobs that end are those alive in the previous
+  // row and not in this one, less the roots that stage E and this event are about to give a
+  // run. Where it errs, it waits.
   logic [LABELS-1:0] prev_next;
   logic [LABELS-1:0] cur_next;
-  logic [LABELS-1:0] open_now;
-  logic [LABELS-1:0] ending_now;
+  logic turn_wait;
 
-  assign open_now = prev_next | cur_next;
-  assign ending_now = prev_next & ~cur_next;
-
-  function automatic logic turn_closes(input logic frame_last, input logic [LABELS-1:0] open_all,
-                                       input logic [LABELS-1:0] ending, input logic gives,
-                                       input logic [LABEL_BITS-1:0] given, input logic absorbs,
-                                       input logic [LABEL_BITS-1:0] absorbed);
+  always_comb begin
     logic [LABELS-1:0] keep;
     keep = '0;
-    if (gives) keep[given] = 1'b1;
-    if (absorbs) keep[absorbed] = 1'b1;
-    if (frame_last) return |open_all || gives;
-    return |(ending & ~keep);
-  endfunction
+    if (d_labeled) keep[d_root] = 1'b1;
+    if (e_set || e_merge) keep[e_x] = 1'b1;
+    if (e_merge) keep[e_y] = 1'b1;
+    if (d_ev.frame_last) turn_wait = fe_pending && (|alive_prev || |alive_cur || e_set || e_merge || !d_ev.token);
+    else turn_wait = fe_pending && |(alive_prev & ~alive_cur & ~keep);
+  end
 
   always_comb begin
     logic has_x;
@@ -676,8 +672,7 @@ module dwa_labeler
       case (d_state)
         D_MAIN: begin
           if (d_ev.token) begin
-            if (fe_pending && turn_closes(d_ev.frame_last, open_now, ending_now, 1'b0, '0, 1'b0, '0))
-              blocked = 1'b1;
+            if (turn_wait) blocked = 1'b1;
           end else begin
             if (d_labeled && !has_x) begin
               need_cmd = 1'b1;
@@ -708,9 +703,7 @@ module dwa_labeler
               end
             end
             if (need_cmd && !mom_free) blocked = 1'b1;
-            if (d_ev.row_last && fe_pending &&
-                turn_closes(d_ev.frame_last, open_now, ending_now, set_cur, set_label,
-                            need_cmd && cmd.op == MOM_MERGE, d_root)) blocked = 1'b1;
+            if (d_ev.row_last && turn_wait) blocked = 1'b1;
           end
           if (!blocked) begin
             d_commit = 1'b1;
@@ -739,8 +732,7 @@ module dwa_labeler
         D_FLAG: begin
           cmd.op = MOM_FLAG;
           cmd.dst = run_x;
-          if (mom_free && !(d_ev.row_last && fe_pending &&
-                            turn_closes(d_ev.frame_last, open_now, ending_now, 1'b0, '0, 1'b0, '0))) begin
+          if (mom_free && !(d_ev.row_last && turn_wait)) begin
             cmd_send = 1'b1;
             d_done = 1'b1;
             turn = d_ev.row_last;
@@ -784,19 +776,27 @@ module dwa_labeler
     if (d_commit) run_x <= next_x;
   end
 
-  // run table writes leave from registers; the run's number counts within D's row
+  // Run table writes leave from registers, a cycle after the decision, and take the run's
+  // label from run_x then, so the decision does not reach the macro's data pins. The run's
+  // number counts within D's row.
   logic [RUN_INDEX_BITS-1:0] w_index;
   logic w_en;
   logic [LABEL_BITS:0] w_entry;
   logic w_par;
+  logic tw_q;
+  logic tw_unlabeled;
+  logic [RUN_INDEX_BITS-1:0] tw_index;
+  logic tw_par;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_index <= '0;
       d_par <= 1'b0;
       w_en <= 1'b0;
+      tw_q <= 1'b0;
     end else begin
-      w_en <= table_write;
+      tw_q <= table_write;
+      w_en <= tw_q;
       if (table_write) d_index <= d_index + 1'b1;
       if (turn) begin
         d_index <= '0;
@@ -807,9 +807,14 @@ module dwa_labeler
 
   always_ff @(posedge clk) begin
     if (table_write) begin
-      w_index <= d_index;
-      w_entry <= table_entry;
-      w_par <= d_par;
+      tw_index <= d_index;
+      tw_unlabeled <= table_entry[LABEL_BITS];
+      tw_par <= d_par;
+    end
+    if (tw_q) begin
+      w_index <= tw_index;
+      w_entry <= {tw_unlabeled, run_x};
+      w_par <= tw_par;
     end
   end
 
@@ -1166,7 +1171,7 @@ module dwa_labeler
   end
 
   assign idle = !t_valid && !a_valid && !b_valid && !c_valid && !d_valid && !e_set && !e_merge &&
-                !e_turn && !mom_valid && !j_busy && !blobs_open && !eq_wr_en && !w_en &&
+                !e_turn && !mom_valid && !j_busy && !blobs_open && !eq_wr_en && !w_en && !tw_q &&
                 cq_count == '0 && !cq_wr_en;
 
   // checks

@@ -60,10 +60,10 @@ set clock_gate_min_bits 4
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.6
-# Frozen outline: 5,657,572 um2 of instances (flops as scan flops, macros included) of the netlist at
-# RTL freeze, at 62% and 1.6:1, rounded to whole sites and rows. With the margins the die is
-# 3,840.0 x 2,411.64 um.
-set core_size {3819.84 2388.96}
+# Outline of the labeling at the row rule: 5,268,759 um2 of instances (flops as scan flops, macros
+# included) of its synthesis, at 62% and 1.6:1, rounded to whole sites and rows. With the margins
+# the die is 3,707.36 x 2,325.78 um.
+set core_size {3687.36 2305.80}
 set core_margin 10.0
 set site CoreSite
 set track_pitch_x 0.48
