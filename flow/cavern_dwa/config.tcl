@@ -74,7 +74,10 @@ set clock_layers Metal2-Metal5
 # Macro rows, north to south
 # Each row lists the macros west of the spine and east of it, both counted outward from the spine,
 # as {master instance-pattern pins-face}. A band of logic lies below a row unless its weight is 0,
-# and the weights share out the height that the rows leave.
+# and the weights share out the height that the rows leave. The weights are the cells of each band's
+# units, synthesized alone (thousands): L lanes, feed, camera and calibration 28.8; K run builder,
+# run slice and labeler 60.7; T assigner, trajectory, mapper and pass-through 24.4; M moment store,
+# registers, host, records and BIST 18.1.
 set macro_spacing 10.0
 set macro_edge_margin 20.0
 set macro_keepout 10.0
@@ -87,12 +90,12 @@ set macro_rows {
     spine 160.0
     west {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
     east {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
-    band {L 360}
+    band {L 220}
   }
   R2 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_runs.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
     east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* north}}
-    band {K 240}
+    band {K 460}
   }
   R3 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
@@ -102,12 +105,12 @@ set macro_rows {
   R4 {
     west {{RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* south} {RM_IHPSG13_1P_512x32_c2_bm_bist u_map.* south}}
     east {{RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* south}}
-    band {T 200}
+    band {T 185}
   }
   R5 {
     west {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* south} {RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* north}}
     east {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* south} {RM_IHPSG13_1P_512x64_c2_bm_bist u_traj.* north}}
-    band {M 240}
+    band {M 137}
   }
   R6 {
     west {{RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north} {RM_IHPSG13_2P_512x32_c2_bm_bist u_moment.* north}}
