@@ -338,3 +338,27 @@ in tracks, and DRC counts the detailed router's violations left.
      - 162,539
      - 3,267,415 (cells)
      - r27_clock_structure_fourth.rst, README
+   * - r29
+     - 9f9e4ee
+     - synthesis of the labeling at the row rule; bench, row cost cases, unit tests,
+       coverage and mutants on its RTL
+     - +0.58 (estimate)
+     -
+     -
+     -
+     -
+     - 139,602
+     - 4,927,112
+     - r29_labeling_row_rule_rtl.rst
+   * - r30
+     - 9f9e4ee (synthesis), floorplans A0 to F
+     - global route, seven floorplans; best (C): release 1.2's outline, run builder's macro
+       facing band L
+     - -7.32 (C, after global route)
+     -
+     -
+     - 2,256 (C)
+     - 2,056 after four router iterations (C)
+     - 139,602
+     - 5,621,455 (C, after global route)
+     - r30_labeling_row_rule_layout.rst

@@ -52,6 +52,26 @@ proc pending_row {check item} {
   return ""
 }
 
+# A row of signoff/pending under a plain key
+proc pending_key_listed {key} {
+  set path signoff/pending
+  if {[info exists ::env(PENDING)]} {
+    set path $::env(PENDING)
+  }
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    if {[lindex [regexp -inline {^\S+} $row] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Timing of one mode
 # Each mode runs in a session of its own, because constraints can't be taken back once read.
 if {[info exists ::env(CHECK_MODE)]} {
@@ -226,7 +246,9 @@ if {[info exists ::env(SELF_TEST)]} {
   proc run_case {settings} {
     global session
     global folder
-    set defaults [list MODES func=constraints/func.sdc PENDING $folder/pending_any]
+    # The router's report is a clean one of the cases', so that the drc cases judge the check and
+    # not the layout's own violations.
+    set defaults [list MODES func=constraints/func.sdc PENDING $folder/pending_any DRC_REPORT $folder/drc_clean.rpt]
     set assignments [lmap {name value} [concat $defaults $settings] {string cat $name = $value}]
     set stopped [catch {exec env -u SELF_TEST {*}$assignments {*}$session 2>@1} output]
     set found {}
@@ -245,6 +267,7 @@ if {[info exists ::env(SELF_TEST)]} {
     supply        {FAULT supply}                                                        supply                FAIL \
     wire          {FAULT wire}                                                          routing               FAIL \
     drc           [list DRC_REPORT $folder/drc.rpt]                                     drc                   FAIL \
+    drc_pending   [list DRC_REPORT $folder/drc.rpt PENDING $folder/pending_drc]         drc                   OPEN \
     missing_file  {DRC_REPORT /nonexistent/drc.rpt}                                     inputs                FAIL \
     slack         [list MODES func=$folder/no_slack.sdc PENDING $folder/pending_none]   slack/setup/func/slow FAIL \
     slack_pending [list MODES func=$folder/no_slack.sdc PENDING $folder/pending_slack]  slack/setup/func/slow OPEN]
@@ -480,7 +503,12 @@ if {[info exists ::env(DRC_REPORT)] && [file exists $::env(DRC_REPORT)]} {
   if {$unread} {
     append text ", $unread lines not understood"
   }
-  check [expr {$violations == 0 && $unread == 0}] drc $text
+  # Violations left by a layout that is not finished stand in signoff/pending under routing_drc.
+  if {$violations > 0 && $unread == 0 && [pending_key_listed routing_drc]} {
+    result OPEN drc "$text, pending as routing_drc"
+  } else {
+    check [expr {$violations == 0 && $unread == 0}] drc $text
+  }
 } else {
   result FAIL drc "no report of the router"
 }

@@ -60,10 +60,10 @@ set clock_gate_min_bits 4
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.6
-# Outline of the labeling at the row rule: 5,268,759 um2 of instances (flops as scan flops, macros
-# included) of its synthesis, at 62% and 1.6:1, rounded to whole sites and rows. With the margins
-# the die is 3,707.36 x 2,325.78 um.
-set core_size {3687.36 2305.80}
+# Locked outline of release 1.2: 5,657,572 um2 of instances (flops as scan flops, macros included) of
+# the netlist at its RTL freeze, at 62% and 1.6:1, rounded to whole sites and rows. With the margins
+# the die is 3,840.0 x 2,411.64 um. The labeling at the row rule starts it at about 57.7%.
+set core_size {3819.84 2388.96}
 set core_margin 10.0
 set site CoreSite
 set track_pitch_x 0.48
@@ -74,10 +74,11 @@ set clock_layers Metal2-Metal5
 # Macro rows, north to south
 # Each row lists the macros west of the spine and east of it, both counted outward from the spine,
 # as {master instance-pattern pins-face}. A band of logic lies below a row unless its weight is 0,
-# and the weights share out the height that the rows leave. The weights are the cells of each band's
-# units, synthesized alone (thousands): L lanes, feed, camera and calibration 28.8; K run builder,
-# run slice and labeler 60.7; T assigner, trajectory, mapper and pass-through 24.4; M moment store,
-# registers, host, records and BIST 18.1.
+# and the weights share out the height that the rows leave. The weights follow the cells of each
+# band's units, synthesized alone (thousands): L lanes, feed, camera, calibration and run builder 52.0;
+# K labeler and run slice 37.5; T assigner, trajectory, mapper and pass-through 24.4; M moment store,
+# registers, host, records and BIST 18.1. The run builder's macro faces band L, beside the lanes that
+# feed it, so that band K is left to the labeler.
 set macro_spacing 10.0
 set macro_edge_margin 20.0
 set macro_keepout 10.0
@@ -90,12 +91,12 @@ set macro_rows {
     spine 160.0
     west {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
     east {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
-    band {L 220}
+    band {L 400}
   }
   R2 {
-    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_runs.* south} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
+    west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_runs.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}
     east {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* north}}
-    band {K 460}
+    band {K 300}
   }
   R3 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* north}}
@@ -119,6 +120,12 @@ set macro_rows {
   }
 }
 set band_min_height 100.0
+
+# Detailed routing
+# The layout of the labeling at the row rule is not finished: its global route overflows, and the
+# router would take hours on the violations that this leaves. It stops after eight iterations, so
+# that the flow ends in CI's time, and the violations left stand in signoff/pending (routing_drc).
+set droute_end_iter 8
 
 # Pins
 set pin_layers_vertical {Metal2 Metal4}

@@ -14,6 +14,7 @@ set repair_rc_rules [scaled_rules $rc_rules $rc_cap_scale(slow) [file join $::en
 
 # Cell pins sit on Metal1, so the router may reach them there; the supply grid above Metal5 stays its own.
 detailed_route \
+  -droute_end_iter $droute_end_iter \
   -output_drc [report_file route_drc.rpt] \
   -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 \
@@ -35,6 +36,7 @@ while {$antenna_nets > 0 && $antenna_round < 3} {
   puts "antenna round $antenna_round: $antenna_nets nets"
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route \
+    -droute_end_iter $droute_end_iter \
     -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 \
     -verbose 1

@@ -110,6 +110,7 @@ foreach net $changed_nets {
 }
 global_route -end_incremental
 detailed_route \
+  -droute_end_iter $droute_end_iter \
   -output_drc [report_file eco_drc.rpt] \
   -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 \
@@ -122,6 +123,7 @@ while {$antenna_nets > 0 && $antenna_round < 3} {
   puts "antenna round $antenna_round: $antenna_nets nets"
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route \
+    -droute_end_iter $droute_end_iter \
     -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 \
     -verbose 1
