@@ -54,7 +54,7 @@ simulator, seed 1) passes 16 of 16 runs, coverage passes, and the mutant check p
      - 128.00
 
 The sustained run in Poppy, whose random scene differs from the sign-off bench's, gives
-SEEDS_LINE cycles a row for seeds 1, 2 and 3. Both miss the goal of 128 for the same reason.
+128.01, 128.00 and 128.57 cycles a row for seeds 1, 2 and 3, and where a run misses the goal of 128 the cause is the same.
 A probe bound into a copy of the bench (not committed) counted, per row, the runs that the
 labeler took and the cycles in which the lanes waited for the beat queue. In the sign-off
 bench's first frame rows 10 and 11 hold 139 and 140 runs and take 139 and 140 cycles,
