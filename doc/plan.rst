@@ -919,6 +919,16 @@ logic), K 240 µm (run builder, labeler), T 200 µm (assigner, trajectory unit,
 mapper, pass-through stages) and M 240 µm (moment accumulator, host interface,
 record output). The first synthesis sets these heights.
 
+With the labeling at the row rule the bands are weighted by the cells of their units,
+synthesized alone: L 400 (lanes, lane feed, camera interface, calibration logic and the
+run builder, 52,000 cells), K 300 (labeler and run slice, 37,500), T 185 (assigner,
+trajectory unit, mapper, pass-through, 24,400) and M 137 (moment accumulator, registers,
+host interface, record output, BIST, 18,100). The run builder's line-buffer macro, the
+first of R2's western slots, faces north into band L beside the lanes that feed it. The
+layout keeps release 1.2's outline for now, at 57.75% starting utilization, because the
+62% outline of the smaller netlist overflows global routing several times more (run
+record "Labeling at the row rule: first layouts").
+
 Spine, pins and the pass-through route
 --------------------------------------
 
