@@ -7,7 +7,7 @@
 DESIGN ?= design.json
 BUILD_DIR ?= build/cavern_dwa
 # Pinned, so that placement repeats exactly from run to run.
-THREADS := 4
+THREADS := 8
 
 # The tools' include defines targets of its own, so the first goal is named here
 .DEFAULT_GOAL := all
