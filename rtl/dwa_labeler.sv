@@ -1023,9 +1023,11 @@ module dwa_labeler
   );
 
   assign cq_room = cq_count < 10'(QUEUE_ENTRIES - 2);
-  assign scan_push = scan_hit && cq_room && !bist_hold;
+  // The queue stands still while scan_en stops the macros' clocks, so that no entry is lost or read
+  // twice from a macro that did not move.
+  assign scan_push = scan_hit && cq_room && !bist_hold && !scan_en;
   assign fe_push = fe_pending && !closing_any && !e_turn && !scan_push && cq_room && fc_count != 3'd4 &&
-                   !bist_hold;
+                   !bist_hold && !scan_en;
 
   always_comb begin
     scan_clear = '0;
@@ -1085,7 +1087,7 @@ module dwa_labeler
   assign cq_wr_mask = cq_wr_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
   assign head_pop = close_valid && close_ready;
   assign cq_rd_en = cq_stored != '0 && ({1'b0, head_count} + {1'b0, cq_flight[0]} + {1'b0, cq_flight[1]}) < 3'd2 &&
-                    !bist_hold;
+                    !bist_hold && !scan_en;
   assign cq_rd_addr = cq_rd_ptr[QUEUE_BITS-1:1];
   assign head_push = cq_flight[1];
   assign fc_pop = head_push && cq_entry[15];
