@@ -123,9 +123,11 @@ set band_min_height 100.0
 
 # Detailed routing
 # The layout of the labeling at the row rule is not finished: its global route overflows, and the
-# router would take hours on the violations that this leaves. It stops after three iterations, so
-# that the flow ends in CI's time, and the violations left stand in signoff/pending (routing_drc).
+# router would take hours on the violations that this leaves. It stops after three iterations of a
+# start and after ten minutes of a call, so that the flow ends in CI's time, and the violations left
+# stand in signoff/pending (routing_drc).
 set droute_end_iter 3
+set droute_time_limit 600
 
 # Pins
 set pin_layers_vertical {Metal2 Metal4}

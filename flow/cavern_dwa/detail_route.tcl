@@ -15,6 +15,7 @@ set repair_rc_rules [scaled_rules $rc_rules $rc_cap_scale(slow) [file join $::en
 # Cell pins sit on Metal1, so the router may reach them there; the supply grid above Metal5 stays its own.
 detailed_route \
   -droute_end_iter $droute_end_iter \
+  -droute_time_limit $droute_time_limit \
   -output_drc [report_file route_drc.rpt] \
   -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 \
@@ -37,6 +38,7 @@ while {$antenna_nets > 0 && $antenna_round < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route \
     -droute_end_iter $droute_end_iter \
+    -droute_time_limit $droute_time_limit \
     -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 \
     -verbose 1

@@ -111,6 +111,7 @@ foreach net $changed_nets {
 global_route -end_incremental
 detailed_route \
   -droute_end_iter $droute_end_iter \
+  -droute_time_limit $droute_time_limit \
   -output_drc [report_file eco_drc.rpt] \
   -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 \
@@ -124,6 +125,7 @@ while {$antenna_nets > 0 && $antenna_round < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route \
     -droute_end_iter $droute_end_iter \
+    -droute_time_limit $droute_time_limit \
     -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 \
     -verbose 1
