@@ -116,8 +116,9 @@ Cell budget
 Each unit has a budget in cells, from a synthesis of the unit alone at the slow corner
 with the core clock (no scan flip-flops, so the top's synthesis gives about 7% more:
 151,592 by units against 162,539 for the block at release 1.2). The labeling change
-pays for itself. The run queue of 64 runs in flip-flops goes, and the beat queue of
-ten beats of 297 bits that replaces it has about half its flip-flops. The lanes no longer form w x
+pays for itself. The run queue of 64 runs in flip-flops goes, and the beat queue of six
+beats of 297 bits and the run queue of 32 runs of 109 bits that replace it have 5,270
+flip-flops against its 5,632. The lanes no longer form w x
 x. The labeler loses its segment fetch, its per-beat line-buffer writer and its merge
 table, and gains the run table's port, the closing set and its scanner.
 
@@ -262,9 +263,10 @@ these counts, in core cycles:
      - one pixel per lane per cycle
    * - run builder
      - runs
-     - one run a cycle out of the beat queue of ten beats. A beat in which no run ends
-       is folded into the next one before the queue, and the row end travels with the
-       row's last run.
+     - one run a cycle out of a run queue of 32, which the extraction fills with up to two
+       runs a cycle from a beat queue of six beats. A beat in which no run ends is folded
+       into the next one before the beat queue, and the row end travels with the row's
+       last run.
    * - labeler
      - contacts + lone runs + 3 x chase reads
      - one event a cycle. An event reads two neighbouring runs of the previous row, and
@@ -329,7 +331,7 @@ bound is max(128, runs) summed over the window's rows.
      - 128 runs: 96 contacts, 32 new; 32 closures
      - 128 in every unit. The moment loop reads 96 records for additions and 32 closed
        records in the 32 cycles of new labels, and the assigner takes 32 x 4 = 128. The
-       runs end in the first 120 beats, up to ten beats ahead of the extraction, which
+       runs end in the first 120 beats, up to eight runs ahead of the labeler, which
        catches up in the row's empty last eight beats.
    * - frame end after 16 rows of streaks
      - last row 128 contacts, then 128 closures; next frame's row 0 128 new
@@ -500,16 +502,18 @@ An input stage takes one beat a cycle from the lanes and decides what the beat n
   that entry still has a run to send, and otherwise goes into the queue alone as a row
   end.
 
-The beat queue holds ten beats. An entry keeps the beat's 16 foreground bits, weights
+The beat queue holds six beats. An entry keeps the beat's 16 foreground bits, weights
 and edge fractions, the fold register, the previous row's foreground around the beat and
 the number of the previous row's runs that start before it. An extraction stage takes
-one run a cycle from the queue's head, lowest first, adds the folded part and the part
-carried from the previous entry, and sends it out. A run still open at the right edge of
-the head beat is carried to the next entry. So the lanes spend one cycle on a beat and
-the extraction one cycle on a run, and a row costs max(128, runs) cycles while the queue
-absorbs the difference within the row. Ten beats cover the densest bench case, 32
-closures a row, whose 128 runs end in the first 120 beats and run up to ten beats ahead
-of the extraction, which finishes them in the row's empty last eight beats. The folded
+up to two runs a cycle from the queue's head, lowest first, adds the folded part and the
+part carried from the previous entry, and writes them into a run queue of 32 entries, from
+which one run a cycle leaves. A run still open at the right edge of
+the head beat is carried to the next entry. So the lanes spend one cycle on a beat and the
+labeler one cycle on a run, and a row costs max(128, runs) cycles while the queues absorb
+the difference. The run queue also carries the surplus of a dense row into the sparse rows
+after it: the sustained run's scene has rows of up to 146 runs beside rows well under 128.
+A run queue entry keeps x0, x1 and the two edge fractions, and l16, r16, area and y are
+rebuilt at its output. The folded
 part of a run waits in a queue of two beside the beat queue rather than in every entry.
 The run builder is written for 16 lanes.
 
@@ -920,8 +924,8 @@ mapper, pass-through stages) and M 240 µm (moment accumulator, host interface,
 record output). The first synthesis sets these heights.
 
 With the labeling at the row rule the bands are weighted by the cells of their units,
-synthesized alone: L 400 (lanes, lane feed, camera interface, calibration logic and the
-run builder, 52,000 cells), K 300 (labeler and run slice, 37,500), T 185 (assigner,
+synthesized alone: L 500 (lanes, lane feed, camera interface, calibration logic and the
+run builder, 65,100 cells), K 300 (labeler and run slice, 37,500), T 185 (assigner,
 trajectory unit, mapper, pass-through, 24,400) and M 137 (moment accumulator, registers,
 host interface, record output, BIST, 18,100). The run builder's line-buffer macro, the
 first of R2's western slots, faces north into band L beside the lanes that feed it. The
@@ -1084,9 +1088,10 @@ as they are at present.
 * The labeler takes two neighbouring contacts a cycle only when they carry one label, so a
   row whose runs each touch two runs of different labels above costs up to twice its
   runs, even where those labels belong to one blob.
-* The beat queue holds ten beats. A row whose runs bunch in a few beats, for example 128
-  one-pixel runs in the first 16 beats, stalls the lanes while the extraction works
-  through them and then leaves the extraction idle, and costs about 177 cycles.
+* The beat queue holds six beats and the run queue 32 runs. A row whose runs bunch in a
+  few beats beyond what the two queues hold stalls the lanes while the extraction works
+  through them. With the beat queue alone, 128 one-pixel runs in the first 16 beats cost
+  about 177 cycles; the case was not measured with the run queue.
 * A closed record is read only in a cycle without a record read, in practice a new
   label's cycle. Where a row's new labels come together, few closed records are read in
   it, and a run of such rows runs out of labels (32 consecutive new labels and 32

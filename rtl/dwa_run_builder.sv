@@ -1,11 +1,13 @@
 // Run builder: cuts each row into runs, sums them, finds the runs of the previous row that each
 // one touches and sends them to the labeler left to right, one a cycle. The input takes a beat a
 // cycle and queues only the beats in which a run ends, folding the others into the open run's
-// sums, and the extraction takes one run a cycle from the head of the beat queue. The previous
+// sums. The extraction takes up to two runs a cycle from the head of the beat queue into a run
+// queue, which carries the backlog of a dense row into the sparser rows after it. The previous
 // row's foreground is kept in a line-buffer macro and read one beat ahead of the input.
 module dwa_run_builder #(
   parameter int LANES = 16,
-  parameter int DEPTH = 10
+  parameter int DEPTH = 6,
+  parameter int RUNS = 32
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -36,6 +38,10 @@ module dwa_run_builder #(
     $error("dwa_run_builder takes a whole beat a cycle, so LANES must be %0d", BEAT_PIXELS);
   end
 
+  if (RUNS % 2 != 0 || RUNS < 2) begin : g_runs_check
+    $error("the run queue writes two neighbouring entries a cycle, so RUNS must be even");
+  end
+
   localparam int PIXELS = BEAT_PIXELS;
   localparam int PLACE_BITS = 4;
   localparam int COUNT_BITS = RUN_INDEX_BITS + 1;
@@ -47,6 +53,8 @@ module dwa_run_builder #(
   localparam int WORDS = 5;
   localparam int FOLDS = 2;
   localparam int FOLD_PTR_BITS = $clog2(FOLDS);
+  localparam int RUN_PTR_BITS = $clog2(RUNS);
+  localparam int RUN_FILL_BITS = $clog2(RUNS + 1);
 
   // part of a run that started before the beat that ends it
   typedef struct packed {
@@ -71,6 +79,22 @@ module dwa_run_builder #(
     logic [COUNT_BITS-1:0] starts_before;
     logic [BEAT_BITS-1:0] beat;
   } entry_t;
+
+  // Run queue entry. The edges and the area follow from x0, x1 and the edge fractions, and y
+  // from the row ends that have left, so they are formed at the queue's output. An edge fraction
+  // of 8 puts the edge on the pixel boundary (image edges and the end of a short row).
+  typedef struct packed {
+    logic token;
+    logic [X_BITS-1:0] x0;
+    logic [X_BITS-1:0] x1;
+    logic [3:0] left_e;
+    logic [3:0] right_e;
+    logic [RUN_SUM_W_BITS-1:0] sum_w;
+    logic [RUN_SUM_WX_BITS-1:0] sum_wx;
+    logic contact;
+    logic [RUN_INDEX_BITS-1:0] first;
+    logic [RUN_INDEX_BITS-1:0] last;
+  } run_entry_t;
 
   function automatic logic [PLACE_BITS-1:0] place_of(input logic [PIXELS-1:0] onehot);
     logic [PLACE_BITS-1:0] place;
@@ -469,7 +493,7 @@ module dwa_run_builder #(
     new_entry.beat = i2_beat;
   end
 
-  // queue
+  // beat queue
   entry_t entries [DEPTH];
   logic [DEPTH-1:0] entry_end;
   logic [DEPTH-1:0] entry_frame_last;
@@ -489,27 +513,40 @@ module dwa_run_builder #(
   logic i2_fold_need;
   logic i2_fold_need_next;
 
-  // extraction state, needed here for the row ends and the fold queue
+  // extraction and run queue state, needed here for the row ends and the fold queue
   entry_t head;
   logic first_item;
-  logic x_move;
   logic x1_fire;
   logic x1_last;
   logic x2_valid;
+  logic x2_second;
   logic x3_valid;
+  logic x3_second;
+  logic [RUN_FILL_BITS-1:0] run_fill;
+  logic run_read;
+  logic run_read_last;
 
   function automatic logic [PTR_BITS-1:0] step_ptr(input logic [PTR_BITS-1:0] ptr);
     return (ptr == PTR_BITS'(DEPTH - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
-  // A row's last beat without a run end marks the row end on the row's newest item. That item
-  // is the newest entry while it is queued, or else the youngest item in stages X2 and X3.
-  // When the item has gone further, or the row has none, the beat is queued alone. The output
-  // register is left out so that the queue's write enable does not wait for run_ready.
+  function automatic logic [RUN_PTR_BITS-1:0] step_run_ptr(input logic [RUN_PTR_BITS-1:0] ptr,
+                                                           input logic [1:0] steps);
+    logic [RUN_PTR_BITS:0] next;
+    next = (RUN_PTR_BITS + 1)'(ptr) + (RUN_PTR_BITS + 1)'(steps);
+    return (next >= (RUN_PTR_BITS + 1)'(RUNS)) ? RUN_PTR_BITS'(next - (RUN_PTR_BITS + 1)'(RUNS))
+                                                : RUN_PTR_BITS'(next);
+  endfunction
+
+  // A row's last beat without a run end marks the row end on the row's newest item: the
+  // newest beat entry while one is queued, else the youngest item in X2, X3 or the run queue.
+  // When the item has reached the output register, or the row has none, the beat is queued
+  // alone. The output register is left out so that the beat queue's write enable does not wait
+  // for run_ready.
   assign ride = i2_row_last & ~i2_has_items & row_has_entry;
   assign ride_slot = i2_moves & ride & (fill != '0);
-  assign ride_head_now = ride_slot & (fill == FILL_BITS'(1)) & x1_fire & x1_last;
-  assign ride_late = i2_moves & ride & (fill == '0) & (x2_valid | x3_valid);
+  assign ride_head_now = ride_slot & (fill == FILL_BITS'(1)) & release_head;
+  assign ride_late = i2_moves & ride & (fill == '0) & (x2_valid | x3_valid | (run_fill != '0));
   assign write = i2_moves & (i2_has_items | (i2_row_last & ~ride_slot & ~ride_late));
 
   assign release_head = x1_fire & x1_last;
@@ -614,57 +651,71 @@ module dwa_run_builder #(
   logic head_frame_last;
   logic [PIXELS-1:0] taken;
   logic completion_done;
+  logic completion_now;
   logic [PIXELS-1:0] remaining;
   logic [PIXELS-1:0] lowest;
   logic [PIXELS-1:0] segment;
-  logic [PIXELS-1:0] segment_end;
-  logic completion_now;
-  logic [3:0] start_e;
-  logic [3:0] after_e;
+  logic [PIXELS-1:0] rest;
+  logic [PIXELS-1:0] rest_lowest;
+  logic [PIXELS-1:0] rest_segment;
+  logic [PIXELS-1:0] first_mask;
+  logic [PIXELS-1:0] second_mask;
+  logic [PIXELS-1:0] first_start_bit;
+  logic [PIXELS-1:0] second_start_bit;
+  logic second_item;
+  logic [3:0] segment_start_e;
+  logic [3:0] rest_start_e;
+  logic [3:0] segment_after_e;
+  logic [3:0] rest_after_e;
   logic x1_row_last;
   logic x1_frame_last;
-  logic [Y_BITS-1:0] y_next_row;
-  logic [Y_BITS-1:0] y;
 
-  // stage X2
+  // room in the run queue
+  logic [RUN_FILL_BITS-1:0] run_fill_next;
+  logic run_room_one;
+  logic run_room_two;
+  logic x3_write;
+  logic x3_move;
+  logic x2_move;
+
+  // stage X2, slot A the older item and slot B the younger
   logic x2_token;
   logic x2_completion;
   logic x2_from_fold;
-  logic x2_row_last;
-  logic x2_frame_last;
-  logic [Y_BITS-1:0] x2_y;
   logic [PIXELS-1:0][WEIGHT_BITS-1:0] x2_w;
-  logic [PLACE_BITS-1:0] x2_start;
-  logic [PLACE_BITS-1:0] x2_end;
-  logic [3:0] x2_left_e;
-  logic [3:0] x2_right_e;
   logic [PIXELS+1:0] x2_above;
   logic [COUNT_BITS-1:0] x2_starts_before;
   logic [BEAT_BITS-1:0] x2_beat;
   fold_t x2_fold;
+  logic [1:0] x2_row_last;
+  logic [1:0] x2_frame_last;
+  logic [1:0][PIXELS-1:0] x2_mask;
+  logic [1:0][PLACE_BITS-1:0] x2_start;
+  logic [1:0][PLACE_BITS-1:0] x2_end;
+  logic [1:0][3:0] x2_left_e;
+  logic [1:0][3:0] x2_right_e;
 
   // stage X3
   logic x3_token;
-  logic x3_row_last;
-  logic x3_frame_last;
-  logic [Y_BITS-1:0] x3_y;
-  logic [X_BITS-1:0] x3_x0;
-  logic [X_BITS-1:0] x3_x1;
-  logic [3:0] x3_left_e;
-  logic [3:0] x3_right_e;
-  logic x3_contact;
-  logic [RUN_INDEX_BITS-1:0] x3_first;
-  logic [RUN_INDEX_BITS-1:0] x3_last;
-  logic [BEAT_W_BITS-1:0] x3_w;
-  logic [BEAT_WI_BITS-1:0] x3_wi;
   logic [BEAT_BITS-1:0] x3_beat;
   logic [RUN_SUM_W_BITS-1:0] x3_fold_w;
   logic [RUN_SUM_WX_BITS-1:0] x3_fold_wx;
+  logic [1:0] x3_row_last;
+  logic [1:0] x3_frame_last;
+  logic [1:0][X_BITS-1:0] x3_x0;
+  logic [1:0][X_BITS-1:0] x3_x1;
+  logic [1:0][3:0] x3_left_e;
+  logic [1:0][3:0] x3_right_e;
+  logic [1:0] x3_contact;
+  logic [1:0][RUN_INDEX_BITS-1:0] x3_first;
+  logic [1:0][RUN_INDEX_BITS-1:0] x3_last;
+  logic [1:0][BEAT_W_BITS-1:0] x3_w;
+  logic [1:0][BEAT_WI_BITS-1:0] x3_wi;
 
   logic mark_x2;
   logic mark_x3;
-
-  assign x_move = ~run_valid | run_ready;
+  logic mark_queue;
+  logic mark_out;
 
   // head entry
   always_comb begin
@@ -680,26 +731,39 @@ module dwa_run_builder #(
     end
   end
 
-  // stage X1: the next item of the head entry, the completion of the folded run first
+  // Stage X1: the next two items of the head entry, the completion of the folded run first.
+  // The head is released with its last item.
   assign remaining = head.items & ~taken;
   assign completion_now = head.completion & ~completion_done;
   assign lowest = remaining & (~remaining + 1'b1);
-  assign segment = completion_now ? '0 : remaining & ~(remaining + lowest);
-  assign segment_end = segment & ~{1'b0, segment[PIXELS-1:1]};
-  assign x1_last = completion_now ? (remaining == '0) : ((remaining & ~segment) == '0);
+  assign segment = remaining & ~(remaining + lowest);
+  assign rest = remaining & ~segment;
+  assign rest_lowest = rest & (~rest + 1'b1);
+  assign rest_segment = rest & ~(rest + rest_lowest);
+
+  assign first_mask = completion_now ? '0 : segment;
+  assign second_mask = completion_now ? segment : rest_segment;
+  assign first_start_bit = completion_now ? '0 : lowest;
+  assign second_start_bit = completion_now ? lowest : rest_lowest;
+  assign second_item = completion_now ? (remaining != '0) : (rest != '0);
+  assign x1_last = completion_now ? (rest == '0) : ((rest & ~rest_segment) == '0);
   assign first_item = ~completion_done & (taken == '0);
-  assign x1_fire = x_move & (fill != '0);
+  assign x1_fire = x2_move & (fill != '0);
   assign x1_row_last = x1_last & (head_end | ride_head_now);
   assign x1_frame_last = x1_last & (head_frame_last | (ride_head_now & i2_frame_last));
 
   always_comb begin
-    start_e = '0;
-    after_e = '0;
+    segment_start_e = '0;
+    rest_start_e = '0;
+    segment_after_e = '0;
+    rest_after_e = '0;
     for (int i = 0; i < PIXELS; i++) begin
-      start_e = start_e | (lowest[i] ? head.e[i] : '0);
+      segment_start_e = segment_start_e | (lowest[i] ? head.e[i] : '0);
+      rest_start_e = rest_start_e | (rest_lowest[i] ? head.e[i] : '0);
     end
     for (int i = 0; i < PIXELS - 1; i++) begin
-      after_e = after_e | (segment_end[i] ? head.e[i+1] : '0);
+      segment_after_e = segment_after_e | ((segment[i] & ~segment[i+1]) ? head.e[i+1] : '0);
+      rest_after_e = rest_after_e | ((rest_segment[i] & ~rest_segment[i+1]) ? head.e[i+1] : '0);
     end
   end
 
@@ -713,189 +777,316 @@ module dwa_run_builder #(
         completion_done <= 1'b0;
       end else if (completion_now) begin
         completion_done <= 1'b1;
-      end else begin
         taken <= taken | segment;
+      end else begin
+        taken <= taken | segment | rest_segment;
       end
     end
   end
 
-  // row count, advanced by each row end in item order
-  always_comb begin
-    logic row_end;
-    logic frame_end;
-    row_end = (x1_fire & x1_row_last) | ride_late;
-    frame_end = x1_fire ? x1_frame_last : i2_frame_last;
-    y_next_row = y;
-    if (row_end) begin
-      y_next_row = frame_end ? '0 : y + 1'b1;
-    end
-  end
+  // X3 writes its items when the run queue has room for them, and X2 and X1 move behind it. The
+  // room is decided a cycle ahead, so that it comes from flip-flops.
+  assign x3_write = x3_valid & (x3_second ? run_room_two : run_room_one);
+  assign x3_move = ~x3_valid | x3_write;
+  assign x2_move = ~x2_valid | x3_move;
+  assign run_fill_next = run_fill + RUN_FILL_BITS'(x3_write) + RUN_FILL_BITS'(x3_write & x3_second)
+                         - RUN_FILL_BITS'(run_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y <= '0;
+      run_room_one <= 1'b1;
+      run_room_two <= 1'b1;
     end else begin
-      y <= y_next_row;
+      run_room_one <= run_fill_next <= RUN_FILL_BITS'(RUNS - 1);
+      run_room_two <= run_fill_next <= RUN_FILL_BITS'(RUNS - 2);
     end
   end
 
-  // late row-end marks go to the youngest item in flight
+  // Late row-end marks go to the youngest item that has not reached the output register, in
+  // place where it waits. A queued run that leaves in this cycle takes its mark along.
   assign mark_x2 = ride_late & x2_valid;
   assign mark_x3 = ride_late & ~x2_valid & x3_valid;
+  assign mark_out = ride_late & ~x2_valid & ~x3_valid & run_read_last;
+  assign mark_queue = ride_late & ~x2_valid & ~x3_valid & ~run_read_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x2_valid <= 1'b0;
+      x2_second <= 1'b0;
       x2_token <= 1'b0;
       x2_completion <= 1'b0;
       x2_from_fold <= 1'b0;
-      x2_row_last <= 1'b0;
-      x2_frame_last <= 1'b0;
-      x2_y <= '0;
       x2_w <= '0;
-      x2_start <= '0;
-      x2_end <= '0;
-      x2_left_e <= '0;
-      x2_right_e <= '0;
       x2_above <= '0;
       x2_starts_before <= '0;
       x2_beat <= '0;
       x2_fold <= '0;
-    end else if (x_move) begin
+      x2_row_last <= '0;
+      x2_frame_last <= '0;
+      x2_mask <= '0;
+      x2_start <= '0;
+      x2_end <= '0;
+      x2_left_e <= '0;
+      x2_right_e <= '0;
+    end else if (x2_move) begin
       x2_valid <= x1_fire;
+      x2_second <= x1_fire & second_item;
       if (x1_fire) begin
-        logic [PLACE_BITS-1:0] start;
-        logic [PLACE_BITS-1:0] stop;
-        start = place_of(lowest);
-        stop = place_of(segment_end);
+        logic [PIXELS-1:0] first_end_bit;
+        logic [PIXELS-1:0] second_end_bit;
+        logic [PLACE_BITS-1:0] first_start;
+        logic [PLACE_BITS-1:0] first_stop;
+        logic [PLACE_BITS-1:0] second_stop;
+        first_end_bit = first_mask & ~{1'b0, first_mask[PIXELS-1:1]};
+        second_end_bit = second_mask & ~{1'b0, second_mask[PIXELS-1:1]};
+        first_start = place_of(first_start_bit);
+        first_stop = place_of(first_end_bit);
+        second_stop = place_of(second_end_bit);
         x2_token <= head.token;
         x2_completion <= completion_now;
         x2_from_fold <= head.from_fold & first_item;
-        x2_row_last <= x1_row_last;
-        x2_frame_last <= x1_frame_last;
-        x2_y <= y;
-        for (int i = 0; i < PIXELS; i++) begin
-          x2_w[i] <= segment[i] ? head.w[i] : '0;
-        end
-        x2_start <= start;
-        x2_end <= stop;
-        if (head.from_fold && first_item) begin
-          x2_left_e <= folds[fold_read_ptr].left_e;
-        end else if (head.beat == '0 && start == '0) begin
-          x2_left_e <= 4'd8;
-        end else begin
-          x2_left_e <= start_e;
-        end
-        if (completion_now) begin
-          x2_right_e <= head.e[0];
-        end else if (stop == '1) begin
-          x2_right_e <= 4'd8;
-        end else begin
-          x2_right_e <= after_e;
-        end
+        x2_w <= head.w;
         x2_above <= head.above;
         x2_starts_before <= head.starts_before;
         x2_beat <= head.beat;
         x2_fold <= folds[fold_read_ptr];
+        x2_row_last <= second_item ? {x1_row_last, 1'b0} : {1'b0, x1_row_last};
+        x2_frame_last <= second_item ? {x1_frame_last, 1'b0} : {1'b0, x1_frame_last};
+        x2_mask <= {second_mask, first_mask};
+        x2_start <= {place_of(second_start_bit), first_start};
+        x2_end <= {second_stop, first_stop};
+        if (head.from_fold && first_item) begin
+          x2_left_e[0] <= folds[fold_read_ptr].left_e;
+        end else if (head.beat == '0 && first_start == '0) begin
+          x2_left_e[0] <= 4'd8;
+        end else begin
+          x2_left_e[0] <= segment_start_e;
+        end
+        if (completion_now) begin
+          x2_right_e[0] <= head.e[0];
+        end else if (first_stop == '1) begin
+          x2_right_e[0] <= 4'd8;
+        end else begin
+          x2_right_e[0] <= segment_after_e;
+        end
+        // the second item never starts at the beat's first pixel
+        x2_left_e[1] <= completion_now ? segment_start_e : rest_start_e;
+        if (second_stop == '1) begin
+          x2_right_e[1] <= 4'd8;
+        end else begin
+          x2_right_e[1] <= completion_now ? segment_after_e : rest_after_e;
+        end
       end
     end else if (mark_x2) begin
-      x2_row_last <= 1'b1;
-      x2_frame_last <= i2_frame_last;
+      x2_row_last <= x2_row_last | (x2_second ? 2'b10 : 2'b01);
+      x2_frame_last <= x2_frame_last | ((x2_second && i2_frame_last) ? 2'b10 : {1'b0, i2_frame_last});
     end
   end
 
-  // stage X3: contacts and the beat's sums
+  // stage X3: contacts and the beat's sums of each item
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x3_valid <= 1'b0;
+      x3_second <= 1'b0;
       x3_token <= 1'b0;
-      x3_row_last <= 1'b0;
-      x3_frame_last <= 1'b0;
-      x3_y <= '0;
+      x3_beat <= '0;
+      x3_fold_w <= '0;
+      x3_fold_wx <= '0;
+      x3_row_last <= '0;
+      x3_frame_last <= '0;
       x3_x0 <= '0;
       x3_x1 <= '0;
       x3_left_e <= '0;
       x3_right_e <= '0;
-      x3_contact <= 1'b0;
+      x3_contact <= '0;
       x3_first <= '0;
       x3_last <= '0;
       x3_w <= '0;
       x3_wi <= '0;
-      x3_beat <= '0;
-      x3_fold_w <= '0;
-      x3_fold_wx <= '0;
-    end else if (x_move) begin
+    end else if (x3_move) begin
       x3_valid <= x2_valid;
+      x3_second <= x2_second;
       if (x2_valid) begin
         logic [PIXELS:0] starts2;
-        logic [PIXELS-1:0] below;
-        logic [PIXELS:0] through;
-        logic [COUNT_BITS-1:0] first;
-        logic [COUNT_BITS-1:0] after;
+        logic [1:0] youngest;
+        starts2 = '0;
         for (int i = 0; i <= PIXELS; i++) begin
           starts2[i] = x2_above[i+1] & ~x2_above[i];
         end
-        below = (PIXELS'(1) << x2_start) - 1'b1;
-        through = ((PIXELS + 1)'(4) << x2_end) - 1'b1;
-        first = x2_from_fold ? x2_fold.first
-              : x2_starts_before + COUNT_BITS'(count_ones({1'b0, starts2[PIXELS-1:0] & below}))
-                - COUNT_BITS'(x2_above[{1'b0, x2_start}]);
-        after = x2_starts_before + COUNT_BITS'(x2_completion ? 5'(starts2[0]) : count_ones(starts2 & through));
+        youngest = x2_second ? 2'b10 : 2'b01;
         x3_token <= x2_token;
-        x3_row_last <= x2_row_last | mark_x2;
-        x3_frame_last <= x2_frame_last | (mark_x2 & i2_frame_last);
-        x3_y <= x2_y;
-        x3_x0 <= x2_from_fold ? x2_fold.x0 : {x2_beat, x2_start};
-        x3_x1 <= x2_completion ? {x2_beat, 4'd0} - 1'b1 : {x2_beat, x2_end};
-        x3_left_e <= x2_left_e;
-        x3_right_e <= x2_right_e;
-        x3_contact <= ~x2_token & (after > first);
-        x3_first <= first[RUN_INDEX_BITS-1:0];
-        x3_last <= RUN_INDEX_BITS'(after - 1'b1);
-        x3_w <= weight_sum(x2_w, '1);
-        x3_wi <= place_sum(x2_w, '1);
         x3_beat <= x2_beat;
         x3_fold_w <= x2_from_fold ? x2_fold.sum_w : '0;
         x3_fold_wx <= x2_from_fold ? x2_fold.sum_wx : '0;
+        x3_row_last <= x2_row_last | (mark_x2 ? youngest : 2'b00);
+        x3_frame_last <= x2_frame_last | ((mark_x2 & i2_frame_last) ? youngest : 2'b00);
+        for (int s = 0; s < 2; s++) begin
+          logic [PIXELS-1:0] below;
+          logic [PIXELS:0] through;
+          logic [COUNT_BITS-1:0] first;
+          logic [COUNT_BITS-1:0] after;
+          logic completion;
+          logic from_fold;
+          completion = (s == 0) & x2_completion;
+          from_fold = (s == 0) & x2_from_fold;
+          below = (PIXELS'(1) << x2_start[s]) - 1'b1;
+          through = ((PIXELS + 1)'(4) << x2_end[s]) - 1'b1;
+          first = from_fold ? x2_fold.first
+                : x2_starts_before + COUNT_BITS'(count_ones({1'b0, starts2[PIXELS-1:0] & below}))
+                  - COUNT_BITS'(x2_above[{1'b0, x2_start[s]}]);
+          after = x2_starts_before + COUNT_BITS'(completion ? 5'(starts2[0]) : count_ones(starts2 & through));
+          x3_x0[s] <= from_fold ? x2_fold.x0 : {x2_beat, x2_start[s]};
+          x3_x1[s] <= completion ? {x2_beat, 4'd0} - 1'b1 : {x2_beat, x2_end[s]};
+          x3_left_e[s] <= x2_left_e[s];
+          x3_right_e[s] <= x2_right_e[s];
+          x3_contact[s] <= ~((s == 0) & x2_token) & (after > first);
+          x3_first[s] <= first[RUN_INDEX_BITS-1:0];
+          x3_last[s] <= RUN_INDEX_BITS'(after - 1'b1);
+          x3_w[s] <= weight_sum(x2_w, x2_mask[s]);
+          x3_wi[s] <= place_sum(x2_w, x2_mask[s]);
+        end
       end
     end else if (mark_x3) begin
-      x3_row_last <= 1'b1;
-      x3_frame_last <= i2_frame_last;
+      x3_row_last <= x3_row_last | (x3_second ? 2'b10 : 2'b01);
+      x3_frame_last <= x3_frame_last | ((x3_second && i2_frame_last) ? 2'b10 : {1'b0, i2_frame_last});
     end
   end
 
-  // output register: run sums and edges
+  // Run queue writes, slot A at the write pointer and slot B after it. Every even entry then
+  // takes the same slot, and every odd entry the other, so the choice is made once per parity.
+  run_entry_t runs [RUNS];
+  logic [RUNS-1:0] run_end;
+  logic [RUNS-1:0] run_frame_last;
+  run_entry_t [1:0] run_new;
+  logic [1:0] run_new_end;
+  logic [1:0] run_new_frame_last;
+  run_entry_t [1:0] run_parity;
+  logic [1:0] run_parity_end;
+  logic [1:0] run_parity_frame_last;
+  logic [RUN_PTR_BITS-1:0] run_write_ptr;
+  logic [RUN_PTR_BITS-1:0] run_newest_ptr;
+  logic [RUN_PTR_BITS-1:0] run_read_ptr;
+
+  always_comb begin
+    logic [1:0] youngest;
+    youngest = x3_second ? 2'b10 : 2'b01;
+    for (int s = 0; s < 2; s++) begin
+      run_new[s].token = (s == 0) & x3_token;
+      run_new[s].contact = x3_contact[s];
+      run_new[s].x0 = x3_x0[s];
+      run_new[s].x1 = x3_x1[s];
+      run_new[s].left_e = x3_left_e[s];
+      run_new[s].right_e = x3_right_e[s];
+      run_new[s].first = x3_first[s];
+      run_new[s].last = x3_last[s];
+      run_new[s].sum_w = ((s == 0) ? x3_fold_w : '0) + RUN_SUM_W_BITS'(x3_w[s]);
+      run_new[s].sum_wx = ((s == 0) ? x3_fold_wx : '0)
+                          + RUN_SUM_WX_BITS'({PRODUCT_BITS'(x3_beat) * PRODUCT_BITS'(x3_w[s]), 4'd0})
+                          + RUN_SUM_WX_BITS'(x3_wi[s]);
+    end
+    run_new_end = x3_row_last | (mark_x3 ? youngest : 2'b00);
+    run_new_frame_last = x3_frame_last | ((mark_x3 & i2_frame_last) ? youngest : 2'b00);
+  end
+
+  always_comb begin
+    for (int odd = 0; odd < 2; odd++) begin
+      logic slot;
+      slot = run_write_ptr[0] ^ 1'(odd);
+      run_parity[odd] = run_new[slot];
+      run_parity_end[odd] = run_new_end[slot];
+      run_parity_frame_last[odd] = run_new_frame_last[slot];
+    end
+  end
+
+  for (genvar k = 0; k < RUNS; k++) begin : g_run
+    logic write_here;
+    assign write_here = (x3_write & (run_write_ptr == RUN_PTR_BITS'(k)))
+                      | (x3_write & x3_second & (step_run_ptr(run_write_ptr, 2'd1) == RUN_PTR_BITS'(k)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        runs[k] <= '0;
+      end else if (write_here) begin
+        runs[k] <= run_parity[k % 2];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        run_end[k] <= 1'b0;
+        run_frame_last[k] <= 1'b0;
+      end else if (write_here) begin
+        run_end[k] <= run_parity_end[k % 2];
+        run_frame_last[k] <= run_parity_frame_last[k % 2];
+      end else if (mark_queue && run_newest_ptr == RUN_PTR_BITS'(k)) begin
+        run_end[k] <= 1'b1;
+        run_frame_last[k] <= i2_frame_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_write_ptr <= '0;
+      run_newest_ptr <= '0;
+      run_read_ptr <= '0;
+      run_fill <= '0;
+    end else begin
+      run_write_ptr <= step_run_ptr(run_write_ptr, {1'b0, x3_write} + {1'b0, x3_write & x3_second});
+      if (x3_write) begin
+        run_newest_ptr <= step_run_ptr(run_write_ptr, {1'b0, x3_second});
+      end
+      run_read_ptr <= step_run_ptr(run_read_ptr, {1'b0, run_read});
+      run_fill <= run_fill_next;
+    end
+  end
+
+  // output register: edges, area and row from the queued run
+  run_entry_t out_entry;
+  logic out_end;
+  logic out_frame_last;
+  logic [Y_BITS-1:0] y;
+
+  assign run_read = (~run_valid | run_ready) & (run_fill != '0);
+  assign run_read_last = run_read & (run_fill == RUN_FILL_BITS'(1));
+  assign out_entry = runs[run_read_ptr];
+  assign out_end = run_end[run_read_ptr] | mark_out;
+  assign out_frame_last = run_frame_last[run_read_ptr] | (mark_out & i2_frame_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_valid <= 1'b0;
       run <= '0;
-    end else if (x_move) begin
-      run_valid <= x3_valid;
-      if (x3_valid) begin
+      y <= '0;
+    end else if (~run_valid | run_ready) begin
+      run_valid <= run_read;
+      if (run_read) begin
         run <= '0;
-        run.token <= x3_token;
-        run.row_last <= x3_row_last | mark_x3;
-        run.frame_last <= x3_frame_last | (mark_x3 & i2_frame_last);
-        run.y <= x3_y;
-        if (!x3_token) begin
-          run.x0 <= x3_x0;
-          run.x1 <= x3_x1;
-          run.l16 <= {x3_x0, 4'd0} + EDGE_BITS'(x3_left_e) - EDGE_BITS'(8);
-          run.r16 <= {(X_BITS + 1)'(x3_x1) + 1'b1, 4'd0} + EDGE_BITS'(x3_right_e) - EDGE_BITS'(8);
-          run.area <= RUN_AREA_BITS'(x3_x1 - x3_x0) + 1'b1;
-          run.sum_w <= x3_fold_w + RUN_SUM_W_BITS'(x3_w);
-          run.sum_wx <= x3_fold_wx + RUN_SUM_WX_BITS'({PRODUCT_BITS'(x3_beat) * PRODUCT_BITS'(x3_w), 4'd0})
-                        + RUN_SUM_WX_BITS'(x3_wi);
-          run.contact <= x3_contact;
-          run.first <= x3_first;
-          run.last <= x3_last;
+        run.token <= out_entry.token;
+        run.row_last <= out_end;
+        run.frame_last <= out_frame_last;
+        run.y <= y;
+        if (!out_entry.token) begin
+          run.x0 <= out_entry.x0;
+          run.x1 <= out_entry.x1;
+          run.l16 <= {out_entry.x0, 4'd0} + EDGE_BITS'(out_entry.left_e) - EDGE_BITS'(8);
+          run.r16 <= {(X_BITS + 1)'(out_entry.x1) + 1'b1, 4'd0} + EDGE_BITS'(out_entry.right_e) - EDGE_BITS'(8);
+          run.area <= RUN_AREA_BITS'(out_entry.x1 - out_entry.x0) + 1'b1;
+          run.sum_w <= out_entry.sum_w;
+          run.sum_wx <= out_entry.sum_wx;
+          run.contact <= out_entry.contact;
+          run.first <= out_entry.first;
+          run.last <= out_entry.last;
+        end
+        if (out_end) begin
+          y <= out_frame_last ? '0 : y + 1'b1;
         end
       end
     end
   end
 
   assign idle = ~i1_valid & ~i2_valid & ~read_stall & ~slot1_valid & ~slot2_valid & (fill == '0)
-              & ~x2_valid & ~x3_valid & ~run_valid;
+              & ~x2_valid & ~x3_valid & (run_fill == '0) & ~run_valid;
 
   // checks
   a_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -904,6 +1095,8 @@ module dwa_run_builder #(
     32'(word_count) + 32'(slot2_valid) <= WORDS);
   a_fold_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fold_push || fold_fill != (FOLD_PTR_BITS + 1)'(FOLDS));
   a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write || fill != FILL_BITS'(DEPTH));
+  a_run_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !x3_write || 32'(run_fill) + 32'(x3_second) < RUNS);
   a_fold_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !i2_valid || fold_open == i2_open);
   a_frame_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || !lane_frame_last || lane_row_last);
   a_bist_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bist_hold || !take);

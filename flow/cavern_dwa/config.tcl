@@ -75,7 +75,7 @@ set clock_layers Metal2-Metal5
 # Each row lists the macros west of the spine and east of it, both counted outward from the spine,
 # as {master instance-pattern pins-face}. A band of logic lies below a row unless its weight is 0,
 # and the weights share out the height that the rows leave. The weights follow the cells of each
-# band's units, synthesized alone (thousands): L lanes, feed, camera, calibration and run builder 52.0;
+# band's units, synthesized alone (thousands): L lanes, feed, camera, calibration and run builder 65.1;
 # K labeler and run slice 37.5; T assigner, trajectory, mapper and pass-through 24.4; M moment store,
 # registers, host, records and BIST 18.1. The run builder's macro faces band L, beside the lanes that
 # feed it, so that band K is left to the labeler.
@@ -91,7 +91,7 @@ set macro_rows {
     spine 160.0
     west {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
     east {{RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south} {RM_IHPSG13_1P_256x64_c2_bm_bist u_cal.* south}}
-    band {L 400}
+    band {L 500}
   }
   R2 {
     west {{RM_IHPSG13_2P_256x32_c2_bm_bist u_runs.* north} {RM_IHPSG13_2P_256x32_c2_bm_bist u_label.* south}}

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 // Run builder against a model of its runs and contacts, and its row cost on the bench cases
 module dwa_run_builder_tb #(
-  parameter int DEPTH = 10
+  parameter int DEPTH = 6,
+  parameter int RUNS = 32
 );
   import dwa_pkg::*;
 
@@ -30,7 +31,8 @@ module dwa_run_builder_tb #(
 
   dwa_run_builder #(
     .LANES(LANES),
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .RUNS(RUNS)
   ) u_dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -90,6 +92,7 @@ module dwa_run_builder_tb #(
     bit contact;
     int first;
     int last;
+    int row;
   } item_t;
 
   // rows in sending order, with their frame marks and the case they belong to
@@ -141,6 +144,7 @@ module dwa_run_builder_tb #(
       item_t it;
       it = '{default: 0};
       it.y = frame_y;
+      it.row = rows_made;
       it.x0 = x0s[k];
       it.x1 = x1s[k];
       it.l16 = (it.x0 == 0) ? 0 : 16 * it.x0 + r.e[it.x0] - 8;
@@ -169,6 +173,7 @@ module dwa_run_builder_tb #(
       it.row_end = 1'b1;
       it.frame_last = frame_last;
       it.y = frame_y;
+      it.row = rows_made;
       expected.push_back(it);
     end
     rows.push_back(r);
@@ -304,6 +309,27 @@ module dwa_run_builder_tb #(
     end
   endfunction
 
+  // Rows of more than 128 runs followed by as many fewer, in fours: two dense rows with extra
+  // runs in a cluster of beats, then two sparse rows. The run queue must carry up to twice the
+  // extra runs across the row ends, so that the lanes never wait.
+  function automatic void carry_frame(int height, int extra, string name);
+    for (int y = 0; y < height; y++) begin
+      row_c r;
+      int cluster;
+      r = new(128);
+      cluster = (y % 2 == 0) ? 20 : 90;
+      for (int k = 0; k < 128; k++) begin
+        if (y % 4 < 2) begin
+          r.set(16 * k + 2, 16 * k + 4);
+          if (k >= cluster && k < cluster + extra) r.set(16 * k + 9, 16 * k + 11);
+        end else if (!(k % 4 == 3 && k / 4 < extra)) begin
+          r.set(16 * k + 2, 16 * k + 4);
+        end
+      end
+      model_row(r, y == height - 1, name);
+    end
+  endfunction
+
   function automatic void bar_frame(int height, string name);
     for (int y = 0; y < height; y++) begin
       row_c r;
@@ -313,7 +339,9 @@ module dwa_run_builder_tb #(
     end
   endfunction
 
-  // Lane driver. The last lane stage loads when advance is high, a bubble or the next beat.
+  // Lane driver. The last lane stage loads when advance is high, a bubble or the next beat. Its
+  // own random numbers are seeded during reset, so that the bubbles and stalls follow the seed.
+  int seed;
   int bubble_percent;
   int ready_percent;
   int load_row;
@@ -324,7 +352,9 @@ module dwa_run_builder_tb #(
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n) begin
+    if (!rst_n) begin
+      void'($urandom(seed + 1));
+    end else begin
       if (lane_valid && advance && lane_x == '0) row_start[shown_row] = cycle;
       if (advance) begin
         if (load_row < rows.size() && $urandom_range(0, 99) >= bubble_percent) begin
@@ -360,6 +390,7 @@ module dwa_run_builder_tb #(
   int runs_seen;
   int tokens_seen;
   int late_tokens;
+  int late_in_cases;
   bit token_due;
   item_t due_run;
 
@@ -400,6 +431,7 @@ module dwa_run_builder_tb #(
         if (!got.token || !got.row_end || got.frame_last != due_run.frame_last || got.y != due_run.y)
           fail($sformatf("row end after the last run: got %s, expected a token for %s", show(got), show(due_run)));
         late_tokens++;
+        if (!(row_case[due_run.row] inside {"random", "row_ends", "dense_tails", "random_full"})) late_in_cases++;
       end else if (expected.size() == 0) begin
         fail($sformatf("unexpected item %s", show(got)));
       end else begin
@@ -429,9 +461,15 @@ module dwa_run_builder_tb #(
   int ride_queued;
   int ride_head;
   int ride_flight [2];
+  int ride_pair [2];
+  int ride_held [2];
+  int ride_queue;
+  int ride_out;
   int fold_full_cycles;
   int short_reads;
   int full_cycles;
+  int pair_cycles;
+  int runs_peak;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -439,6 +477,14 @@ module dwa_run_builder_tb #(
       ride_head += int'(u_dut.ride_head_now);
       ride_flight[0] += int'(u_dut.mark_x2);
       ride_flight[1] += int'(u_dut.mark_x3);
+      ride_pair[0] += int'(u_dut.mark_x2 & u_dut.x2_second);
+      ride_pair[1] += int'(u_dut.mark_x3 & u_dut.x3_second);
+      ride_held[0] += int'(u_dut.mark_x2 & !u_dut.x2_move);
+      ride_held[1] += int'(u_dut.mark_x3 & !u_dut.x3_move);
+      ride_queue += int'(u_dut.mark_queue);
+      ride_out += int'(u_dut.mark_out);
+      pair_cycles += int'(u_dut.x1_fire & u_dut.second_item);
+      if (int'(u_dut.run_fill) > runs_peak) runs_peak = u_dut.run_fill;
       fold_full_cycles += int'(u_dut.fold_fill == 2'd2);
       short_reads += int'(u_dut.read_stall);
       full_cycles += int'(!u_dut.in_move);
@@ -457,9 +503,10 @@ module dwa_run_builder_tb #(
     end
   endtask
 
-  // Cycles a row over a case's rows from its fifth on, against max(128, runs) for each row.
-  // The bench's own cases must also take no more than that in any single row.
-  function automatic void row_cost(string name, bit each_row, ref int misses);
+  // Cycles a row over a case's rows from its fifth on, against max(128, runs) for each row, or
+  // against 128 for rows whose excess the run queue carries. The bench's own cases must also take
+  // no more than that in any single row.
+  function automatic void row_cost(string name, bit each_row, bit carried, ref int misses);
     int first;
     int last;
     longint span;
@@ -477,9 +524,11 @@ module dwa_run_builder_tb #(
     bound = 0;
     for (int g = first; g < last; g++) begin
       int cost;
+      int row_bound;
       cost = int'(row_start[g + 1] - row_start[g]);
-      if (cost - (row_runs[g] > 128 ? row_runs[g] : 128) > worst) worst = cost - (row_runs[g] > 128 ? row_runs[g] : 128);
-      bound += row_runs[g] > 128 ? row_runs[g] : 128;
+      row_bound = (carried || row_runs[g] < 128) ? 128 : row_runs[g];
+      if (cost - row_bound > worst) worst = cost - row_bound;
+      bound += row_bound;
     end
     span = row_start[last] - row_start[first];
     $display("FIGURE row_cost %s rows %0d cycles %0.2f bound %0.2f", name, last - first,
@@ -517,7 +566,10 @@ module dwa_run_builder_tb #(
     int misses;
     int random_frames;
     string names [$];
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
     if (!$value$plusargs("frames=%d", random_frames)) random_frames = 60;
+    $display("run builder testbench, seed %0d, DEPTH %0d, RUNS %0d", seed, DEPTH, RUNS);
     rows_made = 0;
     frame_y = 0;
     prev_row = null;
@@ -535,16 +587,42 @@ module dwa_run_builder_tb #(
       if (!idle) fail("not idle after a frame");
       if (f == random_frames / 2) bist_check();
     end
-    // Two-beat rows whose run ends in the first beat, with bubbles and stalls, so that the row
-    // end reaches the queue when the run is queued, in X2, in X3 or gone
-    for (int f = 0; f < 40; f++) begin
+    // Rows of two or three beats whose one or two runs end in the first beat, with bubbles and
+    // stalls, so that the row end reaches the last run when it is queued, in X2, in X3, in the
+    // run queue or gone
+    for (int f = 0; f < 80; f++) begin
       bubble_percent = $urandom_range(20, 70);
       ready_percent = $urandom_range(20, 90);
       for (int y = 0; y < 8; y++) begin
         row_c r;
-        r = new(2);
-        r.set($urandom_range(0, 6), $urandom_range(7, 14));
+        r = new($urandom_range(2, 3));
+        if ($urandom_range(0, 1)) begin
+          r.set($urandom_range(0, 6), $urandom_range(7, 14));
+        end else begin
+          r.set($urandom_range(0, 2), $urandom_range(3, 5));
+          r.set($urandom_range(7, 9), $urandom_range(10, 14));
+        end
         model_row(r, y == 7, "row_ends");
+      end
+      drain();
+    end
+
+    // Rows whose runs all lie in their first beats, with slow back-pressure, so that the row end
+    // also reaches the last run while X2 or X3 waits for room in the run queue
+    for (int f = 0; f < 60; f++) begin
+      bubble_percent = $urandom_range(0, 50);
+      ready_percent = $urandom_range(5, 40);
+      for (int y = 0; y < 4; y++) begin
+        row_c r;
+        int dense;
+        r = new($urandom_range(20, 48));
+        dense = $urandom_range(4, 16);
+        for (int k = 0; k < dense; k++) begin
+          r.set(16 * k, 16 * k + 1);
+          r.set(16 * k + 5, 16 * k + $urandom_range(5, 7));
+          if ($urandom_range(0, 1)) r.set(16 * k + 10, 16 * k + 11);
+        end
+        model_row(r, y == 3, "dense_tails");
       end
       drain();
     end
@@ -569,18 +647,29 @@ module dwa_run_builder_tb #(
     for (int f = 0; f < 6; f++)
       for (int y = 0; y < 12; y++) model_row(random_row($urandom_range(0, 8), 1'b0), y == 11, "random_full");
     edges_dots_frame(16, "edges_dots");
+    carry_frame(16, 15, "carry");
     drain();
 
     misses = 0;
-    foreach (names[k]) row_cost(names[k], 1'b1, misses);
-    row_cost("stray", 1'b0, misses);
-    row_cost("edges_dots", 1'b0, misses);
-    row_cost("random_full", 1'b0, misses);
+    foreach (names[k]) row_cost(names[k], 1'b1, 1'b0, misses);
+    row_cost("stray", 1'b0, 1'b0, misses);
+    row_cost("edges_dots", 1'b0, 1'b0, misses);
+    row_cost("random_full", 1'b0, 1'b0, misses);
+    row_cost("carry", 1'b1, 1'b1, misses);
+
+    // a row end sent alone after the row's last run costs the labeler a cycle
+    if (late_in_cases != 0) begin
+      misses++;
+      $display("MISS %0d row ends left alone after their row's last run in the bench's cases", late_in_cases);
+    end
     if (expected.size() != 0 || token_due) fail($sformatf("%0d items never came", expected.size()));
-    $display("row ends on a queued entry %0d (on the head as it leaves %0d), on an item in X2 %0d, in X3 %0d; short-row reads %0d; cycles with the input held %0d, with the fold queue full %0d",
-             ride_queued, ride_head, ride_flight[0], ride_flight[1], short_reads, full_cycles, fold_full_cycles);
-    $display("%0d rows, %0d items checked (%0d runs, %0d tokens, %0d tokens after a last run), DEPTH %0d",
-             rows_made, items_seen, runs_seen, tokens_seen, late_tokens, DEPTH);
+    $display("row ends on a queued entry %0d (on the head as it leaves %0d), on an item in X2 %0d (with two items %0d, held there %0d), in X3 %0d (%0d, %0d), in the run queue %0d, as it leaves the run queue %0d",
+             ride_queued, ride_head, ride_flight[0], ride_pair[0], ride_held[0], ride_flight[1], ride_pair[1], ride_held[1],
+             ride_queue, ride_out);
+    $display("short-row reads %0d; cycles with the input held %0d, with the fold queue full %0d, with two runs extracted %0d; run queue entries used at most %0d",
+             short_reads, full_cycles, fold_full_cycles, pair_cycles, runs_peak);
+    $display("%0d rows, %0d items checked (%0d runs, %0d tokens, %0d tokens after a last run), DEPTH %0d, RUNS %0d",
+             rows_made, items_seen, runs_seen, tokens_seen, late_tokens, DEPTH, RUNS);
     if (errors == 0 && misses == 0) begin
       $display("UNIT PASS");
     end else begin
