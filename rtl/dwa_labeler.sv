@@ -149,6 +149,7 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] run_x;
   logic e_set;
   logic e_merge;
+  logic e_turn;
   logic [LABEL_BITS-1:0] e_x;
   logic [LABEL_BITS-1:0] e_y;
   logic c_chase_now;
@@ -618,9 +619,21 @@ module dwa_labeler
   // queued. The test reads registers only: the blobs that end are those alive in the previous
   // row and not in this one, less the roots that stage E and this event are about to give a
   // run. Where it errs, it waits.
+  //
+  // The two sets are taken a cycle late, from registers, so that the 512-bit reductions stay off
+  // the decision's path. Between row turns neither set grows from one cycle to the next: a root
+  // leaves the kept ones only when stage E or this row's vector takes it on, a merge gives the run's
+  // own label, already in this row, the absorbed label's bits, and a set only adds to this row. An
+  // event that stage D holds may give stage E a set, so it counts in the second set. In the cycle of
+  // a turn's vector update and the one after it, the late sets are stale, and a row end waits.
   logic [LABELS-1:0] prev_next;
   logic [LABELS-1:0] cur_next;
   logic turn_wait;
+  logic ends_now;
+  logic any_now;
+  logic ends_q;
+  logic any_q;
+  logic turn_seen_q;
 
   always_comb begin
     logic [LABELS-1:0] keep;
@@ -628,8 +641,25 @@ module dwa_labeler
     if (d_labeled) keep[d_root] = 1'b1;
     if (e_set || e_merge) keep[e_x] = 1'b1;
     if (e_merge) keep[e_y] = 1'b1;
-    if (d_ev.frame_last) turn_wait = fe_pending && (|alive_prev || |alive_cur || e_set || e_merge || !d_ev.token);
-    else turn_wait = fe_pending && |(alive_prev & ~alive_cur & ~keep);
+    ends_now = |(alive_prev & ~alive_cur & ~keep);
+    any_now = |alive_prev || |alive_cur || e_set || e_merge || (d_valid && !d_ev.token);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ends_q <= 1'b1;
+      any_q <= 1'b1;
+      turn_seen_q <= 1'b1;
+    end else begin
+      ends_q <= ends_now;
+      any_q <= any_now;
+      turn_seen_q <= e_turn;
+    end
+  end
+
+  always_comb begin
+    if (d_ev.frame_last) turn_wait = fe_pending && (e_turn || turn_seen_q || any_q || !d_ev.token);
+    else turn_wait = fe_pending && (e_turn || turn_seen_q || ends_q);
   end
 
   always_comb begin
@@ -866,7 +896,6 @@ module dwa_labeler
   // stage E: blob bits, a cycle after the decision
   logic cur_y;
   logic prev_y;
-  logic e_turn;
   logic e_frame_last;
 
   // The absorbed root's two bits are read in stage D with the update of stage E forwarded.
