@@ -370,12 +370,43 @@ module dwa_labeler
     end
   end
 
+  // The events of stages B and C wait in two registers a stage, written in turn: the one that
+  // the stage does not hold takes the event before it in every cycle, and the stage turns to it
+  // when the event moves on. The wide registers so load by a register's select, and only the
+  // select waits for the late decision of the stages behind.
+  event_t a_next_ev;
+  event_t b_slot [2];
+  logic b_cur;
+  event_t c_slot [2];
+  logic c_cur;
+
+  always_comb begin
+    a_next_ev = a_ev;
+    a_next_ev.first = a_out_first;
+    a_next_ev.last = a_out_last;
+    a_next_ev.row_last = a_ev.row_last && a_out_last;
+  end
+
+  assign b_ev = b_slot[b_cur];
+  assign c_ev = c_slot[c_cur];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_cur <= 1'b0;
+      c_cur <= 1'b0;
+    end else begin
+      if (b_free && a_go) b_cur <= !b_cur;
+      if (c_free && b_go) c_cur <= !c_cur;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_slot[!b_cur] <= a_next_ev;
+    c_slot[!c_cur] <= b_ev;
+  end
+
   always_ff @(posedge clk) begin
     if (b_free && a_go) begin
-      b_ev <= a_ev;
-      b_ev.first <= a_out_first;
-      b_ev.last <= a_out_last;
-      b_ev.row_last <= a_ev.row_last && a_out_last;
       b_label <= a_entry[LABEL_BITS-1:0];
       b_labeled <= a_labeled;
       b_unlabeled <= a_unlabeled;
@@ -491,7 +522,6 @@ module dwa_labeler
 
   always_ff @(posedge clk) begin
     if (c_free && b_go) begin
-      c_ev <= b_ev;
       c_addr <= b_label;
       c_stored <= b_label;
       c_labeled <= b_labeled;
@@ -638,7 +668,7 @@ module dwa_labeler
   always_comb begin
     logic [LABELS-1:0] keep;
     keep = '0;
-    if (d_labeled) keep[d_root] = 1'b1;
+    if (d_valid && d_labeled) keep[d_root] = 1'b1;
     if (e_set || e_merge) keep[e_x] = 1'b1;
     if (e_merge) keep[e_y] = 1'b1;
     ends_now = |(alive_prev & ~alive_cur & ~keep);
@@ -796,8 +826,10 @@ module dwa_labeler
     end
   end
 
+  // Stage D's registers load whenever D is free, so that their enable does not wait for stage
+  // C's chase decision; d_valid says whether the event is D's.
   always_ff @(posedge clk) begin
-    if (c_go) begin
+    if (d_free) begin
       d_ev <= c_ev;
       d_root <= c_root;
       d_labeled <= c_labeled;
