@@ -438,7 +438,17 @@ marks' counts of unlabeled runs wait in a queue of four beside it. The moment st
 at its own pace (see below). When the queue is full the scanner waits, and the closing
 set keeps the rest. While a frame-end mark is still to be written, a row end of the next
 frame that closes a blob waits for it, so that every closure stays ahead of its frame's
-mark.
+mark. The test that a row end would close a blob reduces two 512-bit sets, so it is taken
+from registers a cycle late: between row turns neither set grows (a root leaves stage 4's
+and stage 5's kept labels only as this row's bits take it on), and in the cycle of a turn's
+update and the one after it a row end under a pending mark waits outright. This costs a row
+end at most two cycles, and only in the rows after a frame end while its mark is pending.
+
+The events of stages 2 and 3 wait in two registers a stage, written in turn: the register
+that the stage does not hold takes the event ahead of it in every cycle, and the stage turns
+to it when its event moves on. The wide event registers then load by a register's select,
+and only the select waits for stage 3's chase decision, which reads a 512-bit absorbed set;
+stage 4's registers load whenever stage 4 is free.
 
 A root label is freed when the drop assigner has read its record. Labels are allocated
 alternately from the lowest and the highest free label, so one can be taken every cycle.

@@ -38,22 +38,29 @@ module dwa_labeler
   localparam int QUEUE_BITS = 9;
   localparam int QUEUE_ENTRIES = 512;
 
+  // An event's control travels through the stages. Its run's figures for the moment store
+  // wait in the payload queue instead, from stage J to stage D, so that the wide registers stay
+  // off the stages that read the label sets.
   typedef struct packed {
     logic token;
     logic row_last;
     logic frame_last;
+    logic contact;
+    logic [RUN_INDEX_BITS-1:0] index;
+    logic pair;
+    logic first;
+    logic last;
+    logic split_head;
+  } event_t;
+
+  typedef struct packed {
     logic [Y_BITS-1:0] y;
     logic [EDGE_BITS-1:0] l16;
     logic [EDGE_BITS-1:0] r16;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
-    logic contact;
-    logic [RUN_INDEX_BITS-1:0] index;
-    logic pair;
-    logic first;
-    logic last;
-  } event_t;
+  } payload_t;
 
   // run table: four macros, {row parity, index bit 1}, two entries a word
   logic [3:0] rt_rd_en;
@@ -197,18 +204,35 @@ module dwa_labeler
     j_ev.token = run.token;
     j_ev.row_last = run.row_last && j_last;
     j_ev.frame_last = run.frame_last;
-    j_ev.y = run.y;
-    j_ev.l16 = run.l16;
-    j_ev.r16 = run.r16;
-    j_ev.area = run.area;
-    j_ev.sum_w = run.sum_w;
-    j_ev.sum_wx = run.sum_wx;
     j_ev.contact = run.contact && !run.token;
     j_ev.index = j_next;
     j_ev.pair = j_pair;
     j_ev.first = !j_busy;
     j_ev.last = j_last;
+    j_ev.split_head = 1'b0;
   end
+
+  // Payload queue: one entry for each event that J emits, taken off when stage D is done with
+  // the event, or with the second of the two that stage A makes of a split. J's credits hold at
+  // most four events in stages T, L and A, and stages B, C and D hold one each, so eight
+  // entries never fill.
+  payload_t pq [8];
+  logic [2:0] pq_wr;
+  logic [2:0] pq_rd;
+  payload_t d_pl;
+
+  always_ff @(posedge clk) begin
+    if (j_emit) begin
+      pq[pq_wr].y <= run.y;
+      pq[pq_wr].l16 <= run.l16;
+      pq[pq_wr].r16 <= run.r16;
+      pq[pq_wr].area <= run.area;
+      pq[pq_wr].sum_w <= run.sum_w;
+      pq[pq_wr].sum_wx <= run.sum_wx;
+    end
+  end
+
+  assign d_pl = pq[pq_rd];
 
   always_comb begin
     rt_rd_en = '0;
@@ -385,6 +409,7 @@ module dwa_labeler
     a_next_ev.first = a_out_first;
     a_next_ev.last = a_out_last;
     a_next_ev.row_last = a_ev.row_last && a_out_last;
+    a_next_ev.split_head = a_splitting;
   end
 
   assign b_ev = b_slot[b_cur];
@@ -704,12 +729,12 @@ module dwa_labeler
     d_merge = 1'b0;
     cmd_send = 1'b0;
     cmd = '0;
-    cmd.y = d_ev.y;
-    cmd.l16 = d_ev.l16;
-    cmd.r16 = d_ev.r16;
-    cmd.area = d_ev.area;
-    cmd.sum_w = d_ev.sum_w;
-    cmd.sum_wx = d_ev.sum_wx;
+    cmd.y = d_pl.y;
+    cmd.l16 = d_pl.l16;
+    cmd.r16 = d_pl.r16;
+    cmd.area = d_pl.area;
+    cmd.sum_w = d_pl.sum_w;
+    cmd.sum_wx = d_pl.sum_wx;
     eq_write = 1'b0;
     eq_write_addr = d_root;
     eq_write_parent = run_x;
@@ -812,7 +837,11 @@ module dwa_labeler
       d_state <= D_MAIN;
       run_has_x <= 1'b0;
       run_ovf <= 1'b0;
+      pq_wr <= '0;
+      pq_rd <= '0;
     end else begin
+      if (j_emit) pq_wr <= pq_wr + 1'b1;
+      if (d_valid && d_done && !d_ev.split_head) pq_rd <= pq_rd + 1'b1;
       if (d_free) begin
         d_valid <= c_go;
         d_state <= D_MAIN;
@@ -1244,6 +1273,7 @@ module dwa_labeler
   a_free_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid |-> (in_use[free_label] && outstanding != '0));
   a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cq_count <= 10'(QUEUE_ENTRIES));
   a_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rows_ahead != 2'd3);
+  a_payload_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) j_emit |-> 3'(pq_wr - pq_rd) <= 3'd6);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
