@@ -126,6 +126,10 @@ module dwa_labeler_tb;
           0: pixel[y][x] = ($urandom % 100) < density;
           1: pixel[y][x] = (x % 4 == 1) || (y % 6 == 5 && (x / 32) % 2 == 0);
           2: pixel[y][x] = (x % 3 != 2) && ((x / 3 + y) % 7 != 0);
+          // 128 one-pixel blobs in every row, all open at the frame's last row
+          4: pixel[y][x] = (x % 2 == 0);
+          // one short run in the first row and none after it
+          5: pixel[y][x] = (y == 0) && (x >= 10) && (x < 14);
           default: pixel[y][x] = ((x / 8 + y / 5) % 3 == 0) || (($urandom % 100) < density);
         endcase
       end
@@ -230,6 +234,11 @@ module dwa_labeler_tb;
     make_frame(1, 0, 1);
     make_frame(20, 60, 0);
     make_frame(30, 20, 0);
+    // A frame end with 128 closures, and a next frame whose first blob closes in its second
+    // row, while the scanner still moves the first frame's closures: the blob must wait for
+    // the first frame's end mark and be counted in its own frame.
+    make_frame(2, 0, 4);
+    make_frame(3, 0, 5);
     run_valid = 1'b0;
     run = '0;
     repeat (4) @(posedge clk);
