@@ -141,6 +141,9 @@ module cavern_dwa #(
   logic info_valid;
   logic info_ready;
   frame_info_t info;
+  logic cam_info_valid;
+  logic cam_info_ready;
+  frame_info_t cam_info;
 
   dwa_cam_if u_cam (
     .clk(core_clk),
@@ -167,14 +170,29 @@ module cavern_dwa #(
     .beat_threshold(beat_threshold),
     .beat_pol(beat_pol),
     .beat_bank(beat_bank),
-    .frame_info_valid(info_valid),
-    .frame_info_ready(info_ready),
-    .frame_info(info),
+    .frame_info_valid(cam_info_valid),
+    .frame_info_ready(cam_info_ready),
+    .frame_info(cam_info),
     .short_row_event(),
     .long_row_event(),
     .mistag_event(),
     .frame_end_event()
   );
+
+  // The frame's counts cross the die to the assigner in a register of their own, since the
+  // camera interface forms them in its next-state logic. The assigner's ready comes from its
+  // queue's pointers.
+  assign cam_info_ready = !info_valid || info_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      info_valid <= 1'b0;
+      info <= '0;
+    end else if (cam_info_ready) begin
+      info_valid <= cam_info_valid;
+      if (cam_info_valid) info <= cam_info;
+    end
+  end
 
   // calibration store
   logic cal_read;

@@ -62,6 +62,33 @@ module dwa_labeler
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
   } payload_t;
 
+  // Labels that select one bit of the 512-bit sets are also held predecoded, as three one-hot
+  // groups of eight, so that each one-hot line is a single AND gate from registers.
+  function automatic logic [23:0] predecode(input logic [LABEL_BITS-1:0] label);
+    logic [23:0] lines;
+    lines = '0;
+    lines[label[2:0]] = 1'b1;
+    lines[8 + label[5:3]] = 1'b1;
+    lines[16 + label[8:6]] = 1'b1;
+    return lines;
+  endfunction
+
+  function automatic logic [LABELS-1:0] onehot_of(input logic [23:0] lines);
+    logic [LABELS-1:0] bits;
+    for (int i = 0; i < LABELS; i++) begin
+      bits[i] = lines[i % 8] & lines[8 + (i / 8) % 8] & lines[16 + i / 64];
+    end
+    return bits;
+  endfunction
+
+  if (LABEL_BITS != 9 || LABELS != 512) begin : g_predecode_check
+    $error("the predecoded labels assume 512 labels of 9 bits");
+  end
+
+  logic [23:0] e_x_pre;
+  logic [23:0] e_y_pre;
+  logic [23:0] d_root_pre;
+
   // run table: four macros, {row parity, index bit 1}, two entries a word
   logic [3:0] rt_rd_en;
   logic [1:0][7:0] rt_rd_addr;
@@ -693,9 +720,9 @@ module dwa_labeler
   always_comb begin
     logic [LABELS-1:0] keep;
     keep = '0;
-    if (d_valid && d_labeled) keep[d_root] = 1'b1;
-    if (e_set || e_merge) keep[e_x] = 1'b1;
-    if (e_merge) keep[e_y] = 1'b1;
+    if (d_valid && d_labeled) keep = keep | onehot_of(d_root_pre);
+    if (e_set || e_merge) keep = keep | onehot_of(e_x_pre);
+    if (e_merge) keep = keep | onehot_of(e_y_pre);
     ends_now = |(alive_prev & ~alive_cur & ~keep);
     any_now = |alive_prev || |alive_cur || e_set || e_merge || (d_valid && !d_ev.token);
   end
@@ -861,6 +888,7 @@ module dwa_labeler
     if (d_free) begin
       d_ev <= c_ev;
       d_root <= c_root;
+      d_root_pre <= predecode(c_root);
       d_labeled <= c_labeled;
       c_unlabeled_d <= c_unlabeled;
     end
@@ -991,6 +1019,8 @@ module dwa_labeler
   always_ff @(posedge clk) begin
     e_x <= d_merge ? run_x : set_label;
     e_y <= d_root;
+    e_x_pre <= d_merge ? predecode(run_x) : predecode(set_label);
+    e_y_pre <= predecode(d_root);
     cur_y <= pick_cur;
     prev_y <= pick_prev;
     if (turn) begin
@@ -1004,10 +1034,8 @@ module dwa_labeler
   logic [LABELS-1:0] closures;
 
   always_comb begin
-    onehot_x = '0;
-    onehot_y = '0;
-    onehot_x[e_x] = 1'b1;
-    onehot_y[e_y] = 1'b1;
+    onehot_x = onehot_of(e_x_pre);
+    onehot_y = onehot_of(e_y_pre);
     cur_next = alive_cur;
     prev_next = alive_prev;
     absorbed_next = absorbed_cur;

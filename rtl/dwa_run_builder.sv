@@ -965,7 +965,9 @@ module dwa_run_builder #(
   logic [1:0] run_parity_frame_last;
   logic [RUN_PTR_BITS-1:0] run_write_ptr;
   logic [RUN_PTR_BITS-1:0] run_newest_ptr;
-  logic [RUN_PTR_BITS-1:0] run_read_ptr;
+  // The read pointer is one-hot, so that the queue's read multiplexer is one AND-OR level of
+  // selects from registers, each select loading one entry.
+  logic [RUNS-1:0] run_read_sel;
 
   always_comb begin
     logic [1:0] youngest;
@@ -1029,14 +1031,14 @@ module dwa_run_builder #(
     if (!rst_n) begin
       run_write_ptr <= '0;
       run_newest_ptr <= '0;
-      run_read_ptr <= '0;
+      run_read_sel <= RUNS'(1);
       run_fill <= '0;
     end else begin
       run_write_ptr <= step_run_ptr(run_write_ptr, {1'b0, x3_write} + {1'b0, x3_write & x3_second});
       if (x3_write) begin
         run_newest_ptr <= step_run_ptr(run_write_ptr, {1'b0, x3_second});
       end
-      run_read_ptr <= step_run_ptr(run_read_ptr, {1'b0, run_read});
+      if (run_read) run_read_sel <= {run_read_sel[RUNS-2:0], run_read_sel[RUNS-1]};
       run_fill <= run_fill_next;
     end
   end
@@ -1049,9 +1051,22 @@ module dwa_run_builder #(
 
   assign run_read = (~run_valid | run_ready) & (run_fill != '0);
   assign run_read_last = run_read & (run_fill == RUN_FILL_BITS'(1));
-  assign out_entry = runs[run_read_ptr];
-  assign out_end = run_end[run_read_ptr] | mark_out;
-  assign out_frame_last = run_frame_last[run_read_ptr] | (mark_out & i2_frame_last);
+  always_comb begin
+    run_entry_t entry;
+    logic entry_end;
+    logic entry_frame_last;
+    entry = '0;
+    entry_end = 1'b0;
+    entry_frame_last = 1'b0;
+    for (int k = 0; k < RUNS; k++) begin
+      entry = entry | (runs[k] & {$bits(run_entry_t){run_read_sel[k]}});
+      entry_end = entry_end | (run_end[k] & run_read_sel[k]);
+      entry_frame_last = entry_frame_last | (run_frame_last[k] & run_read_sel[k]);
+    end
+    out_entry = entry;
+    out_end = entry_end | mark_out;
+    out_frame_last = entry_frame_last | (mark_out & i2_frame_last);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1097,6 +1112,7 @@ module dwa_run_builder #(
   a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write || fill != FILL_BITS'(DEPTH));
   a_run_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !x3_write || 32'(run_fill) + 32'(x3_second) < RUNS);
+  a_read_sel: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(run_read_sel));
   a_fold_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !i2_valid || fold_open == i2_open);
   a_frame_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || !lane_frame_last || lane_row_last);
   a_bist_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bist_hold || !take);

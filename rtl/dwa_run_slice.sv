@@ -16,36 +16,39 @@ module dwa_run_slice (
 
   import dwa_pkg::*;
 
-  logic skid_valid;
-  run_t skid_run;
+  // Two entries, written and read in turn. An entry loads by the write pointer, a register, so
+  // the labeler's ready moves only the read pointer and the count; in_ready and out_valid come
+  // from the count.
+  run_t slot [2];
+  logic wr_ptr;
+  logic rd_ptr;
+  logic [1:0] count;
+  logic push;
+  logic pop;
 
-  // The skid entry takes the run accepted while the output stalls, so in_ready
-  // comes from a flop and the labeler's ready only loads the output register.
-  assign in_ready = ~skid_valid;
+  assign in_ready = count != 2'd2;
+  assign out_valid = count != 2'd0;
+  assign out_run = slot[rd_ptr];
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_run <= '0;
-      skid_valid <= 1'b0;
-      skid_run <= '0;
-    end else if (!out_valid || out_ready) begin
-      if (skid_valid) begin
-        out_valid <= 1'b1;
-        out_run <= skid_run;
-        skid_valid <= 1'b0;
-      end else begin
-        out_valid <= in_valid;
-        if (in_valid) begin
-          out_run <= in_run;
-        end
+      wr_ptr <= 1'b0;
+      rd_ptr <= 1'b0;
+      count <= '0;
+      slot[0] <= '0;
+      slot[1] <= '0;
+    end else begin
+      if (push) begin
+        slot[wr_ptr] <= in_run;
+        wr_ptr <= !wr_ptr;
       end
-    end else if (in_valid && in_ready) begin
-      skid_valid <= 1'b1;
-      skid_run <= in_run;
+      if (pop) rd_ptr <= !rd_ptr;
+      count <= count + {1'b0, push} - {1'b0, pop};
     end
   end
 
-  assign idle = ~out_valid & ~skid_valid;
+  assign idle = count == 2'd0;
 
 endmodule
