@@ -1,4 +1,5 @@
-# ECO on the routed block: split the reset trees' top nets
+# ECO on the routed block: split the reset trees' top nets, and strengthen the clock leaves
+# whose sinks see too much slew
 set stage_start 5_2_route
 set ::env(SDC) constraints/flow.sdc
 set ::clock_tree_built 1
@@ -16,6 +17,49 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 # core's width west or east of the root are moved behind a new buffer for each side, placed halfway
 # between the root and the middle of its group. The rest of the routed block stays as it is.
 set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
+
+# Clock leaves
+# The tree builder aims its leaves at 120 ps of slew on estimated wires, and a few long leaves
+# read 180 to 240 ps at the slow corner once routed and extracted, where the clock plan aims at
+# 150 ps at every corner. The driver of each clock net whose sinks see more than 140 ps at the slow
+# corner takes the next larger buffer; it moves to a legal site, and its two nets are routed anew.
+extract_corners $rc_rules {slow}
+set_propagated_clock [all_clocks]
+set leaf_slew_limit 0.14
+set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_resized {}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $stronger $master]} continue
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $leaf_slew_limit} continue
+  set new_master [[ord::get_db] findMaster [dict get $stronger $master]]
+  $inst setDoNotTouch 0
+  $inst swapMaster $new_master
+  $inst setPlacementStatus PLACED
+  lappend leaf_resized $inst
+  lappend leaf_nets $net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $leaf_nets [$iterm getNet]] < 0} {
+      lappend leaf_nets [$iterm getNet]
+    }
+  }
+  puts [format "clock net %s: %.0f ps at the slow corner, %s now %s" [$net getName] [expr {$worst * 1000}] \
+    [$inst getName] [$new_master getName]]
+}
+puts "clock leaf drivers strengthened: [llength $leaf_resized]"
 
 set_global_routing_layer_adjustment Metal2 0.11
 set_global_routing_layer_adjustment Metal3 0.09
@@ -82,10 +126,17 @@ if {![llength $added]} {
   error "no reset tree root net with top buffers beyond [um $reach] um"
 }
 
-# Legal sites for the new buffers alone: every other cell is locked while the placer runs.
+# Legal sites for the new buffers and the strengthened clock drivers alone: every other cell is
+# locked while the placer runs.
 set statuses {}
+set movable [concat $added $leaf_resized]
+foreach net $leaf_nets {
+  if {[lsearch -exact $changed_nets $net] < 0} {
+    lappend changed_nets $net
+  }
+}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] >= 0} continue
+  if {[lsearch -exact $movable $inst] >= 0} continue
   dict set statuses $inst [$inst getPlacementStatus]
   if {[$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
