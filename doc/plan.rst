@@ -167,6 +167,14 @@ table, and gains the run table's port, the closing set and its scanner.
      - 123,036
      - -28,556 (-19%)
 
+Measured at the RTL freeze of the labeling at the row rule (commit 4b4bd05, each unit
+synthesized alone as above): pixel lanes 18,368, run builder 36,674 (its run queue of 32
+carries the surplus runs of dense rows into the sparse rows after them; a queue of 16
+missed the row rule on one of three seeds), labeler 36,455, moment accumulator 13,457.
+The run builder and the labeler are 20,674 and 6,455 cells over their budgets, and the
+block synthesizes to 154,404 cells (run record "Labeling at the row rule: the labeler held
+to one band, the run queue, and the stages' registers").
+
 At the top's 7% that is about 131,600 cells and, at release 1.2's 15.7 µm² a cell before
 the scan swap, about 2.07 mm² of standard cells. With the scan flip-flops (about 0.3 mm²)
 and the macros' 2.716 mm², 62% starting utilization needs a core of about 8.2 mm²
@@ -450,6 +458,18 @@ to it when its event moves on. The wide event registers then load by a register'
 and only the select waits for stage 3's chase decision, which reads a 512-bit absorbed set;
 stage 4's registers load whenever stage 4 is free.
 
+Only an event's control (17 bits) passes stages 1 to 4. The run's figures for the moment
+store (row, edges, area and weighted sums, 110 bits) wait in a payload queue of eight
+entries, written as stage 1 emits the event and taken off when stage 4 is done with it (or
+with the second of two events that one entry splits into). The join's credits hold at most
+four events in stages 1 and 2 and the landing queue, and stages 2 to 4 hold one each, so
+the queue never fills. The wide registers so stay between the run builder and the moment
+store, and the stages that read the label sets stay beside the equivalence macro.
+
+Labels that select one bit of a 512-bit set are also held predecoded in three one-hot
+groups of eight (stage 5's two labels and stage 4's root), so that each one-hot line is a
+single AND gate from registers.
+
 A root label is freed when the drop assigner has read its record. Labels are allocated
 alternately from the lowest and the highest free label, so one can be taken every cycle.
 When no label is free and closed blobs wait in the closing set, the queue or the
@@ -573,11 +593,13 @@ last pixel of a short row, gets r16 = 16 * (x1 + 1), which is 32,768 at column
 
 When the labeler stops, the queue fills and the lanes stop, so back-pressure reaches
 ``cam_ready`` and no run is lost. The run leaves through a register slice in front of
-the labeler.
+the labeler: two entries written and read in turn, so that the labeler's ready moves only
+the slice's pointers and its count, and the slice's ready comes from the count.
 
 Because a frame can end early on a tag change, the last beat of a row that is not the
 frame's last waits in the camera interface until the next row's first beat shows whether
-the frame goes on.
+the frame goes on. The frame's counts that the camera interface forms at a frame end cross
+the die to the drop assigner in a register of their own.
 
 
 Host bridge

@@ -22,7 +22,8 @@ set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
 # The tree builder aims its leaves at 120 ps of slew on estimated wires, and a few long leaves
 # read 180 to 240 ps at the slow corner once routed and extracted, where the clock plan aims at
 # 150 ps at every corner. The driver of each clock net whose sinks see more than 140 ps at the slow
-# corner takes the next larger buffer; it moves to a legal site, and its two nets are routed anew.
+# corner takes the next larger buffer, or the one after it above 200 ps (a trial took a leaf from
+# 237 to 160 ps with one step); it moves to a legal site, and its two nets are routed anew.
 extract_corners $rc_rules {slow}
 set_propagated_clock [all_clocks]
 set leaf_slew_limit 0.14
@@ -45,7 +46,11 @@ foreach net [$block getNets] {
     }
   }
   if {$worst <= $leaf_slew_limit} continue
-  set new_master [[ord::get_db] findMaster [dict get $stronger $master]]
+  set new_name [dict get $stronger $master]
+  if {$worst > 0.2 && [dict exists $stronger $new_name]} {
+    set new_name [dict get $stronger $new_name]
+  }
+  set new_master [[ord::get_db] findMaster $new_name]
   $inst setDoNotTouch 0
   $inst swapMaster $new_master
   $inst setPlacementStatus PLACED
