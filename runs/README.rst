@@ -362,3 +362,28 @@ in tracks, and DRC counts the detailed router's violations left.
      - 139,602
      - 5,621,455 (C, after global route)
      - r30_labeling_row_rule_layout.rst
+   * - r31
+     - 1740941 (region), 0ad5e25, c9a9c3e, 6d5e33d, 4b4bd05 and 9e495e0
+     - the labeler held to band K by a region (global route); the run queue and the late row
+       end test; the stages' event registers; the payload queue; the predecoded labels, run
+       slice and frame counts' register; the clock leaf ECO
+     - +0.071 (9e495e0, check-route); -0.536 (6d5e33d); -6.53 (c9a9c3e); -5.88 (0ad5e25)
+     -
+     - +0.006 (9e495e0, fast)
+     - 156 (9e495e0); 228 (6d5e33d); 56,864 (region)
+     - 0
+     - 154,404 (9e495e0)
+     - 5,543,287 (60.75%, 9e495e0)
+     - r31_labeling_row_rule_second_layouts.rst
+   * - r32
+     - RELEASE_COMMIT
+     - ``make signoff SIGNOFF_CONFIG="signoff/cavern_dwa.toml --release --record"`` from a
+       clean checkout: flow, hand-off views, project checks, whole sign-off
+     - +0.093 (sign-off, slow)
+     -
+     - +0.003 (sign-off, fast)
+     - 156
+     - 0
+     - 154,381
+     - 3,143,350 (cells)
+     - r32_release_2_signoff.rst, README

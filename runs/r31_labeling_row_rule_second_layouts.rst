@@ -150,7 +150,8 @@ At each of commits 0ad5e25, c9a9c3e, 6d5e33d and 4b4bd05: the sign-off command's
 gave 128.00 cycles a row; ``make units-sim`` passed.
 
 Sustained run in the simulator (``+test=sustained``), cycles a row, by the run queue's
-size, on the RTL of commit 0ad5e25:
+size; the queue of 32 on the RTL of commit 4b4bd05 (8a77be9 gave the same), the others on
+that of commit 0ad5e25:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,7 @@ size, on the RTL of commit 0ad5e25:
      - seed 1
      - seed 2
      - seed 3
-   * - 32 (kept; commit 8a77be9's figures)
+   * - 32 (kept)
      - 128.00
      - 128.00
      - 128.14
@@ -176,3 +177,60 @@ A probe with the row end's wait for the frame-end mark taken out passed the benc
 framing, labels and sweep runs and all 24 row cost cases; the labeler's unit testbench
 failed on it (10 to 24 blobs counted in the wrong frame), and it gained a case aimed at
 this wait (commit c62644f).
+
+The layout of commits 4b4bd05 and 9e495e0
+-----------------------------------------
+
+Commit 4b4bd05 synthesizes to 154,404 cells (26,058 registers) and meets 8 ns by 0.57 ns on
+the synthesizer's estimate. In the release outline it starts at 60.75%, and global routing
+ends at 156 tracks of overflow on 154 gcell edges, none short of tracks and all with free
+tracks (148 of them on Metal2's vertical tracks; the global router stops its congestion
+passes at the 26th of 30, and at the 26th of 100 in a trial). The routed repair kept setup
+at +0.014 ns and hold at +0.079 ns on its own extraction after round 2 of six.
+``make check-route`` read setup -0.125 ns at the slow corner at the run builder's output
+register, and ``make skew`` found 19 clock pins over 150 ps of slew at the slow corner, up
+to 237 ps, behind two leaf buffers of the run queue's registers and a few gate feeds.
+
+The ECO stage now strengthens each clock driver whose sinks see more than 140 ps at the
+slow corner on the extracted routes, by one buffer size, or two above 200 ps, legalizes
+it with every other cell locked and routes its two nets again (commits b2dde65 and
+9e495e0). On the routed database of 4b4bd05 it strengthened eight drivers and left no
+router and no antenna violation. The layout of commit 9e495e0, built by ``make`` at eight
+threads and again from a clean checkout with the same DEF byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 9e495e0
+   * - check-route, func: setup slow, hold slow, setup fast, hold fast
+     - +0.071 (u_map.host_rdata[0]), +0.125, +2.686, +0.006 (u_label.u_eq A_ADDR[7])
+   * - check-route, shift: setup slow, hold slow, setup fast, hold fast
+     - +5.886, +0.259, +7.161, +0.057
+   * - router violations, antenna violations
+     - 0, 0
+   * - make skew: skew slow, fast
+     - 0.387, 0.159
+   * - clock-pin slew slow, typical, fast (ps)
+     - 160, 110, 90 (clockgate$_51, on a leaf driven by the largest buffer)
+   * - mean SRAM clock pin against mean flop, slow, fast
+     - -0.085, -0.052 (earliest SRAM -0.200 at the slow corner)
+
+The whole sign-off of this layout (``make signoff SIGNOFF_CONFIG="signoff/cavern_dwa.toml
+--record"`` from a clean checkout) passed 26 checks and failed three: drc with two faults
+of rule NW.b1, where a filler's N-well stood 1.44 um from a trajectory macro's N-well
+against 1.8 um, and slack and goals only because their pending rows had nothing left under
+them. Commit d17b85c takes out the fillers whose N-well faces an SRAM edge in the row next
+to it (341 fillers) and removes the two rows; its sign-off is run r32 (run record
+"Release 2.0: sign-off").
+
+The 62% outline
+---------------
+
+The same netlist in a core of 3,784.32 x 2,362.50 um (62.00% starting utilization, die
+3,804.32 x 2,382.50 um) overflowed global routing by 241 tracks on 235 gcell edges, none
+short, with -3.31 ns after global route against -4.36 in the release outline but a total
+negative slack of -1,292 ns against -155. The routed repair ended at -0.126 ns on its own
+extraction with six pins over their limits, and the clock leaf ECO strengthened ten
+drivers and left ten nets touching neighbouring wires, which the extraction refused
+(RCX-0577). The outline was not taken on; the release keeps release 1.2's outline at 60.75%.

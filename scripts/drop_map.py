@@ -19,6 +19,36 @@ def colour(fraction):
     return stops[-1][1]
 
 
+# Digits and the letters of "mV" as 3 x 5 bitmaps, for the scale's figures
+GLYPHS = {
+    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
+    "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
+    "4": ["101", "101", "111", "001", "001"], "5": ["111", "100", "111", "001", "111"],
+    "6": ["111", "100", "111", "101", "111"], "7": ["111", "001", "010", "010", "010"],
+    "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
+    ".": ["000", "000", "000", "000", "010"], " ": ["000", "000", "000", "000", "000"],
+    "m": ["000", "000", "110", "111", "101"], "V": ["101", "101", "101", "101", "010"],
+}
+
+
+def draw_text(pixels, text, left, top, scale=2, ink=(0, 0, 0)):
+    """Draws text into the pixel rows, each glyph 3 x 5 at the given scale, one column apart."""
+    x = left
+    for char in text:
+        glyph = GLYPHS[char]
+        for gy, line in enumerate(glyph):
+            for gx, bit in enumerate(line):
+                if bit != "1":
+                    continue
+                for dy in range(scale):
+                    for dx in range(scale):
+                        row = top + gy * scale + dy
+                        column = x + gx * scale + dx
+                        if 0 <= row < len(pixels) and 0 <= column < len(pixels[row]):
+                            pixels[row][column] = ink
+        x += 4 * scale
+
+
 def write_png(path, pixels):
     height = len(pixels)
     width = len(pixels[0])
@@ -70,6 +100,19 @@ def main():
         pixels.append([(255, 255, 255)] * columns)
     for _ in range(8):
         pixels.append([colour(column / (columns - 1)) for column in range(columns)])
+    # Figures under the scale bar, in mV: a tick and its value at each fifth of the full scale
+    label_top = len(pixels) + 4
+    for _ in range(16):
+        pixels.append([(255, 255, 255)] * columns)
+    for step in range(6):
+        value = args.full_scale * step / 5
+        column = round(step * (columns - 1) / 5)
+        for row in range(label_top - 4, label_top - 1):
+            pixels[row][column] = (0, 0, 0)
+        text = f"{value:g}" + (" mV" if step == 5 else "")
+        width = len(text) * 8 - 2
+        left = min(max(column - width // 2, 0), columns - width)
+        draw_text(pixels, text, left, label_top)
     write_png(args.png, pixels)
     print(f"{args.png}: worst {peak:.1f} mV, scale 0 to {args.full_scale:.0f} mV, {columns} x {rows} bins")
 
