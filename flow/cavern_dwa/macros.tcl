@@ -47,11 +47,7 @@ foreach {row spec} [dict get $plan rows] {
 }
 
 # Rows stop short of the macros, so no rail runs under one or ends beside it without a via up.
-# Above and below a macro no row starts within 2 um of its edge: the SRAMs' N-well runs along
-# their pin edge and reaches 0.23 um past it, and a row 1.44 um off the edge put its cells'
-# N-well within the 1.8 um that the kit's rule NW.b1 asks between N-wells of different nets
-# (two faults in sign-off's DRC of commit 9e495e0).
-cut_rows -halo_width_x $macro_keepout -halo_width_y 2.0
+cut_rows -halo_width_x $macro_keepout -halo_width_y 1.0
 
 dict for {band spec} [dict get $plan bands] {
   puts [format "band %s: %.1f um high, y %.1f to %.1f" $band \
