@@ -11,8 +11,8 @@ the twelve supply taps on TopMetal1, and drives the two clocks, the two resets a
 pins as described below. What the ports mean and how the block behaves at them is given in
 *CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
 
-Figures in this document come from the routed layout of commit f5ac94d, the final layout,
-and its full sign-off (runs table, run r15), unless a section names another source.
+Figures in this document come from the routed layout of release 2.0 at commit d17b85c and
+its full sign-off (runs table, run r32), unless a section names another source.
 
 
 Pins
@@ -49,7 +49,7 @@ this whole budget is spent inside it, from the taps to the cells. The chip must 
 hold every tap at the nominal voltage, and its own grid, bumps and package are budgeted
 outside these figures.
 
-For sizing the chip's feed, sign-off gives 328.8 mW over the virus window at the typical
+For sizing the chip's feed, sign-off gives 347.3 mW over the virus window at the typical
 corner. Its activity comes from a simulation without cell delays, so glitch power is not
 included. Both rails are within the drop limit.
 
@@ -59,13 +59,13 @@ included. Both rails are within the drop limit.
    * - Figure
      - Value
    * - current per rail at 1.2 V and the virus's power
-     - 274 mA
+     - 289 mA
    * - current per rail at 1.25 times that power
-     - 342 mA
+     - 362 mA
    * - static drop on ``VDD`` at the virus's power
-     - 1.25% (15.0 mV)
+     - 1.08% (13.0 mV)
    * - static drop on ``VSS`` at the virus's power
-     - 0.75% (9.0 mV)
+     - 0.69% (8.3 mV)
 
 
 Clocks
@@ -238,7 +238,7 @@ The functional budgets apply unchanged in scan shift, where the period is 40 ns.
 Scan and test pins
 ==================
 
-Every register is a scan flop, 27,024 in all, stitched by location after placement into 16
+Every register is a scan flop, 26,058 in all, stitched by location after placement into 16
 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those
 that ``make check-floorplan`` traces on the placed block.
 
@@ -248,17 +248,17 @@ that ``make check-floorplan`` traces on the placed block.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0 to 13
      - ``core_clk``
-     - 1,794
-   * - 2, 4, 6, 8, 10, 12, 14
+     - 1,730
+   * - 14
      - ``core_clk``
-     - 1,795
+     - 1,731
    * - 15
      - ``fab_clk``
      - 107
 
-A full load takes 1,795 shift cycles, 71.8 µs at 25 MHz. The test pins are set as follows:
+A full load takes 1,731 shift cycles, 69.2 µs at 25 MHz. The test pins are set as follows:
 
 .. list-table::
    :header-rows: 1

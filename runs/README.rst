@@ -370,14 +370,14 @@ in tracks, and DRC counts the detailed router's violations left.
      - +0.071 (9e495e0, check-route); -0.536 (6d5e33d); -6.53 (c9a9c3e); -5.88 (0ad5e25)
      -
      - +0.006 (9e495e0, fast)
-     - 156 (9e495e0); 228 (6d5e33d); 56,864 (region)
+     - 156 (9e495e0); 228 (6d5e33d); 56,370 (region)
      - 0
      - 154,404 (9e495e0)
      - 5,543,287 (60.75%, 9e495e0)
      - r31_labeling_row_rule_second_layouts.rst
    * - r32
-     - RELEASE_COMMIT
-     - ``make signoff SIGNOFF_CONFIG="signoff/cavern_dwa.toml --release --record"`` from a
+     - 1cac610
+     - ``make signoff SIGNOFF_CONFIG="signoff/cavern_dwa.toml --record"`` from a
        clean checkout: flow, hand-off views, project checks, whole sign-off
      - +0.093 (sign-off, slow)
      -

@@ -48,7 +48,7 @@ of commit 1740941:
      - -0.56
    * - global routing overflow (tracks, gcell edges, edges short)
      - 407, 372, 0
-     - 56,864, 36,691, 30,719
+     - 56,370, 36,956, 30,429
    * - WNS after global route
      - -10.22
      - -4.83
