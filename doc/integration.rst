@@ -110,15 +110,15 @@ the block.
      - Fast, earliest
      - Fast, latest
    * - ``core_clk``
-     - 1.68
-     - 2.26
-     - 0.72
-     - 1.11
+     - 2.10
+     - 2.49
+     - 0.93
+     - 1.09
    * - ``fab_clk``
-     - 1.15
-     - 1.21
-     - 0.48
-     - 0.51
+     - 0.69
+     - 0.72
+     - 0.31
+     - 0.32
 
 
 Resets
@@ -354,29 +354,29 @@ the views of the final layout.
      - Size
      - Content
    * - ``cavern_dwa.gds``
-     - 290 MB
+     - 278 MB
      - the flow's final GDS, with the cells' and SRAMs' layouts merged in
    * - ``cavern_dwa.lef``
-     - 475 kB
+     - 497 kB
      - LEF abstract: 923 signal pins on their layers at the die edge, ``VDD`` and ``VSS``
        with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to
        TopMetal2
    * - ``cavern_dwa.v``
-     - 25 MB
+     - 24 MB
      - routed netlist without supplies, fill cells left out
    * - ``cavern_dwa.pg.v``
-     - 31 MB
+     - 30 MB
      - routed netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins connected
    * - ``cavern_dwa_slow.lib``, ``cavern_dwa_fast.lib``
-     - 3.0 MB each
+     - 3.1 MB each
      - timing models of the functional mode at 1.08 V, 125 °C and 1.32 V, −40 °C
        (libraries ``cavern_dwa_slow`` and ``cavern_dwa_fast``, cell ``cavern_dwa``)
    * - ``cavern_dwa_slow.spef``, ``cavern_dwa_fast.spef``
-     - 474 MB, 445 MB
+     - 452 MB, 424 MB
      - parasitics of the routed wires, extracted with the kit's rules and the corner's
        capacitance scale (1.12 slow, 0.88 fast)
    * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
-     - 399 kB, 402 kB
+     - 422 kB, 405 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
 Each timing model is written by a router run that loads its own corner and that corner's
@@ -396,11 +396,11 @@ ports of the two netlists and the clock periods of each mode's constraints.
 delays, an output without arcs and a netlist without supplies in copies of the views, and
 passes only when each turns its check from pass to fail.
 
-On the views of the final layout ``make check-handoff`` passes. The LEF gives one block of
+On the views of release 2.0 (run r32) ``make check-handoff`` passes. The LEF gives one block of
 3,840.00 x 2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and
 514 on Metal3) and six shapes for each supply, each Liberty file gives the cell with the
-same 923 ports, and the ``core_clk`` insertion delay is 2.26 ns in the slow model against
-1.11 ns in the fast one. The netlist without supplies is identical to the flow's final
+same 923 ports, and the ``core_clk`` insertion delay is 2.49 ns in the slow model against
+1.09 ns in the fast one. The netlist without supplies is identical to the flow's final
 netlist. The self-test was not run on these views.
 
 
