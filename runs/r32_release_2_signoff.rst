@@ -13,11 +13,13 @@ hand-off views read back) and then ``signoff run signoff/cavern_dwa.toml --recor
   failed three: drc (two faults of NW.b1), and slack and goals only because their pending
   rows (``cavern_dwa:slack``, ``cavern_dwa:goals:bench_row_cycles``) had nothing left under
   them. Its DEF was byte for byte that of the working build of the same commit.
-* run r32, commit 1cac610, with those two rows removed and the two DRC faults listed:
-  SIGNOFF_RESULT
+* run r32, commit 1cac610, with those two rows removed and the DRC faults listed in
+  signoff/pending: SIGNOFF OPEN, 28 checks passed, drc open (the same two faults), and
+  frozen, rebuilt, levels, faults and record not applicable (record wrote the figures into
+  runs/signoff.csv). Every figure below is the same in both runs.
 
-Figures (run r32a; RUN32_FIGURES_NOTE)
---------------------------------------
+Figures (run r32)
+-----------------
 
 .. list-table:: Worst slack by mode and corner, ns (sign-off)
    :header-rows: 1
@@ -96,14 +98,15 @@ files by ``scripts/drop_map.py`` with a scale in mV.
 The NW.b1 faults
 ----------------
 
-Both faults lie 392 um into the pin edge of a trajectory macro of row R5 (orientation MX),
-where the first cell row above the macro starts 1.44 um off its edge. The macro's N-well
-runs along its pin edge and reaches 0.23 um past it (to 633.83 um), and the row's N-well
-starts at 634.65 um, 0.82 um away: more than the 0.62 um under which the deck merges two
-N-wells, and less than the 1.8 um that NW.b1 asks between N-wells of different nets. The
-same spacing holds along both macros' whole edges, under a row whose N-well is one piece
-across each macro; why the deck takes the two N-wells as different nets at these two
-places only was not found. Two fixes were tried on the routed block and its floorplan:
+Each fault runs along the whole pin edge of one trajectory macro of row R5 (orientation
+MX; the deck's marker spans 279.36 to 1,064.40 um and 2,775.84 to 3,561.92 um at y 633.83 to
+634.65 um; the report names one point of each). The macro's N-well runs along its pin edge
+and reaches 0.23 um past it, to 633.83 um; the first cell row above the macro starts
+1.44 um off its edge in the orientation that puts its N-well at the bottom, from 634.65 um,
+so the two stand 0.82 um apart: more than the 0.62 um under which the deck merges two
+N-wells, and less than the 1.8 um that NW.b1 asks between N-wells of different nets. No
+other macro edge gives a fault. Two
+fixes were tried on the routed block and its floorplan:
 
 * Taking out the fillers in the row next to every SRAM edge where the row's N-well faces
   the SRAM (341 fillers): the logic cells left there (the tie cells at the macros' pins,
@@ -114,6 +117,6 @@ places only was not found. Two fixes were tried on the routed block and its floo
   -2.316 ns of setup (check-route -2.368 ns at ``u_label.prev_y``, from ``u_label.d_root``
   through the read of the alive bits on undersized drivers over long wires).
 
-Neither was kept. A fix needs either the row spacing of the second without its placement
-change, or the fillers' N-well joined to the macro's where no logic cell stands beside the
-edge.
+Neither was kept. A fix needs the row above these two macros cut, or the macros moved so
+that the row's P-well faces them, while the placement and its timing are held; a third
+whole sign-off did not fit in the time left for this release.
