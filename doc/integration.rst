@@ -11,8 +11,8 @@ the twelve supply taps on TopMetal1, and drives the two clocks, the two resets a
 pins as described below. What the ports mean and how the block behaves at them is given in
 *CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
 
-Figures in this document come from the routed layout of commit f5ac94d, the final layout,
-and its full sign-off (runs table, run r15), unless a section names another source.
+Figures in this document come from the routed layout of release 2.0 at commit d17b85c and
+its full sign-off (runs table, run r32), unless a section names another source.
 
 
 Pins
@@ -49,7 +49,7 @@ this whole budget is spent inside it, from the taps to the cells. The chip must 
 hold every tap at the nominal voltage, and its own grid, bumps and package are budgeted
 outside these figures.
 
-For sizing the chip's feed, sign-off gives 328.8 mW over the virus window at the typical
+For sizing the chip's feed, sign-off gives 347.3 mW over the virus window at the typical
 corner. Its activity comes from a simulation without cell delays, so glitch power is not
 included. Both rails are within the drop limit.
 
@@ -59,13 +59,13 @@ included. Both rails are within the drop limit.
    * - Figure
      - Value
    * - current per rail at 1.2 V and the virus's power
-     - 274 mA
+     - 289 mA
    * - current per rail at 1.25 times that power
-     - 342 mA
+     - 362 mA
    * - static drop on ``VDD`` at the virus's power
-     - 1.25% (15.0 mV)
+     - 1.08% (13.0 mV)
    * - static drop on ``VSS`` at the virus's power
-     - 0.75% (9.0 mV)
+     - 0.69% (8.3 mV)
 
 
 Clocks
@@ -110,15 +110,15 @@ the block.
      - Fast, earliest
      - Fast, latest
    * - ``core_clk``
-     - 1.68
-     - 2.26
-     - 0.72
-     - 1.11
+     - 2.10
+     - 2.49
+     - 0.93
+     - 1.09
    * - ``fab_clk``
-     - 1.15
-     - 1.21
-     - 0.48
-     - 0.51
+     - 0.69
+     - 0.72
+     - 0.31
+     - 0.32
 
 
 Resets
@@ -238,7 +238,7 @@ The functional budgets apply unchanged in scan shift, where the period is 40 ns.
 Scan and test pins
 ==================
 
-Every register is a scan flop, 27,024 in all, stitched by location after placement into 16
+Every register is a scan flop, 26,058 in all, stitched by location after placement into 16
 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below are those
 that ``make check-floorplan`` traces on the placed block.
 
@@ -248,17 +248,17 @@ that ``make check-floorplan`` traces on the placed block.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0 to 13
      - ``core_clk``
-     - 1,794
-   * - 2, 4, 6, 8, 10, 12, 14
+     - 1,730
+   * - 14
      - ``core_clk``
-     - 1,795
+     - 1,731
    * - 15
      - ``fab_clk``
      - 107
 
-A full load takes 1,795 shift cycles, 71.8 µs at 25 MHz. The test pins are set as follows:
+A full load takes 1,731 shift cycles, 69.2 µs at 25 MHz. The test pins are set as follows:
 
 .. list-table::
    :header-rows: 1
@@ -354,29 +354,29 @@ the views of the final layout.
      - Size
      - Content
    * - ``cavern_dwa.gds``
-     - 290 MB
+     - 278 MB
      - the flow's final GDS, with the cells' and SRAMs' layouts merged in
    * - ``cavern_dwa.lef``
-     - 475 kB
+     - 497 kB
      - LEF abstract: 923 signal pins on their layers at the die edge, ``VDD`` and ``VSS``
        with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to
        TopMetal2
    * - ``cavern_dwa.v``
-     - 25 MB
+     - 24 MB
      - routed netlist without supplies, fill cells left out
    * - ``cavern_dwa.pg.v``
-     - 31 MB
+     - 30 MB
      - routed netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins connected
    * - ``cavern_dwa_slow.lib``, ``cavern_dwa_fast.lib``
-     - 3.0 MB each
+     - 3.1 MB each
      - timing models of the functional mode at 1.08 V, 125 °C and 1.32 V, −40 °C
        (libraries ``cavern_dwa_slow`` and ``cavern_dwa_fast``, cell ``cavern_dwa``)
    * - ``cavern_dwa_slow.spef``, ``cavern_dwa_fast.spef``
-     - 474 MB, 445 MB
+     - 452 MB, 424 MB
      - parasitics of the routed wires, extracted with the kit's rules and the corner's
        capacitance scale (1.12 slow, 0.88 fast)
    * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
-     - 399 kB, 402 kB
+     - 422 kB, 405 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
 Each timing model is written by a router run that loads its own corner and that corner's
@@ -396,11 +396,11 @@ ports of the two netlists and the clock periods of each mode's constraints.
 delays, an output without arcs and a netlist without supplies in copies of the views, and
 passes only when each turns its check from pass to fail.
 
-On the views of the final layout ``make check-handoff`` passes. The LEF gives one block of
+On the views of release 2.0 (run r32) ``make check-handoff`` passes. The LEF gives one block of
 3,840.00 x 2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and
 514 on Metal3) and six shapes for each supply, each Liberty file gives the cell with the
-same 923 ports, and the ``core_clk`` insertion delay is 2.26 ns in the slow model against
-1.11 ns in the fast one. The netlist without supplies is identical to the flow's final
+same 923 ports, and the ``core_clk`` insertion delay is 2.49 ns in the slow model against
+1.09 ns in the fast one. The netlist without supplies is identical to the flow's final
 netlist. The self-test was not run on these views.
 
 

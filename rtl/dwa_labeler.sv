@@ -38,22 +38,56 @@ module dwa_labeler
   localparam int QUEUE_BITS = 9;
   localparam int QUEUE_ENTRIES = 512;
 
+  // An event's control travels through the stages. Its run's figures for the moment store
+  // wait in the payload queue instead, from stage J to stage D, so that the wide registers stay
+  // off the stages that read the label sets.
   typedef struct packed {
     logic token;
     logic row_last;
     logic frame_last;
+    logic contact;
+    logic [RUN_INDEX_BITS-1:0] index;
+    logic pair;
+    logic first;
+    logic last;
+    logic split_head;
+  } event_t;
+
+  typedef struct packed {
     logic [Y_BITS-1:0] y;
     logic [EDGE_BITS-1:0] l16;
     logic [EDGE_BITS-1:0] r16;
     logic [RUN_AREA_BITS-1:0] area;
     logic [RUN_SUM_W_BITS-1:0] sum_w;
     logic [RUN_SUM_WX_BITS-1:0] sum_wx;
-    logic contact;
-    logic [RUN_INDEX_BITS-1:0] index;
-    logic pair;
-    logic first;
-    logic last;
-  } event_t;
+  } payload_t;
+
+  // Labels that select one bit of the 512-bit sets are also held predecoded, as three one-hot
+  // groups of eight, so that each one-hot line is a single AND gate from registers.
+  function automatic logic [23:0] predecode(input logic [LABEL_BITS-1:0] label);
+    logic [23:0] lines;
+    lines = '0;
+    lines[label[2:0]] = 1'b1;
+    lines[8 + label[5:3]] = 1'b1;
+    lines[16 + label[8:6]] = 1'b1;
+    return lines;
+  endfunction
+
+  function automatic logic [LABELS-1:0] onehot_of(input logic [23:0] lines);
+    logic [LABELS-1:0] bits;
+    for (int i = 0; i < LABELS; i++) begin
+      bits[i] = lines[i % 8] & lines[8 + (i / 8) % 8] & lines[16 + i / 64];
+    end
+    return bits;
+  endfunction
+
+  if (LABEL_BITS != 9 || LABELS != 512) begin : g_predecode_check
+    $error("the predecoded labels assume 512 labels of 9 bits");
+  end
+
+  logic [23:0] e_x_pre;
+  logic [23:0] e_y_pre;
+  logic [23:0] d_root_pre;
 
   // run table: four macros, {row parity, index bit 1}, two entries a word
   logic [3:0] rt_rd_en;
@@ -149,6 +183,7 @@ module dwa_labeler
   logic [LABEL_BITS-1:0] run_x;
   logic e_set;
   logic e_merge;
+  logic e_turn;
   logic [LABEL_BITS-1:0] e_x;
   logic [LABEL_BITS-1:0] e_y;
   logic c_chase_now;
@@ -196,18 +231,35 @@ module dwa_labeler
     j_ev.token = run.token;
     j_ev.row_last = run.row_last && j_last;
     j_ev.frame_last = run.frame_last;
-    j_ev.y = run.y;
-    j_ev.l16 = run.l16;
-    j_ev.r16 = run.r16;
-    j_ev.area = run.area;
-    j_ev.sum_w = run.sum_w;
-    j_ev.sum_wx = run.sum_wx;
     j_ev.contact = run.contact && !run.token;
     j_ev.index = j_next;
     j_ev.pair = j_pair;
     j_ev.first = !j_busy;
     j_ev.last = j_last;
+    j_ev.split_head = 1'b0;
   end
+
+  // Payload queue: one entry for each event that J emits, taken off when stage D is done with
+  // the event, or with the second of the two that stage A makes of a split. J's credits hold at
+  // most four events in stages T, L and A, and stages B, C and D hold one each, so eight
+  // entries never fill.
+  payload_t pq [8];
+  logic [2:0] pq_wr;
+  logic [2:0] pq_rd;
+  payload_t d_pl;
+
+  always_ff @(posedge clk) begin
+    if (j_emit) begin
+      pq[pq_wr].y <= run.y;
+      pq[pq_wr].l16 <= run.l16;
+      pq[pq_wr].r16 <= run.r16;
+      pq[pq_wr].area <= run.area;
+      pq[pq_wr].sum_w <= run.sum_w;
+      pq[pq_wr].sum_wx <= run.sum_wx;
+    end
+  end
+
+  assign d_pl = pq[pq_rd];
 
   always_comb begin
     rt_rd_en = '0;
@@ -369,12 +421,44 @@ module dwa_labeler
     end
   end
 
+  // The events of stages B and C wait in two registers a stage, written in turn: the one that
+  // the stage does not hold takes the event before it in every cycle, and the stage turns to it
+  // when the event moves on. The wide registers so load by a register's select, and only the
+  // select waits for the late decision of the stages behind.
+  event_t a_next_ev;
+  event_t b_slot [2];
+  logic b_cur;
+  event_t c_slot [2];
+  logic c_cur;
+
+  always_comb begin
+    a_next_ev = a_ev;
+    a_next_ev.first = a_out_first;
+    a_next_ev.last = a_out_last;
+    a_next_ev.row_last = a_ev.row_last && a_out_last;
+    a_next_ev.split_head = a_splitting;
+  end
+
+  assign b_ev = b_slot[b_cur];
+  assign c_ev = c_slot[c_cur];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_cur <= 1'b0;
+      c_cur <= 1'b0;
+    end else begin
+      if (b_free && a_go) b_cur <= !b_cur;
+      if (c_free && b_go) c_cur <= !c_cur;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_slot[!b_cur] <= a_next_ev;
+    c_slot[!c_cur] <= b_ev;
+  end
+
   always_ff @(posedge clk) begin
     if (b_free && a_go) begin
-      b_ev <= a_ev;
-      b_ev.first <= a_out_first;
-      b_ev.last <= a_out_last;
-      b_ev.row_last <= a_ev.row_last && a_out_last;
       b_label <= a_entry[LABEL_BITS-1:0];
       b_labeled <= a_labeled;
       b_unlabeled <= a_unlabeled;
@@ -490,7 +574,6 @@ module dwa_labeler
 
   always_ff @(posedge clk) begin
     if (c_free && b_go) begin
-      c_ev <= b_ev;
       c_addr <= b_label;
       c_stored <= b_label;
       c_labeled <= b_labeled;
@@ -618,18 +701,47 @@ module dwa_labeler
   // queued. The test reads registers only: the blobs that end are those alive in the previous
   // row and not in this one, less the roots that stage E and this event are about to give a
   // run. Where it errs, it waits.
+  //
+  // The two sets are taken a cycle late, from registers, so that the 512-bit reductions stay off
+  // the decision's path. Between row turns neither set grows from one cycle to the next: a root
+  // leaves the kept ones only when stage E or this row's vector takes it on, a merge gives the run's
+  // own label, already in this row, the absorbed label's bits, and a set only adds to this row. An
+  // event that stage D holds may give stage E a set, so it counts in the second set. In the cycle of
+  // a turn's vector update and the one after it, the late sets are stale, and a row end waits.
   logic [LABELS-1:0] prev_next;
   logic [LABELS-1:0] cur_next;
   logic turn_wait;
+  logic ends_now;
+  logic any_now;
+  logic ends_q;
+  logic any_q;
+  logic turn_seen_q;
 
   always_comb begin
     logic [LABELS-1:0] keep;
     keep = '0;
-    if (d_labeled) keep[d_root] = 1'b1;
-    if (e_set || e_merge) keep[e_x] = 1'b1;
-    if (e_merge) keep[e_y] = 1'b1;
-    if (d_ev.frame_last) turn_wait = fe_pending && (|alive_prev || |alive_cur || e_set || e_merge || !d_ev.token);
-    else turn_wait = fe_pending && |(alive_prev & ~alive_cur & ~keep);
+    if (d_valid && d_labeled) keep = keep | onehot_of(d_root_pre);
+    if (e_set || e_merge) keep = keep | onehot_of(e_x_pre);
+    if (e_merge) keep = keep | onehot_of(e_y_pre);
+    ends_now = |(alive_prev & ~alive_cur & ~keep);
+    any_now = |alive_prev || |alive_cur || e_set || e_merge || (d_valid && !d_ev.token);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ends_q <= 1'b1;
+      any_q <= 1'b1;
+      turn_seen_q <= 1'b1;
+    end else begin
+      ends_q <= ends_now;
+      any_q <= any_now;
+      turn_seen_q <= e_turn;
+    end
+  end
+
+  always_comb begin
+    if (d_ev.frame_last) turn_wait = fe_pending && (e_turn || turn_seen_q || any_q || !d_ev.token);
+    else turn_wait = fe_pending && (e_turn || turn_seen_q || ends_q);
   end
 
   always_comb begin
@@ -644,12 +756,12 @@ module dwa_labeler
     d_merge = 1'b0;
     cmd_send = 1'b0;
     cmd = '0;
-    cmd.y = d_ev.y;
-    cmd.l16 = d_ev.l16;
-    cmd.r16 = d_ev.r16;
-    cmd.area = d_ev.area;
-    cmd.sum_w = d_ev.sum_w;
-    cmd.sum_wx = d_ev.sum_wx;
+    cmd.y = d_pl.y;
+    cmd.l16 = d_pl.l16;
+    cmd.r16 = d_pl.r16;
+    cmd.area = d_pl.area;
+    cmd.sum_w = d_pl.sum_w;
+    cmd.sum_wx = d_pl.sum_wx;
     eq_write = 1'b0;
     eq_write_addr = d_root;
     eq_write_parent = run_x;
@@ -752,7 +864,11 @@ module dwa_labeler
       d_state <= D_MAIN;
       run_has_x <= 1'b0;
       run_ovf <= 1'b0;
+      pq_wr <= '0;
+      pq_rd <= '0;
     end else begin
+      if (j_emit) pq_wr <= pq_wr + 1'b1;
+      if (d_valid && d_done && !d_ev.split_head) pq_rd <= pq_rd + 1'b1;
       if (d_free) begin
         d_valid <= c_go;
         d_state <= D_MAIN;
@@ -766,10 +882,13 @@ module dwa_labeler
     end
   end
 
+  // Stage D's registers load whenever D is free, so that their enable does not wait for stage
+  // C's chase decision; d_valid says whether the event is D's.
   always_ff @(posedge clk) begin
-    if (c_go) begin
+    if (d_free) begin
       d_ev <= c_ev;
       d_root <= c_root;
+      d_root_pre <= predecode(c_root);
       d_labeled <= c_labeled;
       c_unlabeled_d <= c_unlabeled;
     end
@@ -866,7 +985,6 @@ module dwa_labeler
   // stage E: blob bits, a cycle after the decision
   logic cur_y;
   logic prev_y;
-  logic e_turn;
   logic e_frame_last;
 
   // The absorbed root's two bits are read in stage D with the update of stage E forwarded.
@@ -901,6 +1019,8 @@ module dwa_labeler
   always_ff @(posedge clk) begin
     e_x <= d_merge ? run_x : set_label;
     e_y <= d_root;
+    e_x_pre <= d_merge ? predecode(run_x) : predecode(set_label);
+    e_y_pre <= predecode(d_root);
     cur_y <= pick_cur;
     prev_y <= pick_prev;
     if (turn) begin
@@ -914,10 +1034,8 @@ module dwa_labeler
   logic [LABELS-1:0] closures;
 
   always_comb begin
-    onehot_x = '0;
-    onehot_y = '0;
-    onehot_x[e_x] = 1'b1;
-    onehot_y[e_y] = 1'b1;
+    onehot_x = onehot_of(e_x_pre);
+    onehot_y = onehot_of(e_y_pre);
     cur_next = alive_cur;
     prev_next = alive_prev;
     absorbed_next = absorbed_cur;
@@ -1183,6 +1301,7 @@ module dwa_labeler
   a_free_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid |-> (in_use[free_label] && outstanding != '0));
   a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cq_count <= 10'(QUEUE_ENTRIES));
   a_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rows_ahead != 2'd3);
+  a_payload_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) j_emit |-> 3'(pq_wr - pq_rd) <= 3'd6);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
