@@ -434,7 +434,7 @@ def run_reset(args, netlist_path, work, label="reset"):
 
 
 def control_flop(netlist, output):
-    """The flop whose Q reaches an output port through buffers."""
+    """The flop whose Q reaches an output port through buffers and inverters."""
     netlist.find_drivers(model_outputs(cell_models()[1]))
     net = output
     while True:
@@ -445,8 +445,9 @@ def control_flop(netlist, output):
         cell = netlist.cells[instance]
         if SCAN_FLOP.match(cell):
             return instance
-        if not SIGNAL_PASS.match(cell):
-            fail(f"{output} comes from {cell} {instance}, not from a flop through buffers")
+        # The routed repair also drives outputs through pairs of inverters.
+        if not SIGNAL_PASS.match(cell) and not cell.startswith("sg13g2_inv_"):
+            fail(f"{output} comes from {cell} {instance}, not from a flop through buffers and inverters")
         net = netlist.pins[instance]["A"]
 
 
