@@ -260,7 +260,9 @@ units-sim:
 # from which the netlist is written first.
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_final.v
 EQUIV_DIR ?= build/equiv
-EQUIV_THREADS ?= 2
+# The proof of release 2.0's routed netlist took 2,389 s at two threads in CI (217 s before the
+# labeling's stage registers and predecoded labels); it starts after the flow, when the cores are free.
+EQUIV_THREADS ?= 6
 EQUIV_ARGS = --work $(EQUIV_DIR) --synth-netlist $(NETLIST) --rtl-list $(BUILD_DIR)/rtl.f --sdc $(SDC_FILE) \
   --threads $(EQUIV_THREADS)
 
