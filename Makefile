@@ -142,11 +142,22 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call sram_view,gds,$(macro)))
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
+# The kit's rule values, for the N-well fills beside the SRAMs' pin edges (scripts/nwell_bridge.py)
+DRC_RULES_JSON := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py scripts/nwell_bridge.py
 	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final_merging.gds cavern_dwa $(PLATFORM_DIR)/sg13g2.lyt \
 	  $(GDS_LEFS) -- $(GDS_LAYOUTS) > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
-	mv $(BUILD_DIR)/6_final_merging.gds $@
+	$(PYTHON_KLAYOUT) scripts/nwell_bridge.py $(BUILD_DIR)/6_final_merging.gds $(BUILD_DIR)/6_final_bridged.gds cavern_dwa \
+	  $(DRC_RULES_JSON) $(MACROS) > $(LOGS)/6_nwell_bridge.log 2>&1 || { tail -5 $(LOGS)/6_nwell_bridge.log; exit 1; }
+	rm $(BUILD_DIR)/6_final_merging.gds
+	mv $(BUILD_DIR)/6_final_bridged.gds $@
 	@tail -1 $(LOGS)/6_gds.log
+	@tail -1 $(LOGS)/6_nwell_bridge.log
+
+.PHONY: nwell-bridge-selftest
+nwell-bridge-selftest:
+	$(PYTHON_KLAYOUT) scripts/nwell_bridge.py --selftest
 
 # Checks
 
@@ -197,7 +208,7 @@ signoff-front:
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
 # equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks
 # and the row cost cases
-ci: signoff-front final early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim
+ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
