@@ -23,11 +23,15 @@ set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
 # read 180 to 240 ps at the slow corner once routed and extracted, where the clock plan aims at
 # 150 ps at every corner. The driver of each clock net whose sinks see more than 140 ps at the slow
 # corner takes the next larger buffer, or the one after it above 200 ps (a trial took a leaf from
-# 237 to 160 ps with one step); it moves to a legal site, and its two nets are routed anew.
+# 237 to 160 ps with one step); it moves to a legal site, and its two nets are routed anew. Where
+# the driver is already the largest buffer, the sinks over the limit move to a second driver
+# beside it, fed from the same net.
 extract_corners $rc_rules {slow}
 set_propagated_clock [all_clocks]
 set leaf_slew_limit 0.14
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set largest_clock_buffer sg13g2_buf_16
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
 set leaf_resized {}
 set leaf_nets {}
 foreach net [$block getNets] {
@@ -36,16 +40,53 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {![dict exists $stronger $master]} continue
+  if {![dict exists $stronger $master] && $master ne $largest_clock_buffer} continue
   set worst 0.0
+  set far {}
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
       set worst $slew
     }
+    # Only clock pins of registers and clock gates count here: a buffer of the tree is balanced
+    # with its siblings and keeps its driver.
+    if {$slew ne "" && $slew > $leaf_slew_limit && ![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend far [get_full_name $pin]
+    }
   }
   if {$worst <= $leaf_slew_limit} continue
+  if {$master eq $largest_clock_buffer && ![llength $far]} continue
+  if {$master eq $largest_clock_buffer} {
+    # The driver is already the largest buffer: the sinks over the limit get a driver of their own,
+    # beside the first and fed from the same net, so their wire carries no other load.
+    set input_net [[$inst findITerm A] getNet]
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    set far_buffer [odb::dbInst_create $block $far_master [$inst getName]_far]
+    [$far_buffer findITerm A] connect $input_net
+    [$far_buffer findITerm X] connect $far_net
+    foreach name $far {
+      set cut [string last / $name]
+      set sink [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      set iterm [$sink findITerm [string range $name [expr {$cut + 1}] end]]
+      $sink setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    lassign [$inst getLocation] x y
+    $far_buffer setLocation $x $y
+    $far_buffer setPlacementStatus PLACED
+    lappend leaf_resized $far_buffer
+    foreach changed [list $net $far_net $input_net] {
+      if {[lsearch -exact $leaf_nets $changed] < 0} {
+        lappend leaf_nets $changed
+      }
+    }
+    puts [format "clock net %s: %.0f ps at the slow corner, %d sink(s) moved to %s (%s)" [$net getName] \
+      [expr {$worst * 1000}] [llength $far] [$far_buffer getName] [$far_master getName]]
+    continue
+  }
   set new_name [dict get $stronger $master]
   if {$worst > 0.2 && [dict exists $stronger $new_name]} {
     set new_name [dict get $stronger $new_name]
@@ -64,7 +105,7 @@ foreach net [$block getNets] {
   puts [format "clock net %s: %.0f ps at the slow corner, %s now %s" [$net getName] [expr {$worst * 1000}] \
     [$inst getName] [$new_master getName]]
 }
-puts "clock leaf drivers strengthened: [llength $leaf_resized]"
+puts "clock leaf drivers strengthened or added: [llength $leaf_resized]"
 
 set_global_routing_layer_adjustment Metal2 0.11
 set_global_routing_layer_adjustment Metal3 0.09
