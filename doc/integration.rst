@@ -11,8 +11,8 @@ the twelve supply taps on TopMetal1, and drives the two clocks, the two resets a
 pins as described below. What the ports mean and how the block behaves at them is given in
 *CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
 
-Figures in this document come from the routed layout of release 2.0 at commit d17b85c and
-its full sign-off (runs table, run r32), unless a section names another source.
+Figures in this document come from the routed layout of release 2.0 at commit 6b16019 and
+its full sign-off (runs table, run r33), unless a section names another source.
 
 
 Pins
@@ -376,7 +376,7 @@ the views of the final layout.
      - parasitics of the routed wires, extracted with the kit's rules and the corner's
        capacitance scale (1.12 slow, 0.88 fast)
    * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
-     - 422 kB, 405 kB
+     - 415 kB, 392 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
 Each timing model is written by a router run that loads its own corner and that corner's
@@ -396,7 +396,7 @@ ports of the two netlists and the clock periods of each mode's constraints.
 delays, an output without arcs and a netlist without supplies in copies of the views, and
 passes only when each turns its check from pass to fail.
 
-On the views of release 2.0 (run r32) ``make check-handoff`` passes. The LEF gives one block of
+On the views of release 2.0 (run r33) ``make check-handoff`` passes. The LEF gives one block of
 3,840.00 x 2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and
 514 on Metal3) and six shapes for each supply, each Liberty file gives the cell with the
 same 923 ports, and the ``core_clk`` insertion delay is 2.49 ns in the slow model against
@@ -447,10 +447,10 @@ The hand-off views add limitations of their own:
 * Each SPEF file is extracted with its corner's capacitance scale, the one sign-off uses,
   and the scale is written into the values. Both headers give ``*C_UNIT 1 PF``, while
   sign-off's own parasitics carry the scale in ``*C_UNIT`` instead, so a tool must not
-  scale these files again. Their total capacitance is 3,663 pF (slow) and 2,878 pF (fast),
-  2.3% more than sign-off reports as wire capacitance at the same corners.
-* The slow model gives ``core_clk`` a minimum period of 7.96 ns, so the block leaves about
-  40 ps at 8 ns. Sign-off's worst setup slack at the slow corner is +0.049 ns.
+  scale these files again. Their total capacitance is 3,615 pF (slow) and 2,841 pF (fast),
+  2.3% more than sign-off reports as wire capacitance at the same corners (run r33).
+* The slow model gives ``core_clk`` a minimum period of 7.93 ns, so the block leaves about
+  75 ps at 8 ns. Sign-off's worst setup slack at the slow corner is +0.098 ns (run r33).
 * The router's model writer leaves out path exceptions that have ``-to`` or ``-through``,
   so the crossing bounds and the BIST multicycle paths inside the block are not in the
   models. Such paths do not reach a port, but the models' internal minimum periods can be

@@ -387,3 +387,17 @@ in tracks, and DRC counts the detailed router's violations left.
      - 154,381
      - 3,143,350 (cells)
      - r32_release_2_signoff.rst, README
+   * - r33
+     - 7b690c6 (r33a), 6b16019 (r33), e1a4cd5 (r33r)
+     - rows cut after global placement, and on the routed block (both dropped); N-well
+       fills in the GDS; the clock leaf's second driver; ``make signoff`` with
+       ``--record`` from a clean checkout (SIGNOFF PASS), then ``--release``
+     - +0.098 (sign-off, slow); -0.193 (rows cut after placement); -0.37 (rows cut on the
+       routed block, ECO)
+     -
+     - +0.003 (sign-off, fast)
+     - 156; 169 (rows cut after placement)
+     - 0
+     - 154,381
+     - 3,143,374 (cells)
+     - r33_release_2_nwell_clock_leaf.rst, README
