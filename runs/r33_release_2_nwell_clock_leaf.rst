@@ -91,8 +91,12 @@ Sign-off
   frozen, rebuilt, levels, faults and record not applicable (record wrote 17 figures into
   runs/signoff.csv, committed as e1a4cd5). Its DEF equals that of the working build.
 * run r33r, commit e1a4cd5 (r33's recorded figures), ``signoff run
-  signoff/cavern_dwa.toml --release`` on r33's build with its own output folder: see
-  below.
+  signoff/cavern_dwa.toml --release -j 8`` on r33's build with its own output folder:
+  **SIGNOFF PASS** with the release bars, 30 checks passed (record: 19 of 19 items, every
+  recorded figure within 2%), frozen, rebuilt, levels and faults not applicable. Its
+  figures equal run r33's but for the RTL simulation's run time (24.2 s against 23.9 s). A first attempt at the default number of cores stopped without
+  a verdict after its power check: the machine's out-of-memory killer ended an 18.6 GB
+  process of the run while DRC and LVS ran beside it.
 
 .. list-table:: Worst slack by mode and corner, ns (sign-off, run r33)
    :header-rows: 1
