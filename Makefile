@@ -252,6 +252,7 @@ streaks-sim:
 # The testbench's row cost cases on the RTL, each window held to max(128, runs) cycles a row.
 # ROWCOST_RTL may name a folder whose files replace the RTL files of the same names. The self-test
 # plants faults into copies of the last run's logs and passes only when each fails the check.
+# Misses listed in signoff/pending under row_cost_cases or row_rule_cases are reported open.
 ROWCOST_DIR ?= build/row_cost
 ROWCOST_RTL ?=
 .PHONY: rowcost-sim rowcost-sim-selftest

@@ -26,15 +26,28 @@ TESTS = {
     "rowcost_closures": ["closures"],
     "rowcost_frame_end": ["frame_end_row", "frame_end_window"],
     "frame_turn": [],
+    "rowcost_bunched": ["bunched_128", "bunched_160", "bunched_256"],
+    "rowcost_dots": ["dots"],
+    "rowcost_threes": ["threes"],
+    "rowcost_frame_train": [f"train_{frame:02d}" for frame in range(12)],
+    "rowcost_sustained": ["sustained"],
 }
-PENDING_KEY = "row_cost_cases"
+
+# signoff/pending key under which a test's misses may stand open
+PENDING_KEYS = {test: "row_cost_cases" for test in TESTS}
+PENDING_KEYS.update({test: "row_rule_cases" for test in
+                     ("rowcost_bunched", "rowcost_dots", "rowcost_threes", "rowcost_frame_train",
+                      "rowcost_sustained")})
+
+# The sustained case always runs at seed 3, whose scene the sustained run found above 128 cycles a row.
+SEEDS = {"rowcost_sustained": 3}
 
 
-def pending_listed(key):
+def pending_keys():
     pending = ROOT / "signoff" / "pending"
     if not pending.exists():
-        return False
-    return any(line.split()[:1] == [key] for line in pending.read_text().splitlines())
+        return set()
+    return {line.split()[0] for line in pending.read_text().splitlines() if line.split()}
 
 
 def judge(test, text, status, row_cycles):
@@ -103,7 +116,7 @@ def simulate(args, tests):
     # one run a bench test
     period = design["clocks"][0]["period_ns"]
     for test in tests:
-        run = shlex.split(command) + ["-f", str(files), f"+test={test}", f"+seed={args.seed}",
+        run = shlex.split(command) + ["-f", str(files), f"+test={test}", f"+seed={SEEDS.get(test, args.seed)}",
                                       f"+period_ns={period}"]
         log = work / f"{test}.log"
         print(f"simulating: {shlex.join(run)}", flush=True)
@@ -125,19 +138,36 @@ def read_logs(work, tests):
     return logs
 
 
+def verdict(results, listed):
+    """Exit status and summary lines for (test, result) pairs, given the keys listed in pending."""
+    misses = [test for test, result in results if result[5] == "MISS"]
+    failures = sum(result[5] == "FAIL" for _, result in results)
+    if failures:
+        return 1, []
+    keys = sorted({PENDING_KEYS[test] for test in misses})
+    unlisted = [key for key in keys if key not in listed]
+    if unlisted:
+        return 1, [f"row cost: FAIL, misses not listed in signoff/pending under {', '.join(unlisted)}"]
+    lines = [f"row cost: OPEN, {sum(PENDING_KEYS[test] == key for test in misses)} cases miss, "
+             f"listed in signoff/pending under {key}" for key in keys]
+    return 0, lines
+
+
 def self_test(logs, row_cycles):
     """Plant faults into copies of a case's log from the last run; each must fail the check.
 
     The case is judged first against a bound of max(row cycles, its own figure rounded up), at
     which it passes, so that each planted fault is seen to turn a pass into a miss or a failure.
     """
+    # The case must have fewer runs than the lanes' cycles. At exactly 128 runs the bound stays at
+    # the runs when the lanes' cycles are cut, so a case at 128.00 would pass the cut bound.
     chosen = None
     for test, (text, status) in logs.items():
         for result in judge(test, text, status, row_cycles):
-            if chosen is None and result[5] in ("pass", "MISS") and result[2] is not None and result[2] <= row_cycles:
+            if chosen is None and result[5] in ("pass", "MISS") and result[2] is not None and result[2] < row_cycles:
                 chosen = (test, result)
     if chosen is None:
-        print("SELF-TEST FAIL: the last run has no case within the lanes' bound whose bench passed")
+        print("SELF-TEST FAIL: the last run has no case of fewer runs than the lanes' cycles whose bench passed")
         return 1
     test, result = chosen
     case, cycles = result[0], result[3]
@@ -160,13 +190,32 @@ def self_test(logs, row_cycles):
     caught = 0
     for name, planted_text, planted_status, planted_cycles in plants:
         planted = [item for item in judge(test, planted_text, planted_status, planted_cycles) if item[0] == case][0]
-        verdict = "caught" if planted[5] != "pass" else "NOT caught"
+        found = "caught" if planted[5] != "pass" else "NOT caught"
         caught += planted[5] != "pass"
-        print(f"SELF-TEST {name}: {verdict}, {show(planted)}")
-    if caught != len(plants):
-        print(f"SELF-TEST FAIL: {len(plants) - caught} of {len(plants)} planted faults passed")
+        print(f"SELF-TEST {name}: {found}, {show(planted)}")
+
+    # the pending gate, on the case's miss at the cut bound
+    miss = [item for item in judge(test, text, status, cut) if item[0] == case][0]
+    key = PENDING_KEYS[test]
+    other = sorted(set(PENDING_KEYS.values()) - {key})
+    status_listed, _ = verdict([(test, miss)], {key})
+    print(f"SELF-TEST miss listed under {key}: exit {status_listed}")
+    if miss[5] != "MISS" or status_listed != 0:
+        print("SELF-TEST FAIL: a miss listed in pending under its own key is not reported open")
         return 1
-    print(f"SELF-TEST PASS: {len(plants)} of {len(plants)} planted faults fail the check")
+    gates = [
+        ("miss with no key listed", set()),
+        (f"miss with only {', '.join(other)} listed", set(other)),
+    ]
+    for name, listed in gates:
+        status_planted, _ = verdict([(test, miss)], listed)
+        print(f"SELF-TEST {name}: {'caught' if status_planted != 0 else 'NOT caught'}, exit {status_planted}")
+        caught += status_planted != 0
+    total = len(plants) + len(gates)
+    if caught != total:
+        print(f"SELF-TEST FAIL: {total - caught} of {total} planted faults passed")
+        return 1
+    print(f"SELF-TEST PASS: {total} of {total} planted faults fail the check")
     return 0
 
 
@@ -175,7 +224,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/row_cost")
     parser.add_argument("--rtl", help="folder whose files of the same names replace the RTL (a modified copy)")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1, help="seed of every test but rowcost_sustained")
     parser.add_argument("--simulator", help="simulator command; default: $ROWCOST_RUN")
     parser.add_argument("--only", nargs="+", choices=sorted(TESTS), help="bench tests to run")
     parser.add_argument("--row-cycles", type=int, default=128, help="cycles a row at the lanes' rate")
@@ -201,19 +250,17 @@ def main():
         text, status = logs[test]
         for line in [line for line in text.splitlines() if line.startswith(("BENCH FAIL", "frame_end:"))][:3]:
             print(f"  {test}: {line}")
-        results += judge(test, text, status, args.row_cycles)
-    for result in results:
+        results += [(test, result) for result in judge(test, text, status, args.row_cycles)]
+    for _, result in results:
         print(show(result))
-    misses = sum(result[5] == "MISS" for result in results)
-    failures = sum(result[5] == "FAIL" for result in results)
+    misses = sum(result[5] == "MISS" for _, result in results)
+    failures = sum(result[5] == "FAIL" for _, result in results)
     print(f"row cost: {len(results)} cases, {len(results) - misses - failures} pass, {misses} miss, "
           f"{failures} fail, logs in {work}")
-    if failures:
-        return 1
-    if misses and pending_listed(PENDING_KEY):
-        print(f"row cost: OPEN, {misses} cases miss, listed in signoff/pending under {PENDING_KEY}")
-        return 0
-    return 1 if misses else 0
+    status, lines = verdict(results, pending_keys())
+    for line in lines:
+        print(line)
+    return status
 
 
 if __name__ == "__main__":
