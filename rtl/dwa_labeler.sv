@@ -184,6 +184,7 @@ module dwa_labeler
   logic e_set;
   logic e_merge;
   logic e_turn;
+  logic e_frame_last;
   logic [LABEL_BITS-1:0] e_x;
   logic [LABEL_BITS-1:0] e_y;
   logic c_chase_now;
@@ -192,6 +193,7 @@ module dwa_labeler
 
   // rows in the pipeline: J may run one row ahead of D
   logic j_par;
+  logic [1:0] d_row;
   logic d_par;
   logic j_busy;
   logic [RUN_INDEX_BITS-1:0] j_index;
@@ -700,7 +702,9 @@ module dwa_labeler
   // A row end that would close a blob waits while the previous frame's mark is still to be
   // queued. The test reads registers only: the blobs that end are those alive in the previous
   // row and not in this one, less the roots that stage E and this event are about to give a
-  // run. Where it errs, it waits.
+  // run. Where it errs, it waits. A frame's last row end always waits for the mark, and for a
+  // frame's last turn in stage E, whose mark is set a cycle later: one mark pends at a time, and
+  // a second frame end would take over its count.
   //
   // The two sets are taken a cycle late, from registers, so that the 512-bit reductions stay off
   // the decision's path. Between row turns neither set grows from one cycle to the next: a root
@@ -712,9 +716,7 @@ module dwa_labeler
   logic [LABELS-1:0] cur_next;
   logic turn_wait;
   logic ends_now;
-  logic any_now;
   logic ends_q;
-  logic any_q;
   logic turn_seen_q;
 
   always_comb begin
@@ -724,23 +726,20 @@ module dwa_labeler
     if (e_set || e_merge) keep = keep | onehot_of(e_x_pre);
     if (e_merge) keep = keep | onehot_of(e_y_pre);
     ends_now = |(alive_prev & ~alive_cur & ~keep);
-    any_now = |alive_prev || |alive_cur || e_set || e_merge || (d_valid && !d_ev.token);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ends_q <= 1'b1;
-      any_q <= 1'b1;
       turn_seen_q <= 1'b1;
     end else begin
       ends_q <= ends_now;
-      any_q <= any_now;
       turn_seen_q <= e_turn;
     end
   end
 
   always_comb begin
-    if (d_ev.frame_last) turn_wait = fe_pending && (e_turn || turn_seen_q || any_q || !d_ev.token);
+    if (d_ev.frame_last) turn_wait = fe_pending || (e_turn && e_frame_last);
     else turn_wait = fe_pending && (e_turn || turn_seen_q || ends_q);
   end
 
@@ -897,20 +896,24 @@ module dwa_labeler
 
   // Run table writes leave from registers, a cycle after the decision, and take the run's
   // label from run_x then, so the decision does not reach the macro's data pins. The run's
-  // number counts within D's row.
+  // number counts within D's row, and a write carries D's row count, whose low bit is the half.
   logic [RUN_INDEX_BITS-1:0] w_index;
   logic w_en;
   logic [LABEL_BITS:0] w_entry;
+  logic [1:0] w_row;
   logic w_par;
   logic tw_q;
   logic tw_unlabeled;
   logic [RUN_INDEX_BITS-1:0] tw_index;
-  logic tw_par;
+  logic [1:0] tw_row;
+
+  assign d_par = d_row[0];
+  assign w_par = w_row[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_index <= '0;
-      d_par <= 1'b0;
+      d_row <= '0;
       w_en <= 1'b0;
       tw_q <= 1'b0;
     end else begin
@@ -919,7 +922,7 @@ module dwa_labeler
       if (table_write) d_index <= d_index + 1'b1;
       if (turn) begin
         d_index <= '0;
-        d_par <= !d_par;
+        d_row <= d_row + 1'b1;
       end
     end
   end
@@ -928,12 +931,12 @@ module dwa_labeler
     if (table_write) begin
       tw_index <= d_index;
       tw_unlabeled <= table_entry[LABEL_BITS];
-      tw_par <= d_par;
+      tw_row <= d_row;
     end
     if (tw_q) begin
       w_index <= tw_index;
       w_entry <= {tw_unlabeled, run_x};
-      w_par <= tw_par;
+      w_row <= tw_row;
     end
   end
 
@@ -947,11 +950,17 @@ module dwa_labeler
   assign rt_wr_mask = w_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
 
   // Entries of each half whose write has landed. A half starts empty when D turns into it.
+  // Only writes of D's row and the row before count. When D turns in two consecutive cycles,
+  // the last write of the row two back lands after D has cleared its half for the new row.
+  logic w_counts;
+
+  assign w_counts = w_row == d_row || w_row == 2'(d_row - 1'b1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       landed <= '0;
     end else begin
-      if (w_en) landed[w_par] <= {1'b0, w_index} + 1'b1;
+      if (w_en && w_counts) landed[w_par] <= {1'b0, w_index} + 1'b1;
       if (turn) landed[!d_par] <= '0;
     end
   end
@@ -985,7 +994,6 @@ module dwa_labeler
   // stage E: blob bits, a cycle after the decision
   logic cur_y;
   logic prev_y;
-  logic e_frame_last;
 
   // The absorbed root's two bits are read in stage D with the update of stage E forwarded.
   always_comb begin
@@ -1110,9 +1118,10 @@ module dwa_labeler
       fe_count <= '0;
     end else begin
       count_unlabeled_q <= count_unlabeled;
+      // The frame's last run, when unlabeled, is counted in the cycle of its turn.
       if (e_turn && e_frame_last) begin
         fe_pending <= 1'b1;
-        fe_count <= unlabeled;
+        fe_count <= (count_unlabeled_q && unlabeled != '1) ? unlabeled + 1'b1 : unlabeled;
         unlabeled <= '0;
       end else begin
         if (fe_push) fe_pending <= 1'b0;
