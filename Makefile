@@ -206,9 +206,9 @@ signoff-front:
 
 # CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
-# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks
-# and the row cost cases
-ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim
+# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks,
+# the row cost cases, the units and the fixed defects
+ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim defect-runs
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -266,6 +266,24 @@ UNITS_DIR ?= build/units
 .PHONY: units-sim
 units-sim:
 	$(PYTHON) scripts/unit_sim.py --work $(UNITS_DIR)
+
+# The testbench's runs of fixed defects on the RTL, each of which must end in BENCH PASS. The old
+# target writes the RTL of commit 4b4bd05, release 2.0's freeze, into the build folder and passes
+# only if every run fails on it, so that each run is seen to catch its defect.
+DEFECT_DIR ?= build/defect_runs
+DEFECT_OLD_COMMIT := 4b4bd05
+DEFECT_OLD_RTL := $(DEFECT_DIR)/rtl_$(DEFECT_OLD_COMMIT)
+.PHONY: defect-runs defect-runs-old
+defect-runs:
+	$(PYTHON) scripts/defect_runs.py --design $(DESIGN) --work $(DEFECT_DIR)/current
+
+defect-runs-old:
+	rm -rf $(DEFECT_OLD_RTL)
+	mkdir -p $(DEFECT_OLD_RTL)
+	for file in $$(git ls-tree --name-only $(DEFECT_OLD_COMMIT) rtl/); do \
+	  git show $(DEFECT_OLD_COMMIT):$$file > $(DEFECT_OLD_RTL)/$$(basename $$file) || exit 1; \
+	done
+	$(PYTHON) scripts/defect_runs.py --design $(DESIGN) --work $(DEFECT_DIR)/old --rtl $(DEFECT_OLD_RTL) --expect fail
 
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.
