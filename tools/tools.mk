@@ -55,6 +55,8 @@ ROWCOST_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
 export ROWCOST_RUN
 UNITS_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
 export UNITS_RUN
+HOST_WAIT_RUN = $(POPPY) sim -f tools/rtl_sim_options.f
+export HOST_WAIT_RUN
 
 # equivalence: the synthesizer's reference and hints, the checker's job, for a netlist or a database
 EQUIV = GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py
