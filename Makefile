@@ -261,6 +261,13 @@ rowcost-sim:
 rowcost-sim-selftest:
 	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
 
+# Host port on the RTL, outside CI: wait states over every phase of fab_clk against core_clk, the
+# release from a fabric reset and the length of a fit
+HOST_WAIT_DIR ?= build/host_wait
+.PHONY: host-wait-table
+host-wait-table:
+	$(PYTHON) tests/host_wait/host_wait.py --design $(DESIGN) --work $(HOST_WAIT_DIR)
+
 # Unit testbenches of the run builder and the labeler on the RTL
 UNITS_DIR ?= build/units
 .PHONY: units-sim

@@ -1,0 +1,468 @@
+// Host port timing: wait states over the phase between the clocks, leaving fabric reset, fit length
+`timescale 1ns/1ps
+
+module host_wait_tb;
+
+  localparam realtime CORE_PERIOD = 8.0;
+  localparam bit [31:0] ID_VALUE = 32'h4457_4101;
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire irq;
+  wire cam_ready;
+  logic cam_valid = 1'b0;
+  logic cam_last = 1'b0;
+  logic [10:0] cam_row = '0;
+  wire rec_valid;
+  wire [63:0] rec_data;
+  wire rec_last;
+  wire wave_out_valid;
+  wire [255:0] wave_out_data;
+  wire [15:0] scan_out;
+
+  cavern_dwa dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .cam_valid(cam_valid),
+    .cam_ready(cam_ready),
+    .cam_pixels('0),
+    .cam_frame('0),
+    .cam_row(cam_row),
+    .cam_delay('0),
+    .cam_last(cam_last),
+    .wave_in_valid(1'b0),
+    .wave_in_data('0),
+    .wave_out_valid(wave_out_valid),
+    .wave_out_data(wave_out_data),
+    .rec_valid(rec_valid),
+    .rec_ready(1'b1),
+    .rec_data(rec_data),
+    .rec_last(rec_last),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(3'd0),
+    .ahb_hprot(4'b0011),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq)
+  );
+
+  // clocks
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+  // The fabric clock's low phase can be stretched once, which moves every later fabric edge
+  // against the core edges. The sweep steps the phase this way between rounds.
+  realtime fab_period = 20.0;
+  realtime fab_stretch = 0.0;
+  initial begin
+    #3.0;
+    forever begin
+      #(fab_period / 2.0) fab_clk = 1'b1;
+      #(fab_period / 2.0 + fab_stretch) fab_clk = 1'b0;
+      fab_stretch = 0.0;
+    end
+  end
+
+  // bus with a default slave: HREADY comes from the slave that owns the data phase, and the
+  // default slave answers every cycle that is not this slave's
+  logic owner;
+  always @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n)
+      owner <= 1'b0;
+    else if (ahb_hready)
+      owner <= ahb_hsel;
+  end
+  assign ahb_hready = owner ? ahb_hreadyout : 1'b1;
+
+  // Outputs are sampled at the falling edge and count for the rising edge that follows
+  logic bus_ready;
+  logic slave_ready;
+  logic slave_resp;
+  logic [31:0] slave_rdata;
+  always @(negedge fab_clk) begin
+    bus_ready = ahb_hready;
+    slave_ready = ahb_hreadyout;
+    slave_resp = ahb_hresp;
+    slave_rdata = ahb_hrdata;
+  end
+
+  // hreadyout low outside this slave's data phase, counted once the slave is out of reset
+  bit idle_check = 1'b0;
+  int idle_low = 0;
+  always @(negedge fab_clk)
+    if (idle_check && ahb_hreadyout !== 1'b1 && !owner)
+      idle_low++;
+
+  task automatic edge_step();
+    @(posedge fab_clk);
+    #1;
+  endtask
+
+  task automatic bus_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+  endtask
+
+  // transfer kinds
+  typedef struct {
+    string name;
+    bit write;
+    bit [15:0] address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+    bit error;
+  } kind_t;
+
+  kind_t kinds[$];
+  initial begin
+    kinds.push_back('{"register_read", 0, 16'h0000, 3'd2, 0, 0});
+    kinds.push_back('{"register_write", 1, 16'h0014, 3'd2, 32'h155, 0});
+    kinds.push_back('{"refused_unmapped_read", 0, 16'h0058, 3'd2, 0, 1});
+    kinds.push_back('{"refused_unmapped_write", 1, 16'h3FFC, 3'd2, 0, 1});
+    kinds.push_back('{"refused_command", 1, 16'h0030, 3'd2, 32'h3, 1});
+    kinds.push_back('{"dark_gain_read", 0, 16'h4000 + 16'd28, 3'd2, 0, 0});
+    kinds.push_back('{"dark_gain_write", 1, 16'h4000 + 16'd28, 3'd2, 32'h0100_0004, 0});
+    kinds.push_back('{"traj_read", 0, 16'h8000 + 16'd164, 3'd2, 0, 0});
+    kinds.push_back('{"comp_read", 0, 16'hC000 + 16'd20, 3'd2, 0, 0});
+    kinds.push_back('{"traj_write", 1, 16'h8000 + 16'd164, 3'd2, 32'h1, 0});
+    kinds.push_back('{"comp_write", 1, 16'hC000 + 16'd20, 3'd2, 32'h1, 0});
+    kinds.push_back('{"other_size", 0, 16'h0000, 3'd1, 0, 1});
+    kinds.push_back('{"unaligned", 0, 16'h0002, 3'd2, 0, 1});
+    kinds.push_back('{"refused_window", 0, 16'h8000 + 16'd164, 3'd2, 0, 1});
+  end
+
+  kind_t okay_before = '{"register_read", 0, 16'h0000, 3'd2, 0, 0};
+  kind_t error_before = '{"refused_unmapped_read", 0, 16'h0058, 3'd2, 0, 1};
+
+  task automatic drive_address(kind_t k);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = k.address;
+    ahb_hwrite = k.write;
+    ahb_hsize = k.size;
+  endtask
+
+  // Data phase: waits are the cycles with HREADY low before the response. The first
+  // cycle of an ERROR response is not a wait.
+  task automatic data_phase(kind_t k, output int waits, output bit error, output bit [31:0] data);
+    waits = 0;
+    error = 1'b0;
+    forever begin
+      edge_step();
+      if (slave_ready) begin
+        error = slave_resp;
+        data = slave_rdata;
+        return;
+      end
+      if (!slave_resp)
+        waits++;
+      if (waits > 200)
+        $fatal(1, "transfer to %h never ends", k.address);
+    end
+  endtask
+
+  // One measured transfer, and what comes before it:
+  //   idle          the bridge has been quiet for many cycles
+  //   one_idle      one IDLE cycle after an OKAY transfer
+  //   okay          address phase in the last data cycle of an OKAY transfer
+  //   error         address phase in the second cycle of an ERROR from the core
+  task automatic measure(string lead, kind_t k);
+    int waits;
+    int previous_waits;
+    bit error;
+    bit previous_error;
+    bit [31:0] data;
+    realtime taken;
+    kind_t previous;
+
+    bus_idle();
+    repeat (10) edge_step();
+    if (k.name == "refused_window") begin
+      host_write(16'h0030, 32'h1);
+      repeat (10) edge_step();
+    end
+    if (lead != "idle") begin
+      previous = (lead == "error") ? error_before : okay_before;
+      drive_address(previous);
+      edge_step();
+      if (lead == "one_idle")
+        bus_idle();
+      else
+        drive_address(k);
+      ahb_hwdata = previous.wdata;
+      data_phase(previous, previous_waits, previous_error, data);
+      if (previous_error != previous.error)
+        $error("after %s: previous transfer ended with the wrong response", lead);
+    end
+    if (lead == "idle" || lead == "one_idle") begin
+      drive_address(k);
+      edge_step();
+    end
+    taken = $realtime - 1.0;
+    bus_idle();
+    ahb_hwdata = k.wdata;
+    data_phase(k, waits, error, data);
+    if (error != k.error)
+      $error("%s after %s: %s response", k.name, lead, error ? "ERROR" : "OKAY");
+    if (k.name == "register_read" && data !== ID_VALUE)
+      $error("%s after %s: read %h", k.name, lead, data);
+    $display("WAIT %s %s %0d %s %.3f %.3f", lead, k.name, waits, error ? "ERROR" : "OKAY",
+             fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD));
+    while (dut.clear_busy === 1'b1)
+      edge_step();
+  endtask
+
+  // Leaving a fabric reset: fab_rst_n rises at an offset after a fabric edge, with the master
+  // reset with it, and a read of ID has its address phase at the given edge after the rise
+  // (0: no read). Reports the edge at which hreadyout rises, or the read's outcome.
+  task automatic reset_case(realtime offset, int address_edge);
+    int edge_count;
+    int ready_edge;
+    int waits;
+    bit error;
+    bit [31:0] data;
+
+    idle_check = 1'b0;
+    bus_idle();
+    edge_step();
+    fab_rst_n = 1'b0;
+    repeat (5) edge_step();
+    @(posedge fab_clk);
+    #(offset);
+    fab_rst_n = 1'b1;
+    ready_edge = 0;
+    edge_count = 0;
+    if (address_edge == 1)
+      drive_address(okay_before);
+    while (edge_count < 8) begin
+      edge_step();
+      edge_count++;
+      if (ready_edge == 0 && slave_ready)
+        ready_edge = edge_count;
+      if (edge_count == address_edge) begin
+        bus_idle();
+        data_phase(okay_before, waits, error, data);
+        break;
+      end
+      if (edge_count + 1 == address_edge)
+        drive_address(okay_before);
+    end
+    if (address_edge == 0)
+      $display("RESET %.1f none rises_at_edge %0d", offset, ready_edge - 1);
+    else
+      $display("RESET %.1f %0d %s %h %0d %s", offset, address_edge, error ? "ERROR" : "OKAY", data, waits,
+               (!error && data == ID_VALUE) ? "taken" : "lost");
+    repeat (10) edge_step();
+  endtask
+
+  // camera: background rows of two-row frames, back to back
+  bit camera_on = 1'b0;
+  logic [6:0] beat = '0;
+  always @(posedge core_clk) begin
+    if (cam_valid && cam_ready) begin
+      beat <= beat + 1'b1;
+      cam_last <= (beat == 7'd126);
+      if (beat == 7'd127) begin
+        cam_row <= (cam_row == 11'd1) ? 11'd0 : 11'd1;
+        cam_valid <= camera_on || cam_row == 11'd0;
+      end
+    end else if (!cam_valid) begin
+      cam_valid <= camera_on;
+    end
+  end
+
+  // fit length in core cycles
+  int fit_cycles = 0;
+  always @(posedge core_clk)
+    if (dut.fit_busy === 1'b1)
+      fit_cycles++;
+
+  task automatic host_write(bit [15:0] address, bit [31:0] value);
+    kind_t k;
+    int waits;
+    bit error;
+    bit [31:0] data;
+    k = '{"write", 1, address, 3'd2, value, 0};
+    drive_address(k);
+    edge_step();
+    bus_idle();
+    ahb_hwdata = value;
+    data_phase(k, waits, error, data);
+    if (error)
+      $error("write of %h to %h: ERROR", value, address);
+  endtask
+
+  task automatic host_read(bit [15:0] address, output bit [31:0] data);
+    kind_t k;
+    int waits;
+    bit error;
+    k = '{"read", 0, address, 3'd2, 0, 0};
+    drive_address(k);
+    edge_step();
+    bus_idle();
+    data_phase(k, waits, error, data);
+    if (error)
+      $error("read of %h: ERROR", address);
+  endtask
+
+  task automatic wait_status_low(int index);
+    bit [31:0] status;
+    do host_read(16'h0008, status); while (status[index]);
+  endtask
+
+  task automatic run_bist(int group);
+    host_write(16'h0048, 32'h100 | group);
+    wait_status_low(3);
+  endtask
+
+  task automatic run_fit(string label);
+    fit_cycles = 0;
+    host_write(16'h0030, 32'h2);
+    wait_status_low(2);
+    repeat (4) edge_step();
+    $display("FIT %s %0d", label, fit_cycles);
+  endtask
+
+  // A trajectory word with the sums of three frames at t = 0, 10 and 20, x = 0, 16, 32 and
+  // y = 100, 110, 120 (vel 256, ang 409), so that all three divisions of the fit run in full
+  function automatic logic [255:0] planted_word();
+    logic [255:0] word;
+    word = '0;
+    word[7:0] = 8'd3;
+    word[25:8] = 18'd30;
+    word[53:26] = 28'd500;
+    word[73:54] = 20'd48;
+    word[103:74] = 30'd800;
+    word[123:104] = 20'd330;
+    word[153:124] = 30'd3500;
+    word[183:154] = 30'd300;
+    return word;
+  endfunction
+
+  task automatic plant_table();
+    logic [255:0] word;
+    word = planted_word();
+    for (int a = 0; a < 512; a++) begin
+      dut.u_traj.g_macro[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a] = word[63:0];
+      dut.u_traj.g_macro[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a] = word[127:64];
+      dut.u_traj.g_macro[2].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a] = word[191:128];
+      dut.u_traj.g_macro[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a] = word[255:192];
+    end
+  endtask
+
+  initial begin
+    int period_count;
+    int period_ps;
+    int step_ps;
+    int rounds;
+    int sweep_rounds;
+    bit [31:0] data;
+    static string situations[4] = '{"idle", "one_idle", "okay", "error"};
+
+    if (!$value$plusargs("period_count=%d", period_count))
+      period_count = 1;
+    if (!$value$plusargs("phase_step_ps=%d", step_ps))
+      step_ps = 100;
+    if (!$value$plusargs("sweep_rounds=%d", sweep_rounds))
+      sweep_rounds = 100;
+    rounds = (int'(CORE_PERIOD * 1000) + step_ps - 1) / step_ps;
+
+    // power-up
+    #100;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    repeat (10) edge_step();
+    idle_check = 1'b1;
+
+    // wait states
+    for (int p = 0; p < period_count; p++) begin
+      if (!$value$plusargs($sformatf("period%0d=%%d", p), period_ps))
+        $fatal(1, "period%0d is not given", p);
+      fab_period = period_ps / 1000.0;
+      for (int r = 0; r < rounds; r++) begin
+        foreach (situations[c])
+          foreach (kinds[i])
+            measure(situations[c], kinds[i]);
+        @(posedge fab_clk);
+        fab_stretch = step_ps / 1000.0;
+        edge_step();
+      end
+    end
+    fab_period = 20.0;
+
+    // core in reset
+    core_rst_n = 1'b0;
+    repeat (6) edge_step();
+    measure("idle", '{"core_in_reset", 0, 16'h0000, 3'd2, 0, 1});
+    core_rst_n = 1'b1;
+    repeat (10) edge_step();
+    $display("IDLE_LOW %0d", idle_low);
+
+    // leaving a fabric reset
+    for (int tenth = 5; tenth < 200; tenth += 10)
+      for (int address_edge = 0; address_edge <= 5; address_edge++)
+        reset_case(tenth / 10.0, address_edge);
+    idle_check = 1'b1;
+
+    // fit of a cleared table, then of a table whose every word has a valid fit
+    host_write(16'h0030, 32'h1);
+    wait_status_low(6);
+    run_fit("cleared");
+    plant_table();
+    run_fit("planted");
+    host_read(16'h8000 + 16'd32 * 16'd300, data);
+    $display("FIT_WORD %0d %0d", $signed(data[15:0]), $signed(data[31:16]));
+
+    // TRAJ reads during a sweep whose frame commits keep the table busy
+    for (int group = 0; group < 4; group++)
+      run_bist(group);
+    host_write(16'h0018, 32'd2);
+    host_write(16'h0014, 32'd512);
+    host_write(16'h0030, 32'h1);
+    wait_status_low(6);
+    host_write(16'h0004, 32'h1);
+    camera_on = 1'b1;
+    for (int p = 0; p < period_count; p++) begin
+      void'($value$plusargs($sformatf("period%0d=%%d", p), period_ps));
+      fab_period = period_ps / 1000.0;
+      for (int r = 0; r < sweep_rounds; r++)
+        foreach (situations[c])
+          measure(situations[c], '{"traj_read_sweep", 0, 16'h8000 + 16'(32 * (r % 128)), 3'd2, 0, 0});
+    end
+    fab_period = 20.0;
+    camera_on = 1'b0;
+    host_read(16'h004C, data);
+    $display("SWEEP_FRAMES %0d", data);
+    $display("IDLE_LOW %0d", idle_low);
+    $display("HOST_WAIT DONE");
+    $finish;
+  end
+
+endmodule
