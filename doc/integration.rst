@@ -150,9 +150,12 @@ both resets.
        until the fabric has seen the core leave reset, up to three ``fab_clk`` cycles after
        the pin rises.
    * - fabric alone
-     - The AHB-Lite slave and both halves of the bridge are cleared. ``ahb_hreadyout`` stays
-       low while the slave is in reset, so a transfer started then waits. The core runs on
-       with its registers, frames, records and commands intact.
+     - The AHB-Lite slave and both halves of the bridge are cleared, and the core runs on
+       with its registers, frames, records and commands intact. ``fab_rst_n`` must reset
+       the AHB-Lite master and bus as well, and the chip must not select the block in the
+       first four ``fab_clk`` cycles after ``fab_rst_n`` rises, because the slave does not
+       see an address phase while it is still in reset. By the end of those cycles
+       ``ahb_hreadyout`` is high.
    * - both
      - Both of the above. The memories keep their contents.
 
@@ -332,10 +335,11 @@ at 0.
      - about 5,600
      - at once
 
-After a BIST of group 1 the host must load both dark and gain banks again. The rules for
-BIST while frames stream are given in *CAVERN-DWA interface*, sections Memory BIST and
-Collisions. A production test therefore runs BIST through the chip's host port, one group
-after another.
+Before a BIST of group 1 the host stops the camera at a frame boundary, and afterwards it
+loads both dark and gain banks again, because frames are processed with the store as it
+stands. The rules for BIST while frames stream are given in *CAVERN-DWA interface*, sections
+Memory BIST and Collisions. A production test therefore runs BIST through the chip's host
+port, one group after another.
 
 
 Hand-off views
@@ -407,9 +411,8 @@ netlist. The self-test was not run on these views.
 Known limitations
 =================
 
-The full sign-off of the final layout leaves one item open, the throughput goal, which
-stands in sign-off's pending list with its cause. Global routing also ends with some
-overflow, although sign-off's routing check passes.
+Release 2.0 passes its full sign-off (run r33). Two items stand in sign-off's pending list,
+and neither shows at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +421,53 @@ overflow, although sign-off's routing check passes.
    * - Item
      - Measured
      - Limit or goal
-   * - sustained throughput
-     - 133.7 cycles a row. The labeler spends 14 cycles at every row end and issues
-       closures at one every four cycles, and the run builder loses a cycle on a sub-beat
-       in which two runs end. Each of these stalls the camera, the run builder's extra
-       cycle for 86% of the stall cycles (run record "Sustained throughput: where the
-       extra cycles go").
-     - 128 cycles a row
+   * - starting utilization
+     - 60.75%, in release 1.2's outline
+     - 62%
    * - global routing overflow
-     - 348 tracks on 332 gcell edges, in band T beside the spine and within the measured
-       layer reserves, and the detailed router ends with 0 violations
+     - 156 tracks on 154 gcell edges, none short of tracks, most on Metal2 at the foot of
+       macro row R2 east of its eastern macros, and the detailed router ends with 0
+       violations
      - no sign-off limit
+
+The block meets the sign-off's throughput goal, 128 cycles a row in its bench, but misses the
+specification's row rule in the cases below. The rule gives a row 128 cycles, or one cycle a
+run if it has more runs, and lets the assigner take one closed blob every four cycles. Each
+case was measured in simulation of the RTL with the camera never pausing and the sink always
+ready, over a window of rows inside a frame. In every case the block holds ``cam_ready`` low
+for the extra cycles and loses nothing, so a camera that cannot wait must be fed through a
+buffer sized for them.
+
+.. list-table:: Cycles a row where the row rule is missed
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Rows
+     - Measured
+     - Rule
+   * - 128 one-pixel runs two columns apart in beats 0 to 15 of every row
+     - 162.00
+     - 128
+   * - 160 such runs in 20 beats
+     - 193.00
+     - 160
+   * - 256 such runs in 32 beats
+     - 277.00
+     - 256
+   * - 96 streaks and 32 consecutive one-row dots in the last 32 slots of every row
+     - 209.00
+     - 128
+   * - rows in threes of 128 streaks, the middle row also holding 128 one-row dots between
+       them
+     - 238.11
+     - 170.67
+   * - twelve frames of 16 rows of 128 streaks back to back, each closing 128 blobs at its
+       end
+     - 128.00 for five frames, then 147.69 and 151.31
+     - 128
+   * - the testbench's sustained scene at seed 3
+     - 128.14
+     - 128
 
 *CAVERN-DWA design plan*, section Known weaknesses, also lists these, which the chip can see
 at the block's ports:
