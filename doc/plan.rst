@@ -961,9 +961,10 @@ run builder, 65,100 cells), K 300 (labeler and run slice, 37,500), T 185 (assign
 trajectory unit, mapper, pass-through, 24,400) and M 137 (moment accumulator, registers,
 host interface, record output, BIST, 18,100). The run builder's line-buffer macro, the
 first of R2's western slots, faces north into band L beside the lanes that feed it. The
-layout keeps release 1.2's outline for now, at 57.75% starting utilization, because the
-62% outline of the smaller netlist overflows global routing several times more (run
-record "Labeling at the row rule: first layouts").
+layout keeps release 1.2's outline, at 60.75% starting utilization against the 62% of the
+specification, because a 62% outline of this netlist overflowed global routing by 241
+tracks and missed setup after the routed repair (run record "Labeling at the row rule: the
+labeler held to one band, the run queue, and the stages' registers").
 
 Spine, pins and the pass-through route
 --------------------------------------
@@ -1008,11 +1009,12 @@ SRAM clock gate until its macro is 0.1 ns ahead of the registers' mean, as the e
 wires give it. The hold cells at the macro inputs make up the rest of the SRAM hold. A
 clock gate's own clock pin is a node of the tree, so it is not counted as a sink.
 
-The skew is measured on the extracted routes by ``make skew``. On the routed block it
-is 0.61 ns at the slow corner, 0.01 ns over the limit (0.57 ns among the registers, the
-SRAMs 0.07 ns ahead of them), and 0.39 ns at the fast corner. These figures use the
-flow's nominal RC with the technology LEF's via resistance; sign-off reads the slow
-corner with about 11% more RC. The miss is listed as open.
+The skew is measured on the extracted routes by ``make skew``. On the routed block of
+release 2.0 it is 0.387 ns at the slow corner and 0.161 ns at the fast corner, with the
+mean SRAM clock pin 0.085 ns ahead of the mean register and the earliest 0.199 ns ahead,
+and the clock-pin slew is 140 ps at the slow corner (run r33). To hold the slew, the ECO
+stage gives a clock sink over 140 ps whose driver is already the largest buffer a second
+driver of its own beside the first.
 
 Register banks with an enable are gated by ``dwa_clock_gate``, whose test enable
 is ``scan_en``. Each macro's CLK and BIST_CLK pins are gated by its own
@@ -1122,8 +1124,8 @@ as they are at present.
   runs, even where those labels belong to one blob.
 * The beat queue holds six beats and the run queue 32 runs. A row whose runs bunch in a
   few beats beyond what the two queues hold stalls the lanes while the extraction works
-  through them. With the beat queue alone, 128 one-pixel runs in the first 16 beats cost
-  about 177 cycles; the case was not measured with the run queue.
+  through them. 128 one-pixel runs in the first 16 beats of every row cost 162 cycles a
+  row, and 256 runs in the first 32 beats cost 277.
 * A closed record is read only in a cycle without a record read, in practice a new
   label's cycle. Where a row's new labels come together, few closed records are read in
   it, and a run of such rows runs out of labels (32 consecutive new labels and 32
@@ -1139,22 +1141,24 @@ as they are at present.
 * STATUS fit busy and the fit-done interrupt change about four cycles before the mapper
   writes the last compensation entry. The host cannot read the table in that window,
   because the mapper orders reads after its writes.
-* Four mutants change only BIST or clock-gate pins of macros and survive every run. Three
-  are unobservable at the ports with the kit's models. The fourth, the moment macro's
-  clock gate ignoring ``scan_en``, shows only in moment values computed with ``scan_en``
-  high in operation. The sign-off's bench sees only the ports and does not catch it. The
-  scan window run with a checker bound into every SRAM clock gate does (run record
-  "Surviving mutants").
-* The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
-  sign-off is known to fit this machine's memory. The full sign-off of the final layout
-  ran in 51 minutes.
-* Global routing ends with 348 tracks of overflow on 332 gcell edges, in band T beside
-  the spine, within the measured layer reserves. The placer cannot spread below the
-  minimum density that the free area allows (0.654), so the planned density margin never
-  acted. The detailed router ends with no violation.
+* Three mutants of the full draw and three of the control draw survive the sign-off's
+  bench, among them the BIST write and access enables stuck at one, which are
+  unobservable at the ports with the kit's models, and the register block's orphan flag.
+  The moment macro's clock gate ignoring ``scan_en`` shows only in moment values computed
+  with ``scan_en`` high in operation, and the scan window run with a checker bound into
+  every SRAM clock gate catches it (run record "Surviving mutants").
+* The block synthesizes to 154,381 cells, more than the 150,000 at which a full sign-off
+  is known to fit this machine's memory. The full sign-off takes about an hour and up to
+  38 GB, and a release run at the default number of cores was ended by the out-of-memory
+  killer while ``-j 8`` passed.
+* The starting utilization is 60.75%, below the specification's 62% (see "Rows and
+  bands").
+* Global routing ends with 156 tracks of overflow on 154 gcell edges, none short of
+  tracks, most of them on Metal2's vertical tracks at the foot of macro row R2 east of its
+  eastern macros, where the labeler's label sets in bands L and K meet. The detailed
+  router ends with no violation.
 * The virus run of the bench prints the memory access rates that its stimulus implies.
   The measured rates, counted at the macros' enables, come from the power runs on the
   netlist (run record "Power of the virus and sustained runs, traced to sign-off").
-* Sign-off's rtl check leaves 275 of 88,110 compare points to random simulation.
 * Several ordering rules of the interface specification have no bench run that checks
   them (design review, "Interface against the frozen RTL").
