@@ -237,9 +237,10 @@ cycle later, when it leaves the camera interface. Under back-pressure both point
 can come well after the port accepted the beat. A write whose AHB transfer has
 ended before a frame's first beat is accepted applies to that frame. A write whose
 address phase starts after three more beats have been accepted behind that first
-beat does not apply to it, and neither does a write in mid-frame. A write in
-between can apply to the frame or not, each register on its own, so the host
-changes the configuration between frames.
+beat is a mid-frame write and applies from the next frame. A write in between
+can apply to the frame or not, each register on its own, however long that
+interval lasts (a camera pause or back-pressure can keep the first beat in the
+input buffer), so the host changes the configuration between frames.
 
 Irregular rows
 --------------
@@ -315,8 +316,9 @@ Blobs and their moments
 A blob is an 8-connected set of foreground pixels within one frame. It closes when
 a row ends that holds none of its pixels but follows one that does, or at the end
 of the frame. Each blob has the moments below, where the sums run over its pixels
-(column c, row y, weight w). Every field saturates, and a saturated field, or a
-saturated part merged into the blob, sets ``sat``.
+(column c, row y, weight w). A field saturates, and sets ``sat``, when its exact
+sum exceeds its largest value. A saturated part merged into the blob also sets
+``sat``.
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +623,9 @@ Ssat += satellites
 
 where x = xoff16, y and v = v_px2 are the main drop's. N stops at 255 and further
 frames are then ignored for that nozzle. Every sum saturates. The candidate is
-cleared at every frame end, committed or not. A frame has been committed before
-beat 0 of its frame-end record is offered at ``rec_data``, so it is in the sums by
-the time FRAMES counts it.
+cleared at every frame end, committed or not, which sets bits [255:194] of the
+word to 0. A frame has been committed before beat 0 of its frame-end record is
+offered at ``rec_data``, so it is in the sums by the time FRAMES counts it.
 
 Trajectory word
 ---------------
@@ -715,6 +717,12 @@ nozzle:
 * vol = floor(SV / N), 24 bits, and 0 when N = 0.
 * vel is 0 when the result is invalid, and ang is 0 when the angle is invalid.
 
+A fit keeps STATUS fit busy high for 27,649 ``core_clk`` cycles plus 50 for every
+division that does not overflow, so from 27,649 cycles (221 µs), when every
+division overflows as in a cleared table, to 104,449 (836 µs), when none does. It
+takes longer if a frame commit is under way at the FIT, because the commit finishes
+first. Both ends are measured on the RTL by ``make host-wait-table``.
+
 For example, three frames at t = 0, 10 and 20 with y = 100, 110, 120 and x = 0, 16,
 32 give D = 600, N·Sty − St·Sy = 600 and N·Stx − St·Sx = 960, so vel = 256 (one row
 per delay unit) and ang = trunc(3,932,160 / 9,600) = 409 (0.1 pixel per row).
@@ -760,8 +768,8 @@ written:
 
 * drive_delay = clamp(((V_TARGET − vel) · DELAY_GAIN) >>> 8, −2,048, 2,047), with
   V_TARGET and vel signed and DELAY_GAIN unsigned.
-* wsel = 3 if the result or the angle is invalid or abs(ang) > ANGLE_MAX, else 1
-  if vol < VOL_LOW, else 2 if vol > VOL_HIGH, else 0.
+* wsel = 3 if the result or the angle is invalid or abs(ang) > ANGLE_MAX
+  (unsigned), else 1 if vol < VOL_LOW, else 2 if vol > VOL_HIGH, else 0.
 
 For an invalid result vel is 0, so drive_delay still follows the formula.
 
@@ -800,8 +808,9 @@ Transfers
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY and do
-nothing. Bursts are handled as a series of single transfers. Only 32-bit transfers
-to word-aligned addresses are accepted. Any other size, an address with
+nothing. Outside reset ``ahb_hreadyout`` is high whenever no transfer of this
+slave is waiting. Bursts are handled as a series of single transfers. Only 32-bit
+transfers to word-aligned addresses are accepted. Any other size, an address with
 haddr[1:0] ≠ 0 and an unmapped address end with the usual two-cycle ERROR
 response and have no effect.
 
@@ -817,43 +826,64 @@ is no fixed latency and the bench must accept any number of wait states. Read da
 is valid in the cycle in which ``ahb_hreadyout`` rises with OKAY.
 
 The table gives the wait states (cycles with ``ahb_hreadyout`` low before the
-response) seen in simulation with ``fab_clk`` periods from 19.95 to 20.1 ns, over
-every phase between the two clocks. A transfer whose address phase overlaps the
-last cycle of the previous data phase waits one or two cycles more than one that
-follows an idle cycle, because the bridge's request and acknowledge must both
-return to low first. In silicon a synchronizer can add a cycle each way.
+response) with ``core_clk`` at 8 ns and ``fab_clk`` from 19.958 to 20.078 ns, over
+every phase between the two clocks, as measured on the RTL by ``make
+host-wait-table``. The columns differ in what comes before the address phase: ten
+or more idle cycles, one idle cycle after an OKAY transfer, the last cycle of an
+OKAY data phase (back to back), or the second cycle of an ERROR response from the
+core. A transfer that follows another closely waits longer, because the bridge's
+request and acknowledge must both return to low first. In silicon a synchronizer
+can add a cycle each way.
 
 .. list-table:: Wait states with ``core_clk`` at 8 ns and ``fab_clk`` near 20 ns
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Transfer
-     - After an idle cycle
+     - After ten idle cycles
+     - After one idle cycle
      - Back to back
+     - After an ERROR
    * - register read or write
+     - 6
      - 6 to 7
      - 7 to 8
+     - 6 to 7
    * - refused in the core (unmapped address, refused command or START, window
        under a fit, a clear or a BIST), followed by the two ERROR cycles
      - 5 to 6
      - 6 to 7
+     - 7 to 8
+     - 6 to 7
    * - DARK_GAIN read
+     - 7 to 8
      - 7 to 9
      - 8 to 10
+     - 7 to 9
    * - DARK_GAIN write
-     - 8 to 9
-     - 9 to 10
-   * - TRAJ or COMP read
-     - 8 to 9
-     - 9 to 10
-   * - TRAJ read while a sweep updates the table
-     - 8 to 11
-     - 9 to 12
-   * - TRAJ or COMP write
      - 7 to 8
      - 8 to 9
+     - 9 to 10
+     - 8 to 9
+   * - TRAJ or COMP read
+     - 7 to 8
+     - 8 to 9
+     - 9 to 10
+     - 8 to 9
+   * - TRAJ read while a sweep updates the table
+     - 8 to 10
+     - 8 to 11
+     - 9 to 12
+     - 8 to 11
+   * - TRAJ or COMP write
+     - 7
+     - 7 to 8
+     - 8 to 9
+     - 7 to 8
    * - other size, unaligned address, core in reset, followed by the two ERROR
        cycles
+     - 0
+     - 0
      - 0
      - 0
 
@@ -970,7 +1000,7 @@ reset.
      - ANGLE_MAX
      - RW
      - 0
-     - [15:0]
+     - [15:0] unsigned
    * - 0x0048
      - BIST_CTRL
      - RW, WO
@@ -1172,21 +1202,28 @@ pin changes. The pass-through bus ignores both resets.
        reset the first beat accepted is beat 0 of row 0 of a new frame, so a camera
        that resumes in mid-row gives a short row.
    * - fabric reset alone
-     - The AHB slave and both halves of the bridge are cleared. While the slave is
-       in reset, up to three ``fab_clk`` cycles after ``fab_rst_n`` rises,
-       ``ahb_hreadyout`` is low, so a transfer started in that time waits instead of
-       being lost. ``ahb_hresp`` and ``ahb_hrdata`` are 0 and ``irq`` is low. A
-       transfer in progress is abandoned, and a write it carried may or may not
+     - The AHB slave and both halves of the bridge are cleared. ``fab_rst_n``
+       must reset the AHB-Lite master and bus together with the block. The slave
+       leaves reset at the second or third ``fab_clk`` edge after ``fab_rst_n``
+       rises and raises ``ahb_hreadyout`` at the next edge. It does not see an
+       address phase that the bus takes while it is in reset, and that data phase
+       ends with OKAY, read data 0 and no effect. The chip must therefore not select
+       the block in the first four ``fab_clk`` cycles after ``fab_rst_n`` rises,
+       by whose end ``ahb_hreadyout`` is high. In reset ``ahb_hreadyout``,
+       ``ahb_hresp`` and ``ahb_hrdata`` are 0 and ``irq`` is low. A transfer in
+       progress is abandoned, and a write it carried may or may not
        have been made, but a word is never written in part. The core runs on with
        its registers, counters, frames, records and commands intact, and ``irq``
        returns to the kept IRQ_STATUS and IRQ_ENABLE after the reset.
    * - both resets
      - Both outcomes above. The memories keep their contents.
 
-A transfer on any port in the first cycle after a reset ends is handled normally:
-the camera beat waits for ENABLE, the record port offers nothing until a new record
-exists, and an AHB transfer waits through ``ahb_hreadyout`` or, in the window given
-above after a core reset, ends with ERROR.
+A transfer on the camera or record port in the first cycle after a reset ends is
+handled normally: the camera beat waits for ENABLE and the record port offers
+nothing until a new record exists. After a core reset an AHB transfer waits through
+``ahb_hreadyout`` or, in the window given above, ends with ERROR. After a fabric
+reset the chip selects the block from the fifth ``fab_clk`` cycle on, as given
+above.
 
 
 Memory BIST
@@ -1224,9 +1261,11 @@ set in STATUS and IRQ_STATUS, and BIST fail is set if any word read back wrong. 
 STATUS bits stay until the next START. March C- makes 10 accesses a word in 11
 cycles. For a group that is idle at START, BIST busy stays high for 5,654 cycles
 with 512-word macros and 2,838 with the line buffer and the calibration store, and
-any wait for entry adds to that. After a BIST of group 1 the host must reload both
-dark and gain banks. Frames after a BIST of group 0, 2 or 3 are processed
-normally.
+any wait for entry adds to that. Frames after a BIST of group 1 are processed with
+the store as it stands, which is zero until each column is written again, so the
+host stops the camera at a frame boundary before a BIST of group 1 and reloads both
+dark and gain banks before streaming again. Frames after a BIST of group 0, 2 or 3
+are processed normally.
 
 
 Pass-through bus
