@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--periods", default=",".join(f"{period:.3f}" for period in sorted({19.958 + 0.01 * step for step in range(13)} | {20.0})),
                         help="fab_clk periods in ns")
     parser.add_argument("--phase-step", type=float, default=0.02, help="phase step in ns between rounds")
+    parser.add_argument("--rtl", help="folder whose files of the same names replace the RTL (a modified copy)")
     parser.add_argument("--simulator", help="simulator command; default: $HOST_WAIT_RUN")
     args = parser.parse_args()
 
@@ -69,7 +70,11 @@ def main():
     verilog = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
     lines = ["+define+FUNCTIONAL", str(verilog / "sg13g2_udp.v"), f"-v {verilog / 'sg13g2_stdcell.v'}"]
     lines += [f"-v {model}" for model in sram_models(design["macros"])]
-    lines += [str(ROOT / name) for name in design["files"]]
+    rtl = [ROOT / name for name in design["files"]]
+    if args.rtl:
+        rtl = [Path(args.rtl).resolve() / path.name if (Path(args.rtl) / path.name).exists() else path
+               for path in rtl]
+    lines += [str(path) for path in rtl]
     lines.append(str(BENCH))
     files = work / "files.f"
     files.write_text("\n".join(lines) + "\n")
