@@ -111,8 +111,6 @@ module dwa_host_bridge (
       core_armed <= 1'b0;
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
-      core_rdata <= '0;
-      core_error <= 1'b0;
       host_addr <= '0;
       host_write <= 1'b0;
       host_wdata <= '0;
@@ -134,8 +132,6 @@ module dwa_host_bridge (
         CORE_BUSY: begin
           if (host_done) begin
             core_state <= CORE_DONE;
-            core_rdata <= host_rdata;
-            core_error <= host_error;
           end
         end
         // one spare cycle so that the interrupt level settles before ack
@@ -150,6 +146,15 @@ module dwa_host_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // The answer has no reset on purpose. The fabric still sees the acknowledge for up to two
+  // fab_clk edges after a reset of the core half has cleared it, and takes the answer then.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_BUSY && host_done) begin
+      core_rdata <= host_rdata;
+      core_error <= host_error;
     end
   end
 
