@@ -76,7 +76,8 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Core to fabric
 # The acknowledge, the interrupt sources and the core reset's copy in the fabric enter two-flop
-# synchronizers, and the read data and status are held until the acknowledge has been synchronized.
+# synchronizers. The read data and status have no reset and are loaded a cycle before the acknowledge
+# rises, so they hold until the fabric has taken them behind the synchronized acknowledge.
 # The bound and the missing hold check have the same reason as above.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -106,7 +106,7 @@ reason = "address and write data are held stable while the request is high, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.core_rdata", "u_bridge.core_error"]
-reason = "read data and response are held stable while the acknowledge is high, and taken in the fabric only behind the synchronized acknowledge"
+reason = "read data and response have no reset and are loaded only with the core's answer, a cycle before the acknowledge rises, so they stand still while the acknowledge or its synchronized copy is high, and the fabric takes them only behind the synchronized acknowledge"
 
 # Interrupt and status
 [[crossing]]
