@@ -208,7 +208,7 @@ signoff-front:
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
 # equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks,
 # the row cost cases, the units and the fixed defects
-ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim defect-runs
+ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim rowcost-sim-selftest units-sim defect-runs
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -259,7 +259,7 @@ ROWCOST_RTL ?=
 rowcost-sim:
 	$(PYTHON) scripts/row_cost_sim.py --design $(DESIGN) --work $(ROWCOST_DIR) $(if $(ROWCOST_RTL),--rtl $(ROWCOST_RTL))
 
-rowcost-sim-selftest:
+rowcost-sim-selftest: rowcost-sim
 	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
 
 # Host port on the RTL, outside CI: wait states over every phase of fab_clk against core_clk, the

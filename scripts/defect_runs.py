@@ -19,6 +19,7 @@ TESTS = [
     "row_turns",
     "frame_end_pending",
     "unlabeled_last",
+    "reset_read",
 ]
 
 
