@@ -33,7 +33,7 @@ DESIGN = ROOT / "design.json"
 PROBE = ROOT / "scripts" / "power_runs.sv"
 REPORT_SCRIPT = ROOT / "scripts" / "power_runs.tcl"
 
-# The virus window is the bench's own, from the BIST start to the last camera beat. The sustained
+# The virus window is the bench's own, from the first BIST start to the last camera beat. The sustained
 # run prints none, so the probe's first and last accepted camera beats bound its frames.
 RUNS = {
     "sustained": ("+test=sustained", "beats_start_ns", "beats_end_ns"),
