@@ -552,10 +552,10 @@ def table(results, args):
     lines += ["", f"{'kind, mW':<22}" + "".join(f"{name:>11}" for name in RUNS)]
     for kind in ("clock", "sequential", "combinational", "macro"):
         lines.append(f"{kind:<22}" + "".join(f"{results[name][kind + '_mw']:11.2f}" for name in RUNS))
-    lines += ["", f"{'group, mW':<26}" + "".join(f"{name:>11}" for name in RUNS) + f"{'ratio':>8}"]
+    lines += ["", f"{'group, mW':<26}" + "".join(f"{name:>11}" for name in RUNS) + f"{'ratio':>10}"]
     for group in GROUP_ORDER:
         values = [results[name]["groups"][group] for name in RUNS]
-        ratio = f"{values[1] / values[0]:8.2f}" if values[0] > 0 else f"{'-':>8}"
+        ratio = f"{values[1] / values[0]:10.2f}" if values[0] > 0 else f"{'-':>10}"
         lines.append(f"{group:<26}" + "".join(f"{value:11.2f}" for value in values) + ratio)
     lines += ["", "SRAM accesses over each window, counted at the macros' enables: accesses / (macros x cycles)",
               f"{'group':<20} {'macros':>6} {'aim':>5}" + "".join(f"{name + ' any':>15}{name + ' ports':>17}" for name in RUNS)]
