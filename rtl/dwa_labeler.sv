@@ -185,7 +185,6 @@ module dwa_labeler
   logic e_merge;
   logic e_turn;
   logic e_frame_last;
-  logic e_frame_turn;
   logic [LABEL_BITS-1:0] e_x;
   logic [LABEL_BITS-1:0] e_y;
   logic c_chase_now;
@@ -704,8 +703,8 @@ module dwa_labeler
   // queued. The test reads registers only: the blobs that end are those alive in the previous
   // row and not in this one, less the roots that stage E and this event are about to give a
   // run. Where it errs, it waits. A frame's last row end always waits for the mark, and for a
-  // frame's last turn in stage E (e_frame_turn, a register of its own), whose mark is set a cycle
-  // later: one mark pends at a time, and a second frame end would take over its count.
+  // frame's last turn in stage E, whose mark is set a cycle later: one mark pends at a time, and
+  // a second frame end would take over its count.
   //
   // The two sets are taken a cycle late, from registers, so that the 512-bit reductions stay off
   // the decision's path. Between row turns neither set grows from one cycle to the next: a root
@@ -740,7 +739,7 @@ module dwa_labeler
   end
 
   always_comb begin
-    if (d_ev.frame_last) turn_wait = fe_pending || e_frame_turn;
+    if (d_ev.frame_last) turn_wait = fe_pending || (e_turn && e_frame_last);
     else turn_wait = fe_pending && (e_turn || turn_seen_q || ends_q);
   end
 
@@ -1018,12 +1017,10 @@ module dwa_labeler
       e_set <= 1'b0;
       e_merge <= 1'b0;
       e_turn <= 1'b0;
-      e_frame_turn <= 1'b0;
     end else begin
       e_set <= set_cur && d_commit;
       e_merge <= d_merge;
       e_turn <= turn;
-      e_frame_turn <= turn && d_ev.frame_last;
     end
   end
 
