@@ -18,6 +18,56 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 # between the root and the middle of its group. The rest of the routed block stays as it is.
 set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
 
+# Late capture registers
+# A few capture registers of the labeler's wide decision paths can end the routed repair just short,
+# by up to about 0.1 ns at the slow corner, while their clock reaches them earlier than that of the
+# registers that launch into them. Such a register takes a later clock, through one or more small
+# buffers in front of its clock pin, where its own paths onward have the setup slack to give and
+# its inputs the hold slack at the fast corner. Registers that fail either test are listed and
+# left as they are.
+extract_corners $rc_rules {slow fast}
+set_propagated_clock [all_clocks]
+set late_target 0.05
+set late_stage_delay 0.1
+set late_stage_early 0.07
+set late_stages_max 3
+set late_margin 0.1
+set late_registers {}
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $late_target -sort_by_slack] {
+  set end_pin [get_property $path endpoint]
+  set register [get_cells -of_objects $end_pin]
+  set name [get_full_name $register]
+  if {[lsearch -exact $late_ends $name] >= 0} continue
+  lappend late_ends $name
+  if {![string match sg13g2_sdfrbpq_* [get_property $register ref_name]]} {
+    puts "late end $name: no register, left"
+    continue
+  }
+  set slack [get_property $path slack]
+  set stages [expr {int(ceil(($late_target - $slack) / $late_stage_delay))}]
+  if {$stages < 1} {
+    set stages 1
+  }
+  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+  set onward [find_timing_paths -from $clock_pin -path_delay max -corner slow]
+  set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
+  set inputs [get_pins -of_objects $register -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+  set early [find_timing_paths -to $inputs -path_delay min -corner fast]
+  set early_slack [expr {[llength $early] ? [get_property [lindex $early 0] slack] : 1e9}]
+  set fits [expr {$stages <= $late_stages_max &&
+                  $onward_slack >= $stages * $late_stage_delay + $late_margin &&
+                  $early_slack >= $stages * $late_stage_early + $late_margin}]
+  puts [format "late end %s: setup %.3f ns, onward %.3f, hold at the fast corner %.3f, %d stage(s)%s" \
+    $name $slack $onward_slack $early_slack $stages [expr {$fits ? "" : ", left"}]]
+  if {$fits} {
+    lappend late_registers [list $name $stages]
+  }
+}
+puts "late capture registers to take a later clock: [llength $late_registers] of [llength $late_ends] late ends"
+
 # Clock leaves
 # The tree builder aims its leaves at 120 ps of slew on estimated wires, and a few long leaves
 # read 180 to 240 ps at the slow corner once routed and extracted, where the clock plan aims at
@@ -106,6 +156,38 @@ foreach net [$block getNets] {
     [$inst getName] [$new_master getName]]
 }
 puts "clock leaf drivers strengthened or added: [llength $leaf_resized]"
+
+# Later clocks for the late capture registers, chained buffers placed beside each
+set late_master [[ord::get_db] findMaster sg13g2_buf_1]
+set late_buffers 0
+foreach entry $late_registers {
+  lassign $entry name stages
+  set register [$block findInst $name]
+  set clock_iterm [$register findITerm CLK]
+  set feed [$clock_iterm getNet]
+  lassign [$register getLocation] x y
+  $register setDoNotTouch 0
+  $clock_iterm disconnect
+  if {[lsearch -exact $leaf_nets $feed] < 0} {
+    lappend leaf_nets $feed
+  }
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    incr late_buffers
+    set buffer [odb::dbInst_create $block $late_master late_clock_${late_buffers}]
+    set net [odb::dbNet_create $block late_clock_${late_buffers}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend leaf_resized $buffer
+    lappend leaf_nets $net
+    set feed $net
+  }
+  $clock_iterm connect $feed
+  puts "$name: clock through $stages buffer(s)"
+}
+puts "buffers for later clocks: $late_buffers"
 
 set_global_routing_layer_adjustment Metal2 0.11
 set_global_routing_layer_adjustment Metal3 0.09
