@@ -81,7 +81,7 @@ stage_script_4_1_cts := flow/cavern_dwa/cts.tcl flow/lib/clock_trunk.tcl flow/li
 stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc $(PNR_TREE_REPAIR)
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
 stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl flow/lib/extraction.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
-stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl
+stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl constraints/flow.sdc constraints/shift.sdc constraints/common.sdc
 stage_script_5_4_fill := flow/cavern_dwa/fill.tcl
 stage_script_6_final := flow/cavern_dwa/final.tcl flow/lib/extraction.tcl constraints/flow.sdc
 

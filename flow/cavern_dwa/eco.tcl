@@ -18,56 +18,6 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 # between the root and the middle of its group. The rest of the routed block stays as it is.
 set reach [expr {[dbu [expr {[um [[core_box] dx]] / 4.0}]]}]
 
-# Late capture registers
-# A few capture registers of the labeler's wide decision paths can end the routed repair just short,
-# by up to about 0.1 ns at the slow corner, while their clock reaches them earlier than that of the
-# registers that launch into them. Such a register takes a later clock, through one or more small
-# buffers in front of its clock pin, where its own paths onward have the setup slack to give and
-# its inputs the hold slack at the fast corner. Registers that fail either test are listed and
-# left as they are.
-extract_corners $rc_rules {slow fast}
-set_propagated_clock [all_clocks]
-set late_target 0.05
-set late_stage_delay 0.1
-set late_stage_early 0.07
-set late_stages_max 3
-set late_margin 0.1
-set late_registers {}
-set late_ends {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max $late_target -sort_by_slack] {
-  set end_pin [get_property $path endpoint]
-  set register [get_cells -of_objects $end_pin]
-  set name [get_full_name $register]
-  if {[lsearch -exact $late_ends $name] >= 0} continue
-  lappend late_ends $name
-  if {![string match sg13g2_sdfrbpq_* [get_property $register ref_name]]} {
-    puts "late end $name: no register, left"
-    continue
-  }
-  set slack [get_property $path slack]
-  set stages [expr {int(ceil(($late_target - $slack) / $late_stage_delay))}]
-  if {$stages < 1} {
-    set stages 1
-  }
-  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
-  set onward [find_timing_paths -from $clock_pin -path_delay max -corner slow]
-  set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
-  set inputs [get_pins -of_objects $register -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
-  set early [find_timing_paths -to $inputs -path_delay min -corner fast]
-  set early_slack [expr {[llength $early] ? [get_property [lindex $early 0] slack] : 1e9}]
-  set fits [expr {$stages <= $late_stages_max &&
-                  $onward_slack >= $stages * $late_stage_delay + $late_margin &&
-                  $early_slack >= $stages * $late_stage_early + $late_margin}]
-  puts [format "late end %s: setup %.3f ns, onward %.3f, hold at the fast corner %.3f, %d stage(s)%s" \
-    $name $slack $onward_slack $early_slack $stages [expr {$fits ? "" : ", left"}]]
-  if {$fits} {
-    lappend late_registers [list $name $stages]
-  }
-}
-puts "late capture registers to take a later clock: [llength $late_registers] of [llength $late_ends] late ends"
-
 # Clock leaves
 # The tree builder aims its leaves at 120 ps of slew on estimated wires, and a few long leaves
 # read 180 to 240 ps at the slow corner once routed and extracted, where the clock plan aims at
@@ -156,38 +106,6 @@ foreach net [$block getNets] {
     [$inst getName] [$new_master getName]]
 }
 puts "clock leaf drivers strengthened or added: [llength $leaf_resized]"
-
-# Later clocks for the late capture registers, chained buffers placed beside each
-set late_master [[ord::get_db] findMaster sg13g2_buf_1]
-set late_buffers 0
-foreach entry $late_registers {
-  lassign $entry name stages
-  set register [$block findInst $name]
-  set clock_iterm [$register findITerm CLK]
-  set feed [$clock_iterm getNet]
-  lassign [$register getLocation] x y
-  $register setDoNotTouch 0
-  $clock_iterm disconnect
-  if {[lsearch -exact $leaf_nets $feed] < 0} {
-    lappend leaf_nets $feed
-  }
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    incr late_buffers
-    set buffer [odb::dbInst_create $block $late_master late_clock_${late_buffers}]
-    set net [odb::dbNet_create $block late_clock_${late_buffers}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend leaf_resized $buffer
-    lappend leaf_nets $net
-    set feed $net
-  }
-  $clock_iterm connect $feed
-  puts "$name: clock through $stages buffer(s)"
-}
-puts "buffers for later clocks: $late_buffers"
 
 set_global_routing_layer_adjustment Metal2 0.11
 set_global_routing_layer_adjustment Metal3 0.09
@@ -313,6 +231,170 @@ while {$antenna_nets > 0 && $antenna_round < 3} {
 check_antennas -verbose -report_file [report_file antenna.rpt]
 puts "antenna violations after the ECO: $antenna_nets"
 detailed_route -check_only -output_drc [report_file route_drc.rpt]
+
+# Late capture registers
+# A few capture registers of the labeler's wide set updates can end the routed repair just short,
+# by up to about 0.1 ns at the slow corner, while their clock reaches them earlier than that of the
+# registers that launch into them. On the routed and extracted block, each register that ends a
+# path under the target takes a later clock, through one small buffer in front of its clock pin
+# for every 0.1 ns that it lacks, where its own paths onward keep that much setup slack and its
+# inputs that much hold slack at the fast corner (0.07 ns a buffer), each with 0.1 ns to spare.
+# Registers that fail either test are listed and left as they are.
+extract_corners $rc_rules {slow fast}
+set_propagated_clock [all_clocks]
+set late_target 0.05
+set late_stage_delay 0.1
+set late_stage_early 0.07
+set late_stages_max 3
+set late_margin 0.1
+set late_registers {}
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $late_target -sort_by_slack] {
+  set register [get_cells -of_objects [get_property $path endpoint]]
+  set name [get_full_name $register]
+  if {[lsearch -exact $late_ends $name] >= 0} continue
+  lappend late_ends $name
+  if {![string match sg13g2_sdfrbpq_* [get_property $register ref_name]]} {
+    puts "late end $name: no register, left"
+    continue
+  }
+  set slack [get_property $path slack]
+  set stages [expr {max(1, int(ceil(($late_target - $slack) / $late_stage_delay)))}]
+  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+  set onward [find_timing_paths -from $clock_pin -path_delay max -corner slow]
+  set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
+  set inputs [lsearch -all -inline -not -exact [get_pins -of_objects $register -filter "direction == input"] $clock_pin]
+  set early [find_timing_paths -to $inputs -path_delay min -corner fast]
+  set early_slack [expr {[llength $early] ? [get_property [lindex $early 0] slack] : 1e9}]
+  set fits [expr {$stages <= $late_stages_max &&
+                  $onward_slack >= $stages * $late_stage_delay + $late_margin &&
+                  $early_slack >= $stages * $late_stage_early + $late_margin}]
+  puts [format "late end %s: setup %.3f ns, onward %.3f, hold at the fast corner %.3f, %d buffer(s)%s" \
+    $name $slack $onward_slack $early_slack $stages [expr {$fits ? "" : ", left"}]]
+  if {$fits} {
+    lappend late_registers [list $name $stages]
+  }
+}
+puts "late capture registers to take a later clock: [llength $late_registers] of [llength $late_ends] late ends"
+
+global_route -start_incremental
+set late_master [[ord::get_db] findMaster sg13g2_buf_1]
+set eco_cells {}
+set eco_nets {}
+foreach entry $late_registers {
+  lassign $entry name stages
+  set register [$block findInst $name]
+  set clock_iterm [$register findITerm CLK]
+  set feed [$clock_iterm getNet]
+  lassign [$register getLocation] x y
+  $register setDoNotTouch 0
+  $clock_iterm disconnect
+  lappend eco_nets $feed
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set index [expr {[llength $eco_cells] + 1}]
+    set buffer [odb::dbInst_create $block $late_master late_clock_$index]
+    set net [odb::dbNet_create $block late_clock_${index}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend eco_cells $buffer
+    lappend eco_nets $net
+    set feed $net
+  }
+  $clock_iterm connect $feed
+}
+puts "buffers for later clocks: [llength $eco_cells]"
+
+# Slew, load and hold
+# The routed repair can stop with a few pins over their slew or load limits, and with hold at an
+# SRAM's inputs a few ps short at the fast corner, where its own extraction, one model with the
+# slow corner's capacitance, reads hold up to 0.08 ns better than each corner's own. This round
+# mends them on each corner's parasitics. Only the cells that it adds or changes move, and their
+# nets are routed anew with those of the later clocks.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
+}
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin 0.02
+
+# Hold in scan shift
+# In scan shift the clock gates are held open, so the mean clock arrival that the ports' budgets count
+# from is not the one of the layout constraints. Hold is repaired under the shift constraints as well,
+# and the layout constraints come back after.
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin 0.02
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict unset before $name
+    continue
+  }
+  if {[dict exists $before $name]} {
+    dict unset before $name
+  }
+  incr repaired
+  lappend eco_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend eco_nets [$iterm getNet]
+    }
+  }
+}
+dict for {name entry} $before {
+  foreach net_name [lindex $entry 1] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      lappend eco_nets $net
+    }
+  }
+}
+puts "cells added or changed by the repair: $repaired, removed: [dict size $before]"
+
+# The new and changed cells alone are legalized, and the nets that they touch are routed anew.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_cells $inst] >= 0} continue
+  dict set statuses $inst [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
+foreach net [lsort -unique $eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route \
+  -droute_end_iter $droute_end_iter \
+  -droute_time_limit $droute_time_limit \
+  -output_drc [report_file eco_drc.rpt] \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -verbose 1
+set antenna_nets [check_antennas -verbose -report_file [report_file antenna.rpt]]
+puts "antenna violations after the later clocks and the repair: $antenna_nets"
+detailed_route -check_only -output_drc [report_file route_drc.rpt]
+set changed_nets [concat $changed_nets [lsort -unique $eco_nets]]
 
 stage_save 5_3_eco
 
