@@ -130,6 +130,15 @@ if {[info exists ::env(CHECK_MODE)]} {
     result NOTE parasitics/$mode "estimated from the placement"
   }
 
+  # Port budgets count from the register nearest the mean clock arrival, which the constraints pick
+  # when they are read. Read before the parasitics, they picked it on the tree without its wires: on
+  # one layout a register whose extracted arrival was 0.12 ns past the mean, which took 0.12 ns from
+  # every output's hold. They are read again on this layout's wires, as sign-off reads them.
+  if {$::env(CLOCK_TREE)} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
+
   # Worst slack at each corner
   foreach corner $timing_corners {
     foreach {kind side} {setup max hold min} {
