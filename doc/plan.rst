@@ -614,11 +614,14 @@ ack through a two-flop synchronizer, returns the held read data and error bit to
 the AHB slave, and drops req. Ack falls once the core sees req low.
 
 The fabric half raises no req while ack is high or while the core is in reset.
-Transfers that arrive while the core is in reset end with ERROR at once, and if the
-core is reset during a transfer the slave ends it with ERROR. After a reset each
-half waits two cycles before trusting the other's line, and the core half ignores
-req until it has seen it low. Each half is reset by either reset, each reset being
-synchronized to the half's own clock.
+Transfers that arrive while the core is in reset end with ERROR at once. If the core
+is reset during a transfer, the slave ends it with ERROR, unless the core's answer has
+already crossed, in which case it ends with that answer. The core half's read data and
+error registers have no reset and are loaded only with an answer, one cycle before ack
+rises, so they hold still while either copy of ack is high, also across a reset of the
+core half. After a reset each half waits two cycles before trusting the other's line,
+and the core half ignores req until it has seen it low. Each half is reset by either
+reset, each reset being synchronized to the half's own clock.
 
 A register access costs the address phase plus about seven fabric cycles of data
 phase, and back-to-back accesses take eight or nine fabric cycles each (the
@@ -1028,7 +1031,7 @@ placement, fifteen in the core domain and one in the fabric domain, so no chain
 changes clock and none ends on a synchronizer's first stage.
 
 The synchronized core reset reaches about 20,700 registers and the bridge's core-side
-reset 85. Slew repair had buffered the core reset as a chain of some 25 buffers across
+reset 52. Slew repair had buffered the core reset as a chain of some 25 buffers across
 the die, 6.5 ns long, which missed recovery. The placement stage therefore builds each
 reset net of over 64 loads as a balanced tree: the loads are halved along the longer
 side of their box until eight are left, a buffer goes to the middle of each group, and
