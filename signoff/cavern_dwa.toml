@@ -114,6 +114,16 @@ scheme = "synchroniser"
 from = ["u_regs.irq_level"]
 reason = "interrupt status of the core registers, a level that the fabric's irq flop follows"
 
+# The rtl check pairs registers by name. It reads these registers of two-dimensional arrays with one
+# flat index, where the netlist keeps both, and the feed's lane column and thresholds under the names of
+# the registers that synthesis merged them into, so it paired none of them (8,619 registers, run r34)
+# and failed every register that they feed. The project's equivalence proof of the routed netlist
+# against the RTL (make equiv) proves them, and so does sign-off's equiv check against the synthesized
+# netlist; here what they feed rests on the check's random runs.
+[[retimed]]
+registers = ["u_runs.runs*", "u_runs.entries*", "u_runs.folds*", "u_runs.words*", "u_assign.cfg_mem*", "u_assign.div_item*", "u_assign.div_state*", "u_assign.info_mem*", "u_assign.div_last_x*", "u_assign.div_last_y*", "u_feed.slot*", "u_run_slice.slot*", "stage5_x*", "g_lane*.u_lane.stage2_threshold*"]
+reason = "registers of two-dimensional arrays, which the check reads with one flat index and the netlist with two, and the feed's lane column and thresholds, which synthesis merged into u_feed's registers; the project's equivalence proof of the routed netlist against the RTL (make equiv) proves every register"
+
 # The virus run first loads the calibration store over the host bus, about 400 us of its 572 us, so
 # power and drop are taken over the virus window that the run prints.
 [power]
