@@ -390,6 +390,9 @@ pin-table: $(BUILD_DIR)/6_final.odb
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff
+# The whole sign-off at eight jobs: at the machine's fifteen, its DRC, LVS and drop runs together
+# outgrew 47 GB of memory and were ended by the out-of-memory killer.
+SIGNOFF_JOBS ?= 8
 signoff: final handoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
@@ -398,7 +401,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory skew || echo skew >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory power || echo power >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-handoff || echo check-handoff >> $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # Static drop estimate: the grid stage reruns on a copy of the routed layout stripped of its grid,
