@@ -964,7 +964,7 @@ run builder, 65,100 cells), K 300 (labeler and run slice, 37,500), T 185 (assign
 trajectory unit, mapper, pass-through, 24,400) and M 137 (moment accumulator, registers,
 host interface, record output, BIST, 18,100). The run builder's line-buffer macro, the
 first of R2's western slots, faces north into band L beside the lanes that feed it. The
-layout keeps release 1.2's outline, at 60.75% starting utilization against the 62% of the
+layout keeps release 1.2's outline, at 60.73% starting utilization against the 62% of the
 specification, because a 62% outline of this netlist overflowed global routing by 241
 tracks and missed setup after the routed repair (run record "Labeling at the row rule: the
 labeler held to one band, the run queue, and the stages' registers").
@@ -1013,11 +1013,15 @@ wires give it. The hold cells at the macro inputs make up the rest of the SRAM h
 clock gate's own clock pin is a node of the tree, so it is not counted as a sink.
 
 The skew is measured on the extracted routes by ``make skew``. On the routed block of
-release 2.0 it is 0.387 ns at the slow corner and 0.161 ns at the fast corner, with the
-mean SRAM clock pin 0.085 ns ahead of the mean register and the earliest 0.199 ns ahead,
-and the clock-pin slew is 140 ps at the slow corner (run r33). To hold the slew, the ECO
+release 2.1 it is 0.472 ns at the slow corner and 0.202 ns at the fast corner, with the
+mean SRAM clock pin 0.119 ns ahead of the mean register and the earliest 0.178 ns ahead,
+and the clock-pin slew is 120 ps at the slow corner (run r34). To hold the slew, the ECO
 stage gives a clock sink over 140 ps whose driver is already the largest buffer a second
-driver of its own beside the first.
+driver of its own beside the first. The same stage gives a capture register that ends a
+path under +0.05 ns a later clock, through one small buffer for every 0.1 ns it lacks,
+where its own paths onward and the hold at its inputs leave room. On release 2.1 twelve
+registers of the labeler's wide set updates take 16 buffers, which is most of the skew
+above the flops' 0.390 ns.
 
 Register banks with an enable are gated by ``dwa_clock_gate``, whose test enable
 is ``scan_en``. Each macro's CLK and BIST_CLK pins are gated by its own
@@ -1128,7 +1132,7 @@ as they are at present.
 * The beat queue holds six beats and the run queue 32 runs. A row whose runs bunch in a
   few beats beyond what the two queues hold stalls the lanes while the extraction works
   through them. 128 one-pixel runs in the first 16 beats of every row cost 162 cycles a
-  row, and 256 runs in the first 32 beats cost 277.
+  row, and 256 runs in the first 32 beats cost 274 (``make rowcost-sim``).
 * A closed record is read only in a cycle without a record read, in practice a new
   label's cycle. Where a row's new labels come together, few closed records are read in
   it, and a run of such rows runs out of labels (32 consecutive new labels and 32
@@ -1150,18 +1154,20 @@ as they are at present.
   The moment macro's clock gate ignoring ``scan_en`` shows only in moment values computed
   with ``scan_en`` high in operation, and the scan window run with a checker bound into
   every SRAM clock gate catches it (run record "Surviving mutants").
-* The block synthesizes to 154,381 cells, more than the 150,000 at which a full sign-off
-  is known to fit this machine's memory. The full sign-off takes about an hour and up to
-  38 GB, and a release run at the default number of cores was ended by the out-of-memory
-  killer while ``-j 8`` passed.
-* The starting utilization is 60.75%, below the specification's 62% (see "Rows and
+* The block synthesizes to 154,814 cells, more than the 150,000 at which a full sign-off
+  is known to fit this machine's memory. The full sign-off takes about an hour at eight
+  jobs (``make signoff`` passes ``-j 8``); at the default of all fifteen cores its DRC,
+  LVS and drop runs together were ended by the out-of-memory killer.
+* The starting utilization is 60.73%, below the specification's 62% (see "Rows and
   bands").
-* Global routing ends with 156 tracks of overflow on 154 gcell edges, none short of
-  tracks, most of them on Metal2's vertical tracks at the foot of macro row R2 east of its
-  eastern macros, where the labeler's label sets in bands L and K meet. The detailed
-  router ends with no violation.
-* The virus run of the bench prints the memory access rates that its stimulus implies.
-  The measured rates, counted at the macros' enables, come from the power runs on the
-  netlist (run record "Power of the virus and sustained runs, traced to sign-off").
+* Global routing ends with 162 tracks of overflow on 150 gcell edges, 5 of them short of
+  tracks, most of them on Metal2's vertical tracks at the die's east edge beside macro row
+  R2, where the labeler's label sets meet the edge pocket. The detailed router ends with
+  no violation.
+* The power virus cannot keep every macro busy in every cycle from the ports. Counted at
+  the macros' enables (``make power``), the line buffers see 0.541 accesses a cycle, since
+  the labeler's run table takes each run in one macro of its row's parity and its closure
+  queue follows the assigner's one closure every four cycles, and trajectory and
+  compensation 0.907 under BIST of group 4, their only access while frames stream.
 * Several ordering rules of the interface specification have no bench run that checks
   them (design review, "Interface against the frozen RTL").
