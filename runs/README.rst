@@ -401,3 +401,18 @@ in tracks, and DRC counts the detailed router's violations left.
      - 154,381
      - 3,143,374 (cells)
      - r33_release_2_nwell_clock_leaf.rst, README
+   * - r34
+     - 213910a (r34), cb8ad1a (r34r)
+     - mended RTL (commit ba66395) through the whole flow; later clocks for late capture
+       registers and a repair round in the ECO; ``make signoff`` with ``--record`` from a
+       clean checkout (project checks pass; sign-off ended by the out-of-memory killer at all
+       cores, then ``--record -j 8``: SIGNOFF FAIL on rtl alone); ``[[retimed]]`` for the
+       registers that rtl cannot pair; ``--release -j 8`` (SIGNOFF PASS))
+     - +0.070 (sign-off, slow); -0.105 (before the later clocks, ``make check-route``)
+     -
+     - +0.034 (sign-off, fast)
+     - 162; 3,978 (with the frame-last register of commit 05e5d68)
+     - 0
+     - 154,814
+     - 3,146,487 (cells)
+     - r34_release_2_1.rst, README
