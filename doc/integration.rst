@@ -11,8 +11,8 @@ the twelve supply taps on TopMetal1, and drives the two clocks, the two resets a
 pins as described below. What the ports mean and how the block behaves at them is given in
 *CAVERN-DWA interface*, and how the block is built in *CAVERN-DWA design plan*.
 
-Figures in this document come from the routed layout of release 2.0 at commit 6b16019 and
-its full sign-off (runs table, run r33), unless a section names another source.
+Figures in this document come from the routed layout of release 2.1 at commit 213910a and
+its full sign-off (runs table, run r34), unless a section names another source.
 
 
 Pins
@@ -49,9 +49,15 @@ this whole budget is spent inside it, from the taps to the cells. The chip must 
 hold every tap at the nominal voltage, and its own grid, bumps and package are budgeted
 outside these figures.
 
-For sizing the chip's feed, sign-off gives 347.3 mW over the virus window at the typical
-corner. Its activity comes from a simulation without cell delays, so glitch power is not
-included. Both rails are within the drop limit.
+For sizing the chip's feed, sign-off gives 407.4 mW over the virus window at the typical
+corner. The virus run reaches every SRAM group in every cycle that the ports allow, but
+not every macro in every cycle: counted at the macros' enables, the line buffers see 0.541
+accesses a cycle and trajectory and compensation 0.907, the other groups 0.988 to 0.997
+(``make power``). The labeler's run table and closure queue follow the runs and the
+assigner's closures, and trajectory and compensation are reached only by BIST while frames
+stream. The activity comes from a simulation without cell delays, so glitch power is not
+included, and 1,716 of the 188,988 nets stay unknown through the window and count as
+still. Both rails are within the drop limit.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +65,13 @@ included. Both rails are within the drop limit.
    * - Figure
      - Value
    * - current per rail at 1.2 V and the virus's power
-     - 289 mA
+     - 340 mA
    * - current per rail at 1.25 times that power
-     - 362 mA
+     - 424 mA
    * - static drop on ``VDD`` at the virus's power
-     - 1.08% (13.0 mV)
+     - 1.19% (14.3 mV)
    * - static drop on ``VSS`` at the virus's power
-     - 0.69% (8.3 mV)
+     - 0.81% (9.7 mV)
 
 
 Clocks
@@ -110,15 +116,15 @@ the block.
      - Fast, earliest
      - Fast, latest
    * - ``core_clk``
-     - 2.10
-     - 2.49
-     - 0.93
-     - 1.09
+     - 2.08
+     - 2.55
+     - 0.92
+     - 1.12
    * - ``fab_clk``
-     - 0.69
-     - 0.72
-     - 0.31
+     - 0.71
+     - 0.74
      - 0.32
+     - 0.33
 
 
 Resets
@@ -358,15 +364,15 @@ the views of the final layout.
      - Size
      - Content
    * - ``cavern_dwa.gds``
-     - 278 MB
+     - 283 MB
      - the flow's final GDS, with the cells' and SRAMs' layouts merged in
    * - ``cavern_dwa.lef``
-     - 497 kB
+     - 507 kB
      - LEF abstract: 923 signal pins on their layers at the die edge, ``VDD`` and ``VSS``
        with six TopMetal1 taps each, and obstructions over the whole die on Metal1 to
        TopMetal2
    * - ``cavern_dwa.v``
-     - 24 MB
+     - 25 MB
      - routed netlist without supplies, fill cells left out
    * - ``cavern_dwa.pg.v``
      - 30 MB
@@ -376,11 +382,11 @@ the views of the final layout.
      - timing models of the functional mode at 1.08 V, 125 °C and 1.32 V, −40 °C
        (libraries ``cavern_dwa_slow`` and ``cavern_dwa_fast``, cell ``cavern_dwa``)
    * - ``cavern_dwa_slow.spef``, ``cavern_dwa_fast.spef``
-     - 452 MB, 424 MB
+     - 462 MB, 434 MB
      - parasitics of the routed wires, extracted with the kit's rules and the corner's
        capacitance scale (1.12 slow, 0.88 fast)
    * - ``cavern_dwa.func.sdc``, ``cavern_dwa.shift.sdc``
-     - 415 kB, 392 kB
+     - 405 kB, 410 kB
      - the block's constraints of each mode as the timer holds them on the routed block
 
 Each timing model is written by a router run that loads its own corner and that corner's
@@ -400,19 +406,19 @@ ports of the two netlists and the clock periods of each mode's constraints.
 delays, an output without arcs and a netlist without supplies in copies of the views, and
 passes only when each turns its check from pass to fail.
 
-On the views of release 2.0 (run r33) ``make check-handoff`` passes. The LEF gives one block of
+On the views of release 2.1 (run r34) ``make check-handoff`` passes. The LEF gives one block of
 3,840.00 x 2,411.64 µm with 923 signal pins (548 inputs and 375 outputs, 409 on Metal2 and
 514 on Metal3) and six shapes for each supply, each Liberty file gives the cell with the
-same 923 ports, and the ``core_clk`` insertion delay is 2.49 ns in the slow model against
-1.09 ns in the fast one. The netlist without supplies is identical to the flow's final
+same 923 ports, and the ``core_clk`` insertion delay is 2.55 ns in the slow model against
+1.12 ns in the fast one. The netlist without supplies is identical to the flow's final
 netlist. The self-test was not run on these views.
 
 
 Known limitations
 =================
 
-Release 2.0 passes its full sign-off (run r33). Two items stand in sign-off's pending list,
-and neither shows at the ports.
+Release 2.1 passes its full sign-off with the release bars (run r34r). Four items stand in the project's pending
+list. The first two do not show at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -422,23 +428,30 @@ and neither shows at the ports.
      - Measured
      - Limit or goal
    * - starting utilization
-     - 60.75%, in release 1.2's outline
+     - 60.73%, in release 1.2's outline
      - 62%
    * - global routing overflow
-     - 156 tracks on 154 gcell edges, none short of tracks, most on Metal2 at the foot of
-       macro row R2 east of its eastern macros, and the detailed router ends with 0
-       violations
+     - 162 tracks on 150 gcell edges, 5 of them short of tracks, most on Metal2 at the
+       die's east edge beside macro row R2, and the detailed router ends with 0 violations
      - no sign-off limit
+   * - power virus
+     - every SRAM group is reached in every cycle that the ports allow, but the line
+       buffers only 0.541 accesses a cycle and trajectory and compensation 0.907
+       (section Supply and IR drop)
+     - every SRAM each cycle
+   * - row rule
+     - missed in the cases of the table below
+     - 128 cycles a row, or one a run
 
 The block meets the sign-off's throughput goal, 128 cycles a row in its bench, but misses the
 specification's row rule in the cases below. The rule gives a row 128 cycles, or one cycle a
 run if it has more runs, and lets the assigner take one closed blob every four cycles. Each
-case was measured in simulation of the RTL with the camera never pausing and the sink always
-ready, over a window of rows inside a frame. In every case the block holds ``cam_ready`` low
-for the extra cycles and loses nothing, so a camera that cannot wait must be fed through a
-buffer sized for them.
+case is measured by ``make rowcost-sim`` in simulation of the RTL with the camera never
+pausing and the sink always ready, over a window of rows inside a frame. In every case the
+block holds ``cam_ready`` low for the extra cycles and loses nothing, so a camera that
+cannot wait must be fed through a buffer sized for them.
 
-.. list-table:: Cycles a row where the row rule is missed
+.. list-table:: Cycles a row where the row rule is missed (``make rowcost-sim``)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -448,26 +461,27 @@ buffer sized for them.
    * - 128 one-pixel runs two columns apart in beats 0 to 15 of every row
      - 162.00
      - 128
-   * - 160 such runs in 20 beats
-     - 193.00
+   * - 160 such runs in beats 0 to 19
+     - 190.00
      - 160
-   * - 256 such runs in 32 beats
-     - 277.00
+   * - 256 such runs in beats 0 to 31
+     - 274.00
      - 256
-   * - 96 streaks and 32 consecutive one-row dots in the last 32 slots of every row
+   * - 96 streaks and 32 one-row dots in the last 32 slots of every row
      - 209.00
      - 128
    * - rows in threes of 128 streaks, the middle row also holding 128 one-row dots between
        them
-     - 238.11
+     - 251.33
      - 170.67
    * - twelve frames of 16 rows of 128 streaks back to back, each closing 128 blobs at its
        end
-     - 128.00 for five frames, then 147.69 and 151.31
+     - 128.00 for frames 0 to 4, 147.69 for frame 5, 151.31 for frames 6 to 10 and 152.87
+       for frame 11
      - 128
-   * - the testbench's sustained scene at seed 3
-     - 128.14
-     - 128
+
+The testbench's sustained scene at seed 3 takes 128.14 cycles a row, within the rule, since
+eleven of its rows hold 129 to 146 runs (128.64 over its window).
 
 *CAVERN-DWA design plan*, section Known weaknesses, also lists these, which the chip can see
 at the block's ports:
@@ -486,10 +500,11 @@ The hand-off views add limitations of their own:
 * Each SPEF file is extracted with its corner's capacitance scale, the one sign-off uses,
   and the scale is written into the values. Both headers give ``*C_UNIT 1 PF``, while
   sign-off's own parasitics carry the scale in ``*C_UNIT`` instead, so a tool must not
-  scale these files again. Their total capacitance is 3,615 pF (slow) and 2,841 pF (fast),
-  2.3% more than sign-off reports as wire capacitance at the same corners (run r33).
-* The slow model gives ``core_clk`` a minimum period of 7.93 ns, so the block leaves about
-  75 ps at 8 ns. Sign-off's worst setup slack at the slow corner is +0.098 ns (run r33).
+  scale these files again. Their total capacitance is 3,608 pF (slow) and 2,835 pF (fast),
+  2.3% more than sign-off reports as wire capacitance at the same corners (3,528 and
+  2,772 pF, run r34).
+* The slow model gives ``core_clk`` a minimum period of 7.94 ns, so the block leaves about
+  55 ps at 8 ns. Sign-off's worst setup slack at the slow corner is +0.070 ns (run r34).
 * The router's model writer leaves out path exceptions that have ``-to`` or ``-through``,
   so the crossing bounds and the BIST multicycle paths inside the block are not in the
   models. Such paths do not reach a port, but the models' internal minimum periods can be
