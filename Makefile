@@ -81,7 +81,7 @@ stage_script_4_1_cts := flow/cavern_dwa/cts.tcl flow/lib/clock_trunk.tcl flow/li
 stage_script_4_2_cts_repair := flow/cavern_dwa/cts_repair.tcl flow/lib/macro_pins.tcl constraints/flow.sdc $(PNR_TREE_REPAIR)
 stage_script_5_1_grt := flow/cavern_dwa/global_route.tcl constraints/flow.sdc
 stage_script_5_2_route := flow/cavern_dwa/detail_route.tcl flow/lib/extraction.tcl constraints/flow.sdc $(PNR_ROUTED_REPAIR)
-stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl
+stage_script_5_3_eco := flow/cavern_dwa/eco.tcl flow/lib/extraction.tcl constraints/flow.sdc constraints/shift.sdc constraints/common.sdc
 stage_script_5_4_fill := flow/cavern_dwa/fill.tcl
 stage_script_6_final := flow/cavern_dwa/final.tcl flow/lib/extraction.tcl constraints/flow.sdc
 
@@ -206,9 +206,9 @@ signoff-front:
 
 # CI: the front-end sign-off checks, the whole flow to GDS at full size, the early sign-off on the
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
-# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks
-# and the row cost cases
-ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim units-sim
+# equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks,
+# the row cost cases, the units and the fixed defects
+ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim rowcost-sim-selftest units-sim defect-runs
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -252,20 +252,46 @@ streaks-sim:
 # The testbench's row cost cases on the RTL, each window held to max(128, runs) cycles a row.
 # ROWCOST_RTL may name a folder whose files replace the RTL files of the same names. The self-test
 # plants faults into copies of the last run's logs and passes only when each fails the check.
+# Misses listed in signoff/pending under row_cost_cases or row_rule_cases are reported open.
 ROWCOST_DIR ?= build/row_cost
 ROWCOST_RTL ?=
 .PHONY: rowcost-sim rowcost-sim-selftest
 rowcost-sim:
 	$(PYTHON) scripts/row_cost_sim.py --design $(DESIGN) --work $(ROWCOST_DIR) $(if $(ROWCOST_RTL),--rtl $(ROWCOST_RTL))
 
-rowcost-sim-selftest:
+rowcost-sim-selftest: rowcost-sim
 	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
+
+# Host port on the RTL, outside CI: wait states over every phase of fab_clk against core_clk, the
+# release from a fabric reset and the length of a fit
+HOST_WAIT_DIR ?= build/host_wait
+.PHONY: host-wait-table
+host-wait-table:
+	$(PYTHON) tests/host_wait/host_wait.py --design $(DESIGN) --work $(HOST_WAIT_DIR)
 
 # Unit testbenches of the run builder and the labeler on the RTL
 UNITS_DIR ?= build/units
 .PHONY: units-sim
 units-sim:
 	$(PYTHON) scripts/unit_sim.py --work $(UNITS_DIR)
+
+# The testbench's runs of fixed defects on the RTL, each of which must end in BENCH PASS. The old
+# target writes the RTL of commit 4b4bd05, release 2.0's freeze, into the build folder and passes
+# only if every run fails on it, so that each run is seen to catch its defect.
+DEFECT_DIR ?= build/defect_runs
+DEFECT_OLD_COMMIT := 4b4bd05
+DEFECT_OLD_RTL := $(DEFECT_DIR)/rtl_$(DEFECT_OLD_COMMIT)
+.PHONY: defect-runs defect-runs-old
+defect-runs:
+	$(PYTHON) scripts/defect_runs.py --design $(DESIGN) --work $(DEFECT_DIR)/current
+
+defect-runs-old:
+	rm -rf $(DEFECT_OLD_RTL)
+	mkdir -p $(DEFECT_OLD_RTL)
+	for file in $$(git ls-tree --name-only $(DEFECT_OLD_COMMIT) rtl/); do \
+	  git show $(DEFECT_OLD_COMMIT):$$file > $(DEFECT_OLD_RTL)/$$(basename $$file) || exit 1; \
+	done
+	$(PYTHON) scripts/defect_runs.py --design $(DESIGN) --work $(DEFECT_DIR)/old --rtl $(DEFECT_OLD_RTL) --expect fail
 
 # Equivalence of the last netlist with the RTL. EQUIV_NETLIST may also name a database (.odb),
 # from which the netlist is written first.
@@ -364,6 +390,9 @@ pin-table: $(BUILD_DIR)/6_final.odb
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff
+# The whole sign-off at eight jobs: at the machine's fifteen, its DRC, LVS and drop runs together
+# outgrew 47 GB of memory and were ended by the out-of-memory killer.
+SIGNOFF_JOBS ?= 8
 signoff: final handoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
@@ -372,7 +401,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory skew || echo skew >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory power || echo power >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-handoff || echo check-handoff >> $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # Static drop estimate: the grid stage reruns on a copy of the routed layout stripped of its grid,

@@ -614,11 +614,14 @@ ack through a two-flop synchronizer, returns the held read data and error bit to
 the AHB slave, and drops req. Ack falls once the core sees req low.
 
 The fabric half raises no req while ack is high or while the core is in reset.
-Transfers that arrive while the core is in reset end with ERROR at once, and if the
-core is reset during a transfer the slave ends it with ERROR. After a reset each
-half waits two cycles before trusting the other's line, and the core half ignores
-req until it has seen it low. Each half is reset by either reset, each reset being
-synchronized to the half's own clock.
+Transfers that arrive while the core is in reset end with ERROR at once. If the core
+is reset during a transfer, the slave ends it with ERROR, unless the core's answer has
+already crossed, in which case it ends with that answer. The core half's read data and
+error registers have no reset and are loaded only with an answer, one cycle before ack
+rises, so they hold still while either copy of ack is high, also across a reset of the
+core half. After a reset each half waits two cycles before trusting the other's line,
+and the core half ignores req until it has seen it low. Each half is reset by either
+reset, each reset being synchronized to the half's own clock.
 
 A register access costs the address phase plus about seven fabric cycles of data
 phase, and back-to-back accesses take eight or nine fabric cycles each (the
@@ -961,9 +964,10 @@ run builder, 65,100 cells), K 300 (labeler and run slice, 37,500), T 185 (assign
 trajectory unit, mapper, pass-through, 24,400) and M 137 (moment accumulator, registers,
 host interface, record output, BIST, 18,100). The run builder's line-buffer macro, the
 first of R2's western slots, faces north into band L beside the lanes that feed it. The
-layout keeps release 1.2's outline for now, at 57.75% starting utilization, because the
-62% outline of the smaller netlist overflows global routing several times more (run
-record "Labeling at the row rule: first layouts").
+layout keeps release 1.2's outline, at 60.73% starting utilization against the 62% of the
+specification, because a 62% outline of this netlist overflowed global routing by 241
+tracks and missed setup after the routed repair (run record "Labeling at the row rule: the
+labeler held to one band, the run queue, and the stages' registers").
 
 Spine, pins and the pass-through route
 --------------------------------------
@@ -1008,11 +1012,16 @@ SRAM clock gate until its macro is 0.1 ns ahead of the registers' mean, as the e
 wires give it. The hold cells at the macro inputs make up the rest of the SRAM hold. A
 clock gate's own clock pin is a node of the tree, so it is not counted as a sink.
 
-The skew is measured on the extracted routes by ``make skew``. On the routed block it
-is 0.61 ns at the slow corner, 0.01 ns over the limit (0.57 ns among the registers, the
-SRAMs 0.07 ns ahead of them), and 0.39 ns at the fast corner. These figures use the
-flow's nominal RC with the technology LEF's via resistance; sign-off reads the slow
-corner with about 11% more RC. The miss is listed as open.
+The skew is measured on the extracted routes by ``make skew``. On the routed block of
+release 2.1 it is 0.472 ns at the slow corner and 0.202 ns at the fast corner, with the
+mean SRAM clock pin 0.119 ns ahead of the mean register and the earliest 0.178 ns ahead,
+and the clock-pin slew is 120 ps at the slow corner (run r34). To hold the slew, the ECO
+stage gives a clock sink over 140 ps whose driver is already the largest buffer a second
+driver of its own beside the first. The same stage gives a capture register that ends a
+path under +0.05 ns a later clock, through one small buffer for every 0.1 ns it lacks,
+where its own paths onward and the hold at its inputs leave room. On release 2.1 twelve
+registers of the labeler's wide set updates take 16 buffers, which is most of the skew
+above the flops' 0.390 ns.
 
 Register banks with an enable are gated by ``dwa_clock_gate``, whose test enable
 is ``scan_en``. Each macro's CLK and BIST_CLK pins are gated by its own
@@ -1026,7 +1035,7 @@ placement, fifteen in the core domain and one in the fabric domain, so no chain
 changes clock and none ends on a synchronizer's first stage.
 
 The synchronized core reset reaches about 20,700 registers and the bridge's core-side
-reset 85. Slew repair had buffered the core reset as a chain of some 25 buffers across
+reset 52. Slew repair had buffered the core reset as a chain of some 25 buffers across
 the die, 6.5 ns long, which missed recovery. The placement stage therefore builds each
 reset net of over 64 loads as a balanced tree: the loads are halved along the longer
 side of their box until eight are left, a buffer goes to the middle of each group, and
@@ -1122,8 +1131,8 @@ as they are at present.
   runs, even where those labels belong to one blob.
 * The beat queue holds six beats and the run queue 32 runs. A row whose runs bunch in a
   few beats beyond what the two queues hold stalls the lanes while the extraction works
-  through them. With the beat queue alone, 128 one-pixel runs in the first 16 beats cost
-  about 177 cycles; the case was not measured with the run queue.
+  through them. 128 one-pixel runs in the first 16 beats of every row cost 162 cycles a
+  row, and 256 runs in the first 32 beats cost 274 (``make rowcost-sim``).
 * A closed record is read only in a cycle without a record read, in practice a new
   label's cycle. Where a row's new labels come together, few closed records are read in
   it, and a run of such rows runs out of labels (32 consecutive new labels and 32
@@ -1139,22 +1148,26 @@ as they are at present.
 * STATUS fit busy and the fit-done interrupt change about four cycles before the mapper
   writes the last compensation entry. The host cannot read the table in that window,
   because the mapper orders reads after its writes.
-* Four mutants change only BIST or clock-gate pins of macros and survive every run. Three
-  are unobservable at the ports with the kit's models. The fourth, the moment macro's
-  clock gate ignoring ``scan_en``, shows only in moment values computed with ``scan_en``
-  high in operation. The sign-off's bench sees only the ports and does not catch it. The
-  scan window run with a checker bound into every SRAM clock gate does (run record
-  "Surviving mutants").
-* The block synthesizes to about 163,000 cells, more than the 150,000 at which a full
-  sign-off is known to fit this machine's memory. The full sign-off of the final layout
-  ran in 51 minutes.
-* Global routing ends with 348 tracks of overflow on 332 gcell edges, in band T beside
-  the spine, within the measured layer reserves. The placer cannot spread below the
-  minimum density that the free area allows (0.654), so the planned density margin never
-  acted. The detailed router ends with no violation.
-* The virus run of the bench prints the memory access rates that its stimulus implies.
-  The measured rates, counted at the macros' enables, come from the power runs on the
-  netlist (run record "Power of the virus and sustained runs, traced to sign-off").
-* Sign-off's rtl check leaves 275 of 88,110 compare points to random simulation.
+* Three mutants of the full draw and three of the control draw survive the sign-off's
+  bench, among them the BIST write and access enables stuck at one, which are
+  unobservable at the ports with the kit's models, and the register block's orphan flag.
+  The moment macro's clock gate ignoring ``scan_en`` shows only in moment values computed
+  with ``scan_en`` high in operation, and the scan window run with a checker bound into
+  every SRAM clock gate catches it (run record "Surviving mutants").
+* The block synthesizes to 154,814 cells, more than the 150,000 at which a full sign-off
+  is known to fit this machine's memory. The full sign-off takes about an hour at eight
+  jobs (``make signoff`` passes ``-j 8``); at the default of all fifteen cores its DRC,
+  LVS and drop runs together were ended by the out-of-memory killer.
+* The starting utilization is 60.73%, below the specification's 62% (see "Rows and
+  bands").
+* Global routing ends with 162 tracks of overflow on 150 gcell edges, 5 of them short of
+  tracks, most of them on Metal2's vertical tracks at the die's east edge beside macro row
+  R2, where the labeler's label sets meet the edge pocket. The detailed router ends with
+  no violation.
+* The power virus cannot keep every macro busy in every cycle from the ports. Counted at
+  the macros' enables (``make power``), the line buffers see 0.541 accesses a cycle, since
+  the labeler's run table takes each run in one macro of its row's parity and its closure
+  queue follows the assigner's one closure every four cycles, and trajectory and
+  compensation 0.907 under BIST of group 4, their only access while frames stream.
 * Several ordering rules of the interface specification have no bench run that checks
   them (design review, "Interface against the frozen RTL").
