@@ -262,12 +262,21 @@ rowcost-sim:
 rowcost-sim-selftest: rowcost-sim
 	$(PYTHON) scripts/row_cost_sim.py --selftest --work $(ROWCOST_DIR)
 
-# Host port on the RTL, outside CI: wait states over every phase of fab_clk against core_clk, the
-# release from a fabric reset and the length of a fit
+# Host port on the RTL, outside CI: wait states over every phase of fab_clk against core_clk, with
+# every kind of transfer before the measured one, and in random traffic at random periods and
+# phases, held cell by cell to the interface specification's table; the release from a fabric
+# reset and the length of a fit. The self-test reads that run's logs again and passes only if a
+# copy of the table with every cell changed fails in every cell.
 HOST_WAIT_DIR ?= build/host_wait
-.PHONY: host-wait-table
+HOST_WAIT_JOBS ?= 12
+HOST_WAIT_SEED ?= 1
+.PHONY: host-wait-table host-wait-table-selftest
 host-wait-table:
-	$(PYTHON) tests/host_wait/host_wait.py --design $(DESIGN) --work $(HOST_WAIT_DIR)
+	$(PYTHON) tests/host_wait/host_wait.py --design $(DESIGN) --work $(HOST_WAIT_DIR) --jobs $(HOST_WAIT_JOBS) \
+	  --sweep-runs 14 --random-runs 48 --random-transfers 2000 --seed $(HOST_WAIT_SEED) --doc doc/interface.rst
+
+host-wait-table-selftest:
+	$(PYTHON) tests/host_wait/host_wait.py --work $(HOST_WAIT_DIR) --reuse --doc doc/interface.rst --selftest
 
 # Unit testbenches of the run builder and the labeler on the RTL
 UNITS_DIR ?= build/units

@@ -826,14 +826,18 @@ is no fixed latency and the bench must accept any number of wait states. Read da
 is valid in the cycle in which ``ahb_hreadyout`` rises with OKAY.
 
 The table gives the wait states (cycles with ``ahb_hreadyout`` low before the
-response) with ``core_clk`` at 8 ns and ``fab_clk`` from 19.958 to 20.078 ns, over
-every phase between the two clocks, as measured on the RTL by ``make
-host-wait-table``. The columns differ in what comes before the address phase: ten
-or more idle cycles, one idle cycle after an OKAY transfer, the last cycle of an
-OKAY data phase (back to back), or the second cycle of an ERROR response from the
-core. A transfer that follows another closely waits longer, because the bridge's
-request and acknowledge must both return to low first. In silicon a synchronizer
-can add a cycle each way.
+response) with ``core_clk`` at 8 ns and ``fab_clk`` from 19.958 to 20.078 ns, as
+measured on the RTL by ``make host-wait-table``: over every phase between the two
+clocks, with each kind of transfer of the table before the measured one (each kind
+that ends OKAY before the idle cycle and back to back, each kind refused in the core
+before the ERROR), and in random traffic at random periods and phases in that range.
+Each cell gives every count that was found. The columns differ in what comes before
+the address phase: ten or more idle cycles, one idle cycle after an OKAY transfer, the
+last cycle of an OKAY data phase (back to back), or the second cycle of an ERROR
+response from the core. A transfer that follows another closely waits longer, because
+the bridge's request and acknowledge must both return to low first; how much longer
+also depends a little on the transfer before, since that sets the phase at which the
+acknowledge falls. In silicon a synchronizer can add a cycle each way.
 
 .. list-table:: Wait states with ``core_clk`` at 8 ns and ``fab_clk`` near 20 ns
    :header-rows: 1

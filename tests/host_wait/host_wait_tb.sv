@@ -149,6 +149,8 @@ module host_wait_tb;
     kinds.push_back('{"refused_command", 1, 16'h0030, 3'd2, 32'h3, 1});
     kinds.push_back('{"dark_gain_read", 0, 16'h4000 + 16'd28, 3'd2, 0, 0});
     kinds.push_back('{"dark_gain_write", 1, 16'h4000 + 16'd28, 3'd2, 32'h0100_0004, 0});
+    kinds.push_back('{"dark_gain_read_bank1", 0, 16'h4000 + 16'h2000 + 16'd28, 3'd2, 0, 0});
+    kinds.push_back('{"dark_gain_write_bank1", 1, 16'h4000 + 16'h2000 + 16'd28, 3'd2, 32'h0100_0004, 0});
     kinds.push_back('{"traj_read", 0, 16'h8000 + 16'd164, 3'd2, 0, 0});
     kinds.push_back('{"comp_read", 0, 16'hC000 + 16'd20, 3'd2, 0, 0});
     kinds.push_back('{"traj_write", 1, 16'h8000 + 16'd164, 3'd2, 32'h1, 0});
@@ -158,8 +160,22 @@ module host_wait_tb;
     kinds.push_back('{"refused_window", 0, 16'h8000 + 16'd164, 3'd2, 0, 1});
   end
 
+  // The ID read used around a fabric reset
   kind_t okay_before = '{"register_read", 0, 16'h0000, 3'd2, 0, 0};
-  kind_t error_before = '{"refused_unmapped_read", 0, 16'h0058, 3'd2, 0, 1};
+
+  // Transfers that can come before a measured one: every kind that ends OKAY (for one idle
+  // cycle and back to back) and every kind that the core refuses (after an ERROR)
+  kind_t okay_kinds[$];
+  kind_t error_kinds[$];
+  initial begin
+    #1;
+    foreach (kinds[i])
+      if (!kinds[i].error)
+        okay_kinds.push_back(kinds[i]);
+      else if (kinds[i].name != "other_size" && kinds[i].name != "unaligned" &&
+               kinds[i].name != "refused_window")
+        error_kinds.push_back(kinds[i]);
+  end
 
   task automatic drive_address(kind_t k);
     ahb_hsel = 1'b1;
@@ -193,14 +209,14 @@ module host_wait_tb;
   //   one_idle      one IDLE cycle after an OKAY transfer
   //   okay          address phase in the last data cycle of an OKAY transfer
   //   error         address phase in the second cycle of an ERROR from the core
-  task automatic measure(string lead, kind_t k);
+  // previous is the transfer before the measured one (ignored after idle cycles)
+  task automatic measure(string lead, kind_t k, kind_t previous);
     int waits;
     int previous_waits;
     bit error;
     bit previous_error;
     bit [31:0] data;
     realtime taken;
-    kind_t previous;
 
     bus_idle();
     repeat (10) edge_step();
@@ -209,7 +225,8 @@ module host_wait_tb;
       repeat (10) edge_step();
     end
     if (lead != "idle") begin
-      previous = (lead == "error") ? error_before : okay_before;
+      if (previous.error != (lead == "error"))
+        $fatal(1, "%s cannot come before a transfer %s", previous.name, lead);
       drive_address(previous);
       edge_step();
       if (lead == "one_idle")
@@ -219,7 +236,7 @@ module host_wait_tb;
       ahb_hwdata = previous.wdata;
       data_phase(previous, previous_waits, previous_error, data);
       if (previous_error != previous.error)
-        $error("after %s: previous transfer ended with the wrong response", lead);
+        $error("after %s %s: previous transfer ended with the wrong response", lead, previous.name);
     end
     if (lead == "idle" || lead == "one_idle") begin
       drive_address(k);
@@ -233,10 +250,86 @@ module host_wait_tb;
       $error("%s after %s: %s response", k.name, lead, error ? "ERROR" : "OKAY");
     if (k.name == "register_read" && data !== ID_VALUE)
       $error("%s after %s: read %h", k.name, lead, data);
-    $display("WAIT %s %s %0d %s %.3f %.3f", lead, k.name, waits, error ? "ERROR" : "OKAY",
-             fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD));
+    $display("WAIT %s %s %0d %s %.3f %.3f %s", lead, k.name, waits, error ? "ERROR" : "OKAY",
+             fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD),
+             lead == "idle" ? "-" : previous.name);
     while (dut.clear_busy === 1'b1)
       edge_step();
+  endtask
+
+  // Random traffic: transfers of random kinds and words, each after a random gap: back to back
+  // (address phase in the last data cycle of the one before), one idle cycle, or ten. Each
+  // transfer is reported with the gap and the transfer before it, so that what a transfer's own
+  // history does to the next one is seen as well.
+  function automatic kind_t random_kind();
+    kind_t k;
+    do k = kinds[$urandom_range(kinds.size() - 1)]; while (k.name == "refused_window");
+    if (k.name.substr(0, 8) == "dark_gain")
+      k.address = (k.address & 16'h6000) | 16'(4 * $urandom_range(2047));
+    else if (k.name == "traj_read" || k.name == "traj_write")
+      k.address = 16'h8000 | 16'(4 * $urandom_range(4095));
+    else if (k.name == "comp_read" || k.name == "comp_write")
+      k.address = 16'hC000 | 16'(4 * $urandom_range(511));
+    return k;
+  endfunction
+
+  task automatic random_traffic(int count);
+    kind_t k;
+    kind_t next;
+    kind_t previous;
+    string lead;
+    string next_lead;
+    int gap;
+    int waits;
+    bit error;
+    bit [31:0] data;
+    realtime taken;
+
+    bus_idle();
+    repeat (10) edge_step();
+    k = random_kind();
+    lead = "idle";
+    previous = okay_before;
+    drive_address(k);
+    edge_step();
+    taken = $realtime - 1.0;
+    for (int n = 0; n < count; n++) begin
+      gap = $urandom_range(2);
+      next = random_kind();
+      if (gap == 0)
+        drive_address(next);
+      else
+        bus_idle();
+      ahb_hwdata = k.wdata;
+      data_phase(k, waits, error, data);
+      if (error != k.error)
+        $error("random %s after %s %s: %s response", k.name, lead, previous.name, error ? "ERROR" : "OKAY");
+      $display("WAIT %s %s %0d %s %.3f %.3f %s", lead, k.name, waits, error ? "ERROR" : "OKAY",
+               fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD),
+               lead == "idle" ? "-" : previous.name);
+      if (gap == 0) begin
+        // an ERROR answered in the bridge itself is not one from the core
+        if (!k.error)
+          next_lead = "okay";
+        else if (k.name == "other_size" || k.name == "unaligned")
+          next_lead = "error_in_bridge";
+        else
+          next_lead = "error";
+      end else begin
+        if (gap == 2)
+          repeat (9) edge_step();
+        next_lead = (gap == 2) ? "idle" : k.error ? "one_idle_after_error" : "one_idle";
+        drive_address(next);
+        edge_step();
+      end
+      taken = $realtime - 1.0;
+      previous = k;
+      k = next;
+      lead = next_lead;
+    end
+    bus_idle();
+    ahb_hwdata = k.wdata;
+    data_phase(k, waits, error, data);
   endtask
 
   // Leaving a fabric reset: fab_rst_n rises at an offset after a fabric edge, with the master
@@ -383,6 +476,8 @@ module host_wait_tb;
     int step_ps;
     int rounds;
     int sweep_rounds;
+    int random_transfers;
+    int random_seed;
     bit [31:0] data;
     static string situations[4] = '{"idle", "one_idle", "okay", "error"};
 
@@ -401,15 +496,41 @@ module host_wait_tb;
     repeat (10) edge_step();
     idle_check = 1'b1;
 
+    // a run of random traffic alone, at one period and phase
+    if ($value$plusargs("random_transfers=%d", random_transfers)) begin
+      if (!$value$plusargs("random_seed=%d", random_seed))
+        $fatal(1, "random traffic needs random_seed");
+      void'($urandom(random_seed));
+      if (!$value$plusargs("random_period=%d", period_ps) || !$value$plusargs("random_phase_ps=%d", step_ps))
+        $fatal(1, "random traffic needs random_period and random_phase_ps");
+      fab_period = period_ps / 1000.0;
+      @(posedge fab_clk);
+      fab_stretch = step_ps / 1000.0;
+      edge_step();
+      random_traffic(random_transfers);
+      $display("IDLE_LOW %0d", idle_low);
+      $display("HOST_WAIT DONE");
+      $finish;
+    end
+
     // wait states
     for (int p = 0; p < period_count; p++) begin
       if (!$value$plusargs($sformatf("period%0d=%%d", p), period_ps))
         $fatal(1, "period%0d is not given", p);
       fab_period = period_ps / 1000.0;
       for (int r = 0; r < rounds; r++) begin
-        foreach (situations[c])
-          foreach (kinds[i])
-            measure(situations[c], kinds[i]);
+        foreach (kinds[i]) begin
+          measure("idle", kinds[i], okay_before);
+          foreach (okay_kinds[j]) begin
+            // a clear runs before a window refused, so that TRAJ and COMP refuse it too
+            if (kinds[i].name == "refused_window" && okay_kinds[j].address >= 16'h8000)
+              continue;
+            measure("one_idle", kinds[i], okay_kinds[j]);
+            measure("okay", kinds[i], okay_kinds[j]);
+          end
+          foreach (error_kinds[j])
+            measure("error", kinds[i], error_kinds[j]);
+        end
         @(posedge fab_clk);
         fab_stretch = step_ps / 1000.0;
         edge_step();
@@ -420,7 +541,7 @@ module host_wait_tb;
     // core in reset
     core_rst_n = 1'b0;
     repeat (6) edge_step();
-    measure("idle", '{"core_in_reset", 0, 16'h0000, 3'd2, 0, 1});
+    measure("idle", '{"core_in_reset", 0, 16'h0000, 3'd2, 0, 1}, okay_before);
     core_rst_n = 1'b1;
     repeat (10) edge_step();
     $display("IDLE_LOW %0d", idle_low);
@@ -454,7 +575,9 @@ module host_wait_tb;
       fab_period = period_ps / 1000.0;
       for (int r = 0; r < sweep_rounds; r++)
         foreach (situations[c])
-          measure(situations[c], '{"traj_read_sweep", 0, 16'h8000 + 16'(32 * (r % 128)), 3'd2, 0, 0});
+          measure(situations[c], '{"traj_read_sweep", 0, 16'h8000 + 16'(32 * (r % 128)), 3'd2, 0, 0},
+                  situations[c] == "error" ? error_kinds[r % error_kinds.size()]
+                                           : okay_kinds[r % okay_kinds.size()]);
     end
     fab_period = 20.0;
     camera_on = 1'b0;
