@@ -416,3 +416,16 @@ in tracks, and DRC counts the detailed router's violations left.
      - 154,814
      - 3,146,487 (cells)
      - r34_release_2_1.rst, README
+   * - r35
+     - 6a26931
+     - host wait states on the RTL (``make host-wait-table``) with every kind of transfer
+       before the measured one and random traffic: 2,207,214 transfers, the interface
+       specification's table equal in every cell
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r35_host_wait_every_transfer.rst
