@@ -97,3 +97,52 @@ bench has twelve, and its bench may not reach inside the design, which the bound
 does. The sign-off's mutant check therefore still counts this mutant as a survivor, and
 ``make scan-window-sim`` is the test that answers it. The RTL copy with the mutant is not
 kept in the repository.
+
+Release 2.1 (sign-off run r34)
+------------------------------
+
+Run r34 drew other mutants, and 27 of 30 drawn and 17 of 20 control mutants were caught.
+Three of the six survivors are the same changes as three above at other numbers; three
+are new, all control mutants. Each was read against the RTL below. None can reach a port
+in operation that the interface specification allows, so no bench run can catch them and
+none was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 12
+     - ``bist_req.ren | bist_req.wen`` stuck at 1 in ``bist_access`` of the trajectory
+       macro ``u_traj.g_macro[2]``
+     - The change of mutant 15 above, on the same macro.
+   * - 22
+     - ``bist_access`` stuck at 1 in the compensation macro ``u_map.u_sram``
+     - The change of mutant 24 above.
+   * - 16
+     - ``~scan_en`` stuck at 1 in the clock gate of the moment macro
+       ``u_moment.g_mem[2]``
+     - The change of mutant 19 above; ``make scan-window-sim`` fails on it.
+   * - 91
+     - ``u_runs.run_frame_last`` (the run queue's frame-last bits) without reset
+     - Each of the 32 entries is written, with its frame-last bit, before it is read:
+       after a reset the write pointer is at entry 0, the one-hot read select on entry 0
+       and the fill at 0, and an entry is read only while the fill is above 0. The row
+       end mark on the newest entry writes the bit too. A bit that kept its value through
+       a reset is therefore overwritten before any read.
+   * - 105, 107
+     - the register file's orphan flag never set (the case match for ``MEMORY`` stuck
+       at 0 in its logic, or its set value inverted)
+     - The flag marks a memory window access whose request the bridge dropped in a
+       fabric reset, so that the unit's late answer is not given to the next request.
+       Without it the wrong answer goes out only if a new request is already in the
+       bridge's core half when the unit answers. The longest wait in state ``MEMORY``
+       is about 10 ``core_clk`` cycles (80 ns): a TRAJ read that finds a commit slot just
+       begun waits up to five cycles for it and four more for its own slot, and the other
+       windows answer sooner (a TRAJ or COMP access under a fit, a clear or a BIST of its
+       group is refused before it starts). A new request needs the fabric reset of at
+       least 80 ns, the four ``fab_clk`` cycles after it in which the chip must not
+       select the block (80 ns), one more edge to raise the request and two
+       ``core_clk`` edges to cross it: over 180 ns after the request was dropped.
