@@ -208,7 +208,7 @@ signoff-front:
 # placed DEF, the floorplan and routed gates, the gate-level checks of the routed netlist, and its
 # equivalence proof with the proof's self-test, and the RTL runs for the clock-gate mutant, the streaks,
 # the row cost cases, the units and the fixed defects
-ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim rowcost-sim-selftest units-sim defect-runs
+ci: signoff-front final nwell-bridge-selftest early check-floorplan check-route check-route-selftest gatesim equiv equiv-selftest scan-window-sim streaks-sim rowcost-sim rowcost-sim-selftest units-sim defect-runs orphan-probe
 
 # Gate-level simulation of a netlist from the layout: scan shift, and reset from X
 # NETLIST above is the synthesized netlist, so these targets take a netlist from the command line
@@ -277,6 +277,14 @@ host-wait-table:
 
 host-wait-table-selftest:
 	$(PYTHON) tests/host_wait/host_wait.py --work $(HOST_WAIT_DIR) --reuse --doc doc/interface.rst --selftest
+
+# Fabric resets in the middle of memory window reads on the RTL, and on a copy whose orphan flag
+# is never set: at the specification's clocks neither answers a read of ID wrongly, and with
+# core_clk slowed to 30 ns the copy must and the RTL must not
+ORPHAN_DIR ?= build/orphan_probe
+.PHONY: orphan-probe
+orphan-probe:
+	$(PYTHON) tests/host_wait/orphan_probe.py --design $(DESIGN) --work $(ORPHAN_DIR)
 
 # Unit testbenches of the run builder and the labeler on the RTL
 UNITS_DIR ?= build/units

@@ -146,3 +146,49 @@ none was added.
        least 80 ns, the four ``fab_clk`` cycles after it in which the chip must not
        select the block (80 ns), one more edge to raise the request and two
        ``core_clk`` edges to cross it: over 180 ns after the request was dropped.
+       ``make orphan-probe`` (below) shows both sides of this.
+
+Fabric reset probe
+------------------
+
+``make orphan-probe`` (in CI) runs the host port bench in a mode of its own on the RTL and
+on a copy of ``dwa_regs.sv`` whose orphan flag is never set (mutant 107's change). With a
+sweep running and frames streaming, it abandons a DARK_GAIN read of bank 1 and a TRAJ read
+by a fabric reset of 80 ns that falls at each offset after the read's address phase, and
+reads ID with its address phase at the fifth ``fab_clk`` edge after the reset ends, which
+the specification allows. Each read of ID must end OKAY with the ID value. Run at commit
+36c8e88 with the working tree of the next commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - RTL and clocks
+     - offsets
+     - reads of ID answered wrongly
+   * - RTL, ``core_clk`` 8 ns, ``fab_clk`` 20 ns
+     - 1 to 300 ns by 0.5 ns, 599 of each read
+     - 0 of 1,198
+   * - flag never set, 8 ns and 20 ns
+     - the same
+     - 0 of 1,198
+   * - RTL, ``core_clk`` slowed to 30 ns, ``fab_clk`` 20 ns
+     - 1 to 1,000 ns by 2 ns, 500 of each read
+     - 0 of 1,000
+   * - flag never set, 30 ns and 20 ns
+     - the same
+     - 13 of 1,000 (TRAJ reads abandoned 73 to 97 ns after their address phase; the read
+       of ID returned 0, the TRAJ word's answer)
+
+At the specification's clocks the flag's absence does not show, as reasoned above. With
+the core clock slowed, the unit answers after the new request has reached the core half,
+and only the flag keeps the old answer from it; the probe fails unless the copy shows
+that, so it is seen to fail there.
+
+The probe also found a limit outside the specification: with ``core_clk`` at 40 ns or
+slower the core half of the bridge can still be in reset, or not yet armed, when the new
+request rises, takes it for an old one, and the read of ID never ends (at 40 ns after an
+abandoned read at an offset of 29 ns; at 200 ns at 31 ns). At 8 ns the core half is armed
+within about 32 ns of the reset's end, and the earliest request that the specification
+allows rises some 100 ns after it. Those two clock
+periods are not kept in the probe.

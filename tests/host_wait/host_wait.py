@@ -49,6 +49,23 @@ def span(values):
     return f"{low}" if low == high else f"{low} to {high}"
 
 
+def write_file_list(design, work, rtl_folder=None):
+    """The simulator's file list: the kit's cell and SRAM models, the RTL (files of the same names
+    in rtl_folder replacing it) and the bench."""
+    verilog = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
+    lines = ["+define+FUNCTIONAL", str(verilog / "sg13g2_udp.v"), f"-v {verilog / 'sg13g2_stdcell.v'}"]
+    lines += [f"-v {model}" for model in sram_models(design["macros"])]
+    rtl = [ROOT / name for name in design["files"]]
+    if rtl_folder:
+        rtl = [Path(rtl_folder).resolve() / path.name if (Path(rtl_folder) / path.name).exists() else path
+               for path in rtl]
+    lines += [str(path) for path in rtl]
+    lines.append(str(BENCH))
+    files = work / "files.f"
+    files.write_text("\n".join(lines) + "\n")
+    return files
+
+
 def print_table(waits):
     print(f"{'transfer':34s}" + "".join(f"{title:>16s}" for _, title in COLUMNS))
     for title, names in ROWS:
@@ -159,18 +176,7 @@ def main():
     design = json.loads((ROOT / args.design).read_text())
     work = prepare_work(ROOT / args.work)
 
-    # file list
-    verilog = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
-    lines = ["+define+FUNCTIONAL", str(verilog / "sg13g2_udp.v"), f"-v {verilog / 'sg13g2_stdcell.v'}"]
-    lines += [f"-v {model}" for model in sram_models(design["macros"])]
-    rtl = [ROOT / name for name in design["files"]]
-    if args.rtl:
-        rtl = [Path(args.rtl).resolve() / path.name if (Path(args.rtl) / path.name).exists() else path
-               for path in rtl]
-    lines += [str(path) for path in rtl]
-    lines.append(str(BENCH))
-    files = work / "files.f"
-    files.write_text("\n".join(lines) + "\n")
+    files = write_file_list(design, work, args.rtl)
 
     # run: the sweep's periods are dealt out to simulator runs, each of which also measures the
     # fabric reset and the fit and sweeps at its own periods; each random run sends random

@@ -3,7 +3,13 @@
 
 module host_wait_tb;
 
-  localparam realtime CORE_PERIOD = 8.0;
+  // core_clk's period, 8 ns unless a probe sets another
+  realtime core_period = 8.0;
+  initial begin
+    int core_period_ps;
+    if ($value$plusargs("core_period_ps=%d", core_period_ps))
+      core_period = core_period_ps / 1000.0;
+  end
   localparam bit [31:0] ID_VALUE = 32'h4457_4101;
 
   logic core_clk = 1'b0;
@@ -73,7 +79,7 @@ module host_wait_tb;
   );
 
   // clocks
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   // The fabric clock's low phase can be stretched once, which moves every later fabric edge
   // against the core edges. The sweep steps the phase this way between rounds.
@@ -199,7 +205,7 @@ module host_wait_tb;
       end
       if (!slave_resp)
         waits++;
-      if (waits > 200)
+      if (waits > 200 + 20.0 * core_period / fab_period)
         $fatal(1, "transfer to %h never ends", k.address);
     end
   endtask
@@ -251,7 +257,7 @@ module host_wait_tb;
     if (k.name == "register_read" && data !== ID_VALUE)
       $error("%s after %s: read %h", k.name, lead, data);
     $display("WAIT %s %s %0d %s %.3f %.3f %s", lead, k.name, waits, error ? "ERROR" : "OKAY",
-             fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD),
+             fab_period, taken - core_period * $floor(taken / core_period),
              lead == "idle" ? "-" : previous.name);
     while (dut.clear_busy === 1'b1)
       edge_step();
@@ -305,7 +311,7 @@ module host_wait_tb;
       if (error != k.error)
         $error("random %s after %s %s: %s response", k.name, lead, previous.name, error ? "ERROR" : "OKAY");
       $display("WAIT %s %s %0d %s %.3f %.3f %s", lead, k.name, waits, error ? "ERROR" : "OKAY",
-               fab_period, taken - CORE_PERIOD * $floor(taken / CORE_PERIOD),
+               fab_period, taken - core_period * $floor(taken / core_period),
                lead == "idle" ? "-" : previous.name);
       if (gap == 0) begin
         // an ERROR answered in the bridge itself is not one from the core
@@ -373,6 +379,37 @@ module host_wait_tb;
       $display("RESET %.1f %0d %s %h %0d %s", offset, address_edge, error ? "ERROR" : "OKAY", data, waits,
                (!error && data == ID_VALUE) ? "taken" : "lost");
     repeat (10) edge_step();
+  endtask
+
+  // A fabric reset in the middle of a memory window access: the reset falls at the given time
+  // after the access's address phase, lasts reset_len, and gap fab_clk edges after it rises a
+  // read of ID has its address phase. The core half of the bridge drops the access, while the
+  // unit behind it still answers; the read of ID must end OKAY with the ID value.
+  task automatic orphan_case(kind_t k, realtime offset, realtime reset_len, int gap);
+    kind_t id_read;
+    int waits;
+    bit error;
+    bit [31:0] data;
+
+    id_read = '{"register_read", 0, 16'h0000, 3'd2, 0, 0};
+    bus_idle();
+    repeat (10) edge_step();
+    drive_address(k);
+    edge_step();
+    bus_idle();
+    ahb_hwdata = k.wdata;
+    #(offset - 1.0);
+    fab_rst_n = 1'b0;
+    #(reset_len);
+    fab_rst_n = 1'b1;
+    repeat (gap) @(posedge fab_clk);
+    #1;
+    drive_address(id_read);
+    edge_step();
+    bus_idle();
+    data_phase(id_read, waits, error, data);
+    $display("ORPHAN %s %.3f %s %s %h", k.name, offset, (!error && data === ID_VALUE) ? "ok" : "wrong",
+             error ? "ERROR" : "OKAY", data);
   endtask
 
   // camera: background rows of two-row frames, back to back
@@ -487,14 +524,53 @@ module host_wait_tb;
       step_ps = 100;
     if (!$value$plusargs("sweep_rounds=%d", sweep_rounds))
       sweep_rounds = 100;
-    rounds = (int'(CORE_PERIOD * 1000) + step_ps - 1) / step_ps;
+    rounds = (int'(core_period * 1000) + step_ps - 1) / step_ps;
 
-    // power-up
-    #100;
+    // power-up: the resets last 100 ns, or four core_clk periods where a probe slows the clock
+    #(4.0 * core_period > 100.0 ? 4.0 * core_period : 100.0);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     repeat (10) edge_step();
     idle_check = 1'b1;
+
+    // the fabric reset probe alone: memory window reads abandoned by a fabric reset at every
+    // offset in steps, each followed by a read of ID; with a sweep running, TRAJ reads meet
+    // the commits' slots
+    if ($test$plusargs("orphan_probe")) begin
+      int reset_ps;
+      int gap;
+      int span_ps;
+      int sweep;
+      if (!$value$plusargs("orphan_reset_ps=%d", reset_ps) || !$value$plusargs("orphan_gap=%d", gap)
+          || !$value$plusargs("orphan_span_ps=%d", span_ps) || !$value$plusargs("orphan_step_ps=%d", step_ps)
+          || !$value$plusargs("orphan_sweep=%d", sweep) || !$value$plusargs("fab_period_ps=%d", period_ps))
+        $fatal(1, "the fabric reset probe needs orphan_reset_ps, orphan_gap, orphan_span_ps, orphan_step_ps, orphan_sweep and fab_period_ps");
+      fab_period = period_ps / 1000.0;
+      idle_check = 1'b0;
+      if (sweep != 0) begin
+        for (int group = 0; group < 4; group++)
+          run_bist(group);
+        host_write(16'h0018, 32'd2);
+        host_write(16'h0014, 32'd512);
+        host_write(16'h0030, 32'h1);
+        wait_status_low(6);
+        host_write(16'h0004, 32'h1);
+        camera_on = 1'b1;
+      end
+      for (int offset = 1000; offset <= span_ps; offset += step_ps) begin
+        orphan_case('{"dark_gain_read_bank1", 0, 16'h4000 + 16'h2000 + 16'd28, 3'd2, 0, 0},
+                    offset / 1000.0, reset_ps / 1000.0, gap);
+        if (sweep != 0)
+          orphan_case('{"traj_read_sweep", 0, 16'h8000 + 16'(32 * ((offset / step_ps) % 128)), 3'd2, 0, 0},
+                      offset / 1000.0, reset_ps / 1000.0, gap);
+      end
+      if (sweep != 0) begin
+        host_read(16'h004C, data);
+        $display("SWEEP_FRAMES %0d", data);
+      end
+      $display("HOST_WAIT DONE");
+      $finish;
+    end
 
     // a run of random traffic alone, at one period and phase
     if ($value$plusargs("random_transfers=%d", random_transfers)) begin
