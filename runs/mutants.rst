@@ -157,7 +157,7 @@ sweep running and frames streaming, it abandons a DARK_GAIN read of bank 1 and a
 by a fabric reset of 80 ns that falls at each offset after the read's address phase, and
 reads ID with its address phase at the fifth ``fab_clk`` edge after the reset ends, which
 the specification allows. Each read of ID must end OKAY with the ID value. Run at commit
-36c8e88 with the working tree of the next commit:
+f56bccf:
 
 .. list-table::
    :header-rows: 1
