@@ -495,6 +495,14 @@ at the block's ports:
 * Several ordering rules of *CAVERN-DWA interface* have no bench run that checks them.
   They are listed in *CAVERN-DWA design review*, section Interface against the frozen RTL.
 
+Outside the specification's clocks: with ``core_clk`` at 40 ns or slower, a host read whose
+address phase comes in the fifth ``fab_clk`` cycle after a fabric reset can find the
+bridge's core half not yet out of reset, which then takes the new request for an old one,
+and the read never ends (seen in simulation of the RTL by ``make orphan-probe``'s bench at
+40 and 200 ns; at 30 ns it did not occur). At the specification's 8 ns the core half is ready
+long before. A chip that runs ``core_clk`` slower, in bring-up for example, should wait
+longer after a fabric reset before selecting the block; how much longer was not measured.
+
 The hand-off views add limitations of their own:
 
 * Each SPEF file is extracted with its corner's capacitance scale, the one sign-off uses,
