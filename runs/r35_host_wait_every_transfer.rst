@@ -32,7 +32,9 @@ The run
 ``make host-wait-table`` at commit 6a26931 (14 sweep runs, one a period, and the 48 random
 runs, 12 at a time; about 13 minutes): 2,207,214 transfers, 2,111,214 of them in the phase
 sweep. Every cell of the table equals the measurement, so the table stands as written;
-the interface text now says how it is measured.
+the interface text now says how it is measured. The same target at commit f56bccf, whose
+bench takes a settable ``core_clk`` period for the fabric reset probe, run at 6 jobs, printed
+the same report line for line.
 
 For the two cells in question, a DARK_GAIN write (either bank) or a TRAJ or COMP read
 after one idle cycle that follows a DARK_GAIN read (either bank) or a TRAJ or COMP write:
