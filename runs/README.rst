@@ -429,3 +429,15 @@ in tracks, and DRC counts the detailed router's violations left.
      -
      -
      - r35_host_wait_every_transfer.rst
+   * - r36
+     - e57936c with the 62% core (not committed)
+     - release 2.1's netlist in the 62% outline (3,783.36 x 2,362.50 um core), to the ECO
+       (not kept): the ECO's extraction refuses 11 shorts
+     - -0.806 (routed repair, slow)
+     - -69.1
+     - +0.081 (routed repair)
+     - 604
+     - 0 (router); 11 shorts after the ECO's routing
+     - 154,814
+     -
+     - r36_outline_62_release_2_1.rst
