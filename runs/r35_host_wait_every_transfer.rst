@@ -52,6 +52,15 @@ reads and writes:
 * The same copy of the bench built with Verilator 5.046 and run six times (3,000 transfers
   each, 20.014 and 20.061 ns): one-idle DARK_GAIN writes 8 (1,163) and 9 (1,151), TRAJ
   reads 8 (1,129) and 9 (1,102), no 7.
+* A bench written apart from the project's, in the project's simulator: a master that
+  drives the bus with non-blocking assignments at each ``fab_clk`` edge, samples
+  ``ahb_hreadyout`` at the edge, holds ``ahb_hsel`` high or low at random through an idle
+  cycle and has no default slave, sending 30,000 transfers of six kinds (bank-1 DARK_GAIN
+  read and write, TRAJ read and write, COMP write, ID read) with random words and gaps of
+  none or one idle cycle, at ``fab_clk`` 20.014, 20.030, 20.046 and 20.062 ns. Of 59,652
+  transfers after one idle cycle, the bank-1 DARK_GAIN writes and TRAJ reads that followed
+  a bank-1 DARK_GAIN read or a TRAJ or COMP write waited 8 (974) or 9 (9,314), none 7; every
+  kind's range equalled the table's.
 
 Where the transfer before does matter
 -------------------------------------
