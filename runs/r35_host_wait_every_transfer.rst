@@ -59,8 +59,9 @@ reads and writes:
   read and write, TRAJ read and write, COMP write, ID read) with random words and gaps of
   none or one idle cycle, at ``fab_clk`` 20.014, 20.030, 20.046 and 20.062 ns. Of 59,652
   transfers after one idle cycle, the bank-1 DARK_GAIN writes and TRAJ reads that followed
-  a bank-1 DARK_GAIN read or a TRAJ or COMP write waited 8 (974) or 9 (9,314), none 7; every
-  kind's range equalled the table's.
+  a bank-1 DARK_GAIN read or a TRAJ or COMP write waited 8 (974) or 9 (9,314), none 7. Each
+  kind's range after one idle cycle equalled the table's, but for the DARK_GAIN read's rare
+  9, which did not occur (7 to 8).
 
 Where the transfer before does matter
 -------------------------------------
