@@ -57,7 +57,9 @@ accesses a cycle and trajectory and compensation 0.907, the other groups 0.988 t
 assigner's closures, and trajectory and compensation are reached only by BIST while frames
 stream. The activity comes from a simulation without cell delays, so glitch power is not
 included, and 1,716 of the 188,988 nets stay unknown through the window and count as
-still. Both rails are within the drop limit.
+still: storage without reset that the window never writes (the moment store's deeper
+output queue entries and the labeler's frame counts, 438 nets) and gates behind it, which
+may read a little low. Both rails are within the drop limit.
 
 .. list-table::
    :header-rows: 1
