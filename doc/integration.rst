@@ -497,13 +497,35 @@ at the block's ports:
 * Several ordering rules of *CAVERN-DWA interface* have no bench run that checks them.
   They are listed in *CAVERN-DWA design review*, section Interface against the frozen RTL.
 
-Outside the specification's clocks: with ``core_clk`` at 40 ns or slower, a host read whose
-address phase comes in the fifth ``fab_clk`` cycle after a fabric reset can find the
-bridge's core half not yet out of reset, which then takes the new request for an old one,
-and the read never ends (seen in simulation of the RTL by ``make orphan-probe``'s bench at
-40 and 200 ns; at 30 ns it did not occur). At the specification's 8 ns the core half is ready
-long before. A chip that runs ``core_clk`` slower, in bring-up for example, should wait
-longer after a fabric reset before selecting the block; how much longer was not measured.
+Outside the specification's clocks: with ``core_clk`` slower than about 35 ns, a host read
+soon after a fabric reset can find the bridge's core half not yet out of reset or not yet
+armed; the core half then takes the new request for an old one and the read never ends,
+and at 100 ns a later read can return another transfer's data. Simulation of the RTL with
+the bench of ``make orphan-probe`` (memory window reads abandoned by an 80 ns fabric reset,
+``fab_clk`` at 20 ns, 112 reads each, the read of ID with its address phase at the given
+edge after the reset ends) found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``core_clk``
+     - reads of ID after the reset
+   * - 8 ns (the specification), 30 ns, 35 ns
+     - every read right from the fifth edge on
+   * - 40 ns
+     - a read at the fifth edge can hang; from the seventh edge on, every read right
+   * - 50 ns
+     - up to the seventh edge a read can hang; from the ninth on, every read right
+   * - 100 ns
+     - up to the thirteenth edge a read can hang; at the seventeenth and the twenty-fifth,
+       4 and 5 of 112 reads return wrong data
+   * - 200 ns
+     - a read can hang at every edge tried, up to the twenty-fifth
+
+A chip that runs ``core_clk`` slower than the specification, in bring-up for example,
+should keep it at 35 ns or faster while the fabric can be reset, or wait as the table shows
+before selecting the block.
 
 The hand-off views add limitations of their own:
 

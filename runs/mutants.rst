@@ -188,7 +188,10 @@ that, so it is seen to fail there.
 The probe also found a limit outside the specification: with ``core_clk`` at 40 ns or
 slower the core half of the bridge can still be in reset, or not yet armed, when the new
 request rises, takes it for an old one, and the read of ID never ends (at 40 ns after an
-abandoned read at an offset of 29 ns; at 200 ns at 31 ns). At 8 ns the core half is armed
+abandoned read at an offset of 29 ns; at 200 ns at 31 ns). Further runs of the probe's bench
+at other clocks and later reads of ID, outside ``make orphan-probe``, are given in the
+integration notes (Known limitations); at 100 ns some reads of ID returned wrong data on
+the RTL itself. At 8 ns the core half is armed
 within about 32 ns of the reset's end, and the earliest request that the specification
 allows rises some 100 ns after it. Those two clock
 periods are not kept in the probe.
