@@ -502,8 +502,9 @@ soon after a fabric reset can find the bridge's core half not yet out of reset o
 armed; the core half then takes the new request for an old one and the read never ends,
 and at 100 ns a later read can return another transfer's data. Simulation of the RTL with
 the bench of ``make orphan-probe`` (memory window reads abandoned by an 80 ns fabric reset,
-``fab_clk`` at 20 ns, 112 reads each, the read of ID with its address phase at the given
-edge after the reset ends) found:
+``fab_clk`` at 20 ns, 112 reads at each setting, or 1,198 and 1,000 at 8 and 30 ns in
+``make orphan-probe`` itself, the read of ID with its address phase at the given edge after
+the reset ends) found:
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +520,7 @@ edge after the reset ends) found:
      - up to the seventh edge a read can hang; from the ninth on, every read right
    * - 100 ns
      - up to the thirteenth edge a read can hang; at the seventeenth and the twenty-fifth,
-       4 and 5 of 112 reads return wrong data
+       5 and 4 of 112 reads return wrong data
    * - 200 ns
      - a read can hang at every edge tried, up to the twenty-fifth
 
