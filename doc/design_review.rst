@@ -499,7 +499,11 @@ is:
 The arithmetic of pixels, runs, moments, drop assignment, fit and compensation was not
 checked against the RTL in this reading. DARK_GAIN reads took 9 wait states in a few
 phases at ``fab_clk`` periods below 19.98 ns, one more than the reading of the RTL
-predicts; the cause was not found, and the table gives the wider range.
+predicts; the cause was not found, and the table gives the wider range. The later
+measurement with every kind of transfer before the measured one (run record "Host wait
+states with every kind of transfer before the measured one") found such counts in 1 to 174
+of some 5,740 transfers of a pairing, in phase windows narrower than the sweep's steps,
+and after some kinds of transfer before and not others; it did not trace them in the RTL.
 
 These ordering rules of the specification have no bench run that checks them:
 
